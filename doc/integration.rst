@@ -1,0 +1,107 @@
+Motala-IQ integration notes
+===========================
+
+Motala-IQ is integrated once in each core as a flat hardened block. Rename abuts its north edge, register read lies below its south edge, the load-store unit and the branch unit lie to the west, and the register bus of the core reaches it from the east. These notes give what the top level of the core must provide to the block and what the neighbouring units must keep. What is seen at the ports cycle by cycle is specified in *Motala-IQ interface*, and the plan of the block in *Motala-IQ specification*.
+
+Reset
+-----
+
+``rst_n`` is the synchronous reset of the core, active low, from its reset tree. Rename must be reset by the same signal. The queue registers ``rst_n`` once, so its internal reset ends one cycle after ``rst_n`` rises, and in the first cycle after that ``cr_count`` returns all ``ENTRIES`` credits at once (*Motala-IQ interface*, section "Reset"). That is the second cycle in which ``rst_n`` is high. Rename holds no credit before it and must be out of reset and counting in that cycle, so it may pass ``rst_n`` through one register stage at most. A rename that leaves reset later misses the return and does not dispatch at all.
+
+A reset of the queue alone, or of rename alone, is not supported, because the two copies of the credit count would disagree afterwards. ``rst_n`` has the 500 ps budget of the other rename-facing inputs.
+
+Credit link
+-----------
+
+Rename spends one credit for each lane that it sends and gains the credits that the queue returns on ``cr_count``. The queue keeps a copy of that count, as described in *Motala-IQ interface*, section "Dispatch and credits". The link has no other flow control. A lane sent without a credit is dropped and counted in ``PROTO_ERR``, so the count also serves software as a check of the link.
+
+``cr_count`` can carry all ``ENTRIES`` credits in one cycle, after reset or after a mispredict that empties the queue, and rename must add the full 8-bit value. The number of credits in flight that rename needs to sustain four lanes a cycle is given in *Motala-IQ interface*, section "Throughput".
+
+Rules for the neighbours
+------------------------
+
+The queue relies on the rules below and does not check them. The self-checking testbench asserts each of them on its models of the neighbouring units.
+
+Branch unit
+    ``mp_entry`` names the branch by the ``is<b>_entry`` identifier with which it was issued. The branch unit must not name a branch that an earlier mispredict has squashed, including a mispredict of the previous cycle. It must report each branch at most once, and before the head has moved more than ``ENTRIES`` entries past it. The entry of a squashed branch may already hold correct-path uops, which a late mispredict would invalidate. Identifiers repeat after 2 * ``ENTRIES`` entries, so an older branch cannot be told from a young one.
+
+Rename
+    After a mispredict on the port in cycle 0, the lanes of cycles 0 and 1 are dropped and their credits returned, and rename sends its first correct-path lanes in cycle 2. A rename that registers the mispredict, and so sends one more wrong-path group in cycle 1, needs nothing further. The ready bits that rename sends may lag a broadcast, but a 1 must mean that the current writer of the tag has produced its value.
+
+Load-store unit
+    The load-store unit must not return the tag of a squashed load in or after the cycle in which rename sends a new writer of that tag. A load bus carries only a tag, so the queue cannot tell the result of a squashed load from that of a new load with the same tag, and the early broadcast would wake the consumers of the new writer. Rename may send a new writer from cycle 2 of a mispredict, so the load-store unit must stop the returns of squashed loads by then, or rename must hold those tags back until it has.
+
+Clock
+-----
+
+The block has one clock pin, ``clk``, at the west end of the north edge on M5, fed from the clock spine tap at the north-west corner. The block runs at 1.25 ns in functional mode and at 10 ns for scan shift on the same root, and has no other clock.
+
+The port budgets below count from the mean arrival of ``clk`` at the registers inside the block, not from the pin. The clock tree of the core must therefore deliver ``clk`` to the pin early by the insertion delay of the block, which the Liberty timing model of each corner gives as the clock latency of ``clk``. The neighbouring registers are then clocked within the skew budget of the core about that mean. The spread of the block's registers about their mean (65 ps planned) is covered by the sign-off of the block, and the core does not add it.
+
+The latency from the ``clk`` pin to the mean register arrival is planned as follows.
+
+======== ============== ============== ================================================
+Corner   Minimum        Maximum        Source
+======== ============== ============== ================================================
+SS       320 ps         320 ps         the insertion budget of the plan, until measured
+FF       not planned    not planned    the FF timing model, after the first routed run
+======== ============== ============== ================================================
+
+The figures of the first routed run replace the planned ones, in this table and in the timing models, and the core balances its tree against the timing model of each corner.
+
+The block signs off its inputs with a minimum input delay of 0 ps and its outputs with a minimum output delay of 0 ps, both from that mean, with 8 ps of hold uncertainty. The paths of the neighbours must carry the rest of the hold margin at FF. With S the skew budget of the core:
+
+- A register that launches into the block and is clocked up to S before the mean needs at least S of minimum delay from its clock to the pin.
+- A register that captures from the block and is clocked up to S after the mean needs at least S plus its hold time on its path from the pin.
+- Once the first routed run gives different minimum and maximum latencies, their difference adds to S on both sides.
+
+On the setup side the same skew comes out of the neighbours' share of each budget below.
+
+Pins and port budgets
+---------------------
+
+North and south pins are on M5, the west and register-port pins on M4 and the scan pins on M6. The pins of each interface stand together on its edge, and each issue port lies under its bank. The pin pitches are derived in *Motala-IQ specification*, section "Pins". Each budget is the delay outside the block, counted from the mean clock arrival at its registers. Minimum delays are 0 ps, each input is driven as by ``BUFx4_ASAP7_75t_R``, and each output drives 4 fF.
+
+====================== ================================================================== ======= ======= ======================== =====================
+Interface              Ports                                                              Edge    Layer   Budget                   Neighbour
+====================== ================================================================== ======= ======= ======================== =====================
+dispatch               ``dp<l>_*`` (844 pins)                                             north   M5      500 ps in                rename
+credits                ``cr_count[7:0]``                                                  north   M5      500 ps out               rename
+clock and reset        ``clk``, ``rst_n``                                                 north   M5      reset 500 ps in          clock spine, reset tree
+issue                  ``is<b>_*`` (209 pins each)                                        south   M5      560 ps out               register read
+load results           ``ld<n>_valid``, ``ld<n>_tag[7:0]``                                west    M4      690 ps in                load-store unit
+mispredict             ``mp_valid``, ``mp_entry[7:0]``                                    west    M4      625 ps in                branch unit
+register port          ``rp_*`` (42 in, 33 out)                                           east    M4      440 ps in and out        register bus
+scan                   ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``                   east    M6      500 ps, 40% in shift     test controller
+====================== ================================================================== ======= ======= ======================== =====================
+
+In shift mode all ports have 40% of the 10 ns period. ``scan_en`` is held at 0 in functional mode. The eight chains invert at each stage, and their lengths stand in the scan-inserted netlist.
+
+Power and the bump map
+----------------------
+
+The supply pins are the M9 straps, VDD and VSS alternating, which run from north to south over M8 straps from east to west. At an estimated 40 to 60 mW the block draws 57 to 86 mA from each rail at TT (0.70 V), 24 mW of it in the macro row along the south.
+
+The requirements give no bump map, so the IR check assumes one. The bumps of each rail lie on a 40 um square array. The VSS array has a site at the centre of the core, and the VDD array is offset from it by 20 um east and 20 um north. Over the 153 by 102 um core this gives 9 VSS sites and 8 VDD sites. The check is fed at these sites and nowhere else.
+
+The 3% limit covers the whole on-die drop from the bumps down, and the check of the block uses all of it. Drops of the levels add, so if the grid of the core carries current between its bumps and the M9 straps of the block, the core must allot the 3% between its level and the block, and the block is checked again against its share. A bump map that differs from the assumed one likewise needs the check run again on the real sites.
+
+Hand-off views
+--------------
+
+The Makefile builds the views from the routed database.
+
+============================ ======================================================================= ======================
+View                         Contents                                                                Corners or modes
+============================ ======================================================================= ======================
+GDS                          the layout of the block merged with the layouts of the macros
+netlist                      the final scan-inserted netlist
+LEF abstract                 outline, signal pins on their layers, M9 supply pins, obstructions on
+                             M1 to M9 over the rest of the outline
+Liberty timing model         port arcs against ``clk``, with the clock latency of the block          SS, TT, FF
+SPEF                         parasitics extracted from the routed layout
+SDC                          constraints                                                             ``func``, ``shift``
+clock report                 insertion and skew by sink group                                        SS, FF
+============================ ======================================================================= ======================
+
+The clock report lists, for each sink group (free flops, gated flops and macro clock pins, apart), the minimum, mean and maximum insertion from the ``clk`` pin and the skew within the group and across the domain, at SS and FF. It is made after the clock tree is built and again after routing, and its routed figures replace the planned latency above.
