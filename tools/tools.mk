@@ -1,0 +1,18 @@
+# Commands of the synthesis and layout tools. The flow's make rules call only these variables.
+
+SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null)
+LAYOUT_VERSION := $(shell laypnr --version 2>/dev/null)
+
+# synthesis: $(1) output folder, $(2) constraints, $(3) sources
+run_synth = gatesyn --run-record $(1)/synth.record.json tools/synth.tcl $(1) $(2) $(3) > $(1)/synth.log 2>&1
+
+# a layout stage: $(1) script, $(2) log
+run_layout = laypnr -exit $(1) > $(2) 2>&1
+
+# a check on a layout: $(1) script, $(2) DEF, $(3) log; the check's own lines are shown too
+run_check = DEF_FILE=$(2) laypnr -exit $(1) > $(3) 2>&1; status=$$?; grep -E '^(PASS|FAIL|  |floorplan check)' $(3); exit $$status
+
+# equivalence of the placed netlist with the RTL, in functional mode
+.PHONY: equivalence
+equivalence: $(BUILD_DIR)/4_place.def
+	tools/eqcheck.sh $(BUILD_DIR)/4_place.v
