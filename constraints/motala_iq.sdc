@@ -1,0 +1,94 @@
+# times in ps, loads in fF
+set mode func
+if {[info exists ::env(SIGNOFF_MODE)]} {
+    set mode $::env(SIGNOFF_MODE)
+}
+if {[info exists ::SIGNOFF_MODE]} {
+    set mode $::SIGNOFF_MODE
+}
+if {$mode ni {func shift}} {
+    error "motala_iq.sdc: unknown mode $mode"
+}
+
+# clk
+if {$mode eq "func"} {
+    set period 1250
+} else {
+    set period 10000
+}
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 35 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# scan enable
+# The layout flow sets SCAN_ENABLE_FREE to leave scan_en unconstrained, so that repair sees the
+# functional and the shift paths in one session and pads hold on both.
+if {!([info exists ::SCAN_ENABLE_FREE] && $::SCAN_ENABLE_FREE)} {
+    if {$mode eq "func"} {
+        # functional mode holds the scan flops on their data inputs and the clock gates on their enables
+        set_case_analysis 0 [get_ports scan_en]
+    } else {
+        # shift mode holds every scan flop on its scan input and every clock gate open
+        set_case_analysis 1 [get_ports scan_en]
+    }
+}
+
+# port drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The payload macro has a typical view only, so its own arcs take twice the cells' derate.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_32x46]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_32x46]
+
+# port budgets, counted from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+if {$mode eq "func"} {
+    # dispatch in and reset, north
+    set_input_delay {*}$outside -max 500 [get_ports {dp* rst_n}]
+    set_input_delay {*}$outside -min 0 [get_ports {dp* rst_n}]
+
+    # credits out, north
+    set_output_delay {*}$outside -max 500 [get_ports cr_*]
+    set_output_delay {*}$outside -min 0 [get_ports cr_*]
+
+    # issue ports, south
+    set_output_delay {*}$outside -max 560 [get_ports is*]
+    set_output_delay {*}$outside -min 0 [get_ports is*]
+
+    # mispredict, west
+    set_input_delay {*}$outside -max 625 [get_ports mp_*]
+    set_input_delay {*}$outside -min 0 [get_ports mp_*]
+
+    # load results, west
+    set_input_delay {*}$outside -max 690 [get_ports ld*]
+    set_input_delay {*}$outside -min 0 [get_ports ld*]
+
+    # register port, east
+    set_input_delay {*}$outside -max 440 [get_ports {rp_req rp_write rp_addr* rp_wdata*}]
+    set_input_delay {*}$outside -min 0 [get_ports {rp_req rp_write rp_addr* rp_wdata*}]
+    set_output_delay {*}$outside -max 440 [get_ports {rp_ack rp_rdata*}]
+    set_output_delay {*}$outside -min 0 [get_ports {rp_ack rp_rdata*}]
+
+    # scan, east
+    set_input_delay {*}$outside -max 500 [get_ports {scan_en scan_in*}]
+    set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in*}]
+    set_output_delay {*}$outside -max 500 [get_ports scan_out*]
+    set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+} else {
+    # every port in shift, 40% of the period
+    set shift_budget [expr {0.4 * $period}]
+    set shift_inputs [all_inputs -no_clocks]
+    set_input_delay {*}$outside -max $shift_budget $shift_inputs
+    set_input_delay {*}$outside -min 0 $shift_inputs
+    set_output_delay {*}$outside -max $shift_budget [all_outputs]
+    set_output_delay {*}$outside -min 0 [all_outputs]
+}

@@ -1,0 +1,101 @@
+# Clock tree, routing and the final views of motala_iq, after placement, and the checks that
+# signoff does not make. Stages run again only when the content of their inputs changes.
+
+BACKEND_SETUP := flow/corners.tcl
+PYTHON_EXE ?= python3
+
+.PHONY: cts global-route route final backend routed-picture backend-checks check-cases \
+        clock-report-tree clock-report-routed hold-share slvt-share scan-shift reset-x
+
+cts: $(BUILD_DIR)/5_cts.odb
+global-route: $(BUILD_DIR)/6_groute.odb
+route: $(BUILD_DIR)/7_route.odb
+final: $(BUILD_DIR)/final.gds
+backend: final routed-picture
+
+# clock tree, timing and hold repair
+$(BUILD_DIR)/5_cts.stamp: $(BUILD_DIR)/4_place.def FORCE
+	$(call stamp,$@,$(BUILD_DIR)/4_place.stamp $(BACKEND_SETUP) $(SDC_FILE) flow/cts.tcl tools/hooks/cts_trunk.tcl tools/hooks/cts_tree.tcl,$(LAYOUT_VERSION))
+
+$(BUILD_DIR)/5_cts.odb: $(BUILD_DIR)/5_cts.stamp
+	$(call run_layout,flow/cts.tcl,$(BUILD_DIR)/5_cts.log)
+
+# global route and repair on its wires
+$(BUILD_DIR)/6_groute.stamp: $(BUILD_DIR)/5_cts.odb FORCE
+	$(call stamp,$@,$(BUILD_DIR)/5_cts.stamp $(BACKEND_SETUP) $(SDC_FILE) flow/global_route.tcl,$(LAYOUT_VERSION))
+
+$(BUILD_DIR)/6_groute.odb: $(BUILD_DIR)/6_groute.stamp
+	$(call run_layout,flow/global_route.tcl,$(BUILD_DIR)/6_groute.log)
+
+# detailed route and repair on extracted wires
+$(BUILD_DIR)/7_route.stamp: $(BUILD_DIR)/6_groute.odb FORCE
+	$(call stamp,$@,$(BUILD_DIR)/6_groute.stamp $(BACKEND_SETUP) $(SDC_FILE) flow/route.tcl tools/hooks/route_repair.tcl,$(LAYOUT_VERSION))
+
+$(BUILD_DIR)/7_route.odb: $(BUILD_DIR)/7_route.stamp
+	$(call run_layout,flow/route.tcl,$(BUILD_DIR)/7_route.log)
+
+# fillers, checks, final database, DEF, netlist, SPEF and the merged GDS
+$(BUILD_DIR)/final.stamp: $(BUILD_DIR)/7_route.odb FORCE
+	$(call stamp,$@,$(BUILD_DIR)/7_route.stamp $(BACKEND_SETUP) $(SDC_FILE) flow/finish.tcl tools/hooks/final_checks.tcl flow/merge_gds.py,$(LAYOUT_VERSION))
+
+$(BUILD_DIR)/final.def: $(BUILD_DIR)/final.stamp
+	$(call run_layout,flow/finish.tcl,$(BUILD_DIR)/8_final.log)
+
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.def
+	$(PYTHON_EXE) flow/merge_gds.py > $(BUILD_DIR)/8_gds.log 2>&1 || { tail -3 $(BUILD_DIR)/8_gds.log; exit 1; }
+
+# routed layout picture, drawn from a copy without the supply grid, which would cover the rest
+routed-picture: $(BUILD_DIR)/final.def
+	mkdir -p doc/images
+	python3 flow/picture_def.py $(BUILD_DIR)/final.def $(BUILD_DIR)/picture.def
+	DEF_FILE=$(BUILD_DIR)/picture.def IMAGE_FILE=doc/images/routed.png QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -no_splash -exit flow/routed_picture.tcl > $(BUILD_DIR)/routed_picture.log 2>&1
+
+# checks that signoff does not make
+backend-checks: clock-report-tree clock-report-routed hold-share slvt-share scan-shift reset-x
+
+clock-report-tree: $(BUILD_DIR)/5_cts.odb
+	CLOCK_DB=$(BUILD_DIR)/5_cts.odb CLOCK_STAGE=tree CLOCK_REPORT=$(BUILD_DIR)/clock_tree.txt \
+	    $(call run_layout_check,scripts/clock_report.tcl,$(BUILD_DIR)/clock_tree.log)
+
+clock-report-routed: $(BUILD_DIR)/final.def
+	CLOCK_DB=$(BUILD_DIR)/final.odb CLOCK_STAGE=routed CLOCK_REPORT=$(BUILD_DIR)/clock_routed.txt \
+	    $(call run_layout_check,scripts/clock_report.tcl,$(BUILD_DIR)/clock_routed.log)
+
+hold-share: $(BUILD_DIR)/final.def
+	python3 scripts/check_hold_share.py --def $(BUILD_DIR)/final.def --platform $(PLATFORM_DIR) \
+	    $(BUILD_DIR)/5_cts.hold.txt $(BUILD_DIR)/6_groute.hold.txt
+
+slvt-share: $(BUILD_DIR)/final.def
+	python3 scripts/check_slvt_share.py --def $(BUILD_DIR)/final.def --platform $(PLATFORM_DIR)
+
+$(BUILD_DIR)/sim/cells.v: scripts/sim_cells.py
+	python3 scripts/sim_cells.py $(PLATFORM_DIR) $@
+
+scan-shift: $(BUILD_DIR)/final.def $(BUILD_DIR)/sim/cells.v
+	python3 scripts/scan_chains.py --netlist $(BUILD_DIR)/final.v --top $(DESIGN) --out $(BUILD_DIR)/sim/scan \
+	    --models $(BUILD_DIR)/sim/cells.v models/fakeregfile_32x46.v
+	$(call run_sim,-f $(BUILD_DIR)/sim/scan/scan_tb.f,scan_tb,$(BUILD_DIR)/sim/scan.log)
+
+# The RTL takes the cell models for its clock gate. The synthesized netlist runs too once it exists.
+reset-x: $(BUILD_DIR)/sim/cells.v
+	$(call run_sim,$(BUILD_DIR)/sim/cells.v $(DESIGN_FILES) scripts/reset_x_tb.sv,reset_x_tb,$(BUILD_DIR)/sim/reset_x_rtl.log)
+	if [ -f $(BUILD_DIR)/synth.v ]; then \
+	    $(call run_sim,$(BUILD_DIR)/sim/cells.v models/fakeregfile_32x46.v $(BUILD_DIR)/synth.v scripts/reset_x_tb.sv,reset_x_tb,$(BUILD_DIR)/sim/reset_x_synth.log); \
+	fi
+
+# each check once on an input that must fail it, and the scan check also on one that must pass
+check-cases: $(BUILD_DIR)/sim/cells.v $(BUILD_DIR)/4_place.def
+	mkdir -p $(BUILD_DIR)/cases
+	! python3 scripts/check_hold_share.py --def tests/cases/cell_shares_over.def --platform $(PLATFORM_DIR) \
+	    tests/cases/empty_hold_list.txt
+	! python3 scripts/check_slvt_share.py --def tests/cases/cell_shares_over.def --platform $(PLATFORM_DIR)
+	! ( CLOCK_DB=$(BUILD_DIR)/4_place.odb CLOCK_STAGE=tree CLOCK_REPORT=$(BUILD_DIR)/cases/clock_untreed.txt \
+	    $(call run_layout_check,scripts/clock_report.tcl,$(BUILD_DIR)/cases/clock_untreed.log) )
+	python3 scripts/scan_chains.py --netlist tests/cases/scan_case.v --top scan_case --out $(BUILD_DIR)/cases/scan_good \
+	    --models $(BUILD_DIR)/sim/cells.v
+	$(call run_sim,-f $(BUILD_DIR)/cases/scan_good/scan_tb.f,scan_tb,$(BUILD_DIR)/cases/scan_good.log)
+	python3 scripts/scan_chains.py --netlist tests/cases/scan_case_gate_shut.v --top scan_case --out $(BUILD_DIR)/cases/scan_shut \
+	    --models $(BUILD_DIR)/sim/cells.v
+	! ( $(call run_sim,-f $(BUILD_DIR)/cases/scan_shut/scan_tb.f,scan_tb,$(BUILD_DIR)/cases/scan_shut.log) )
+	! ( $(call run_sim,$(BUILD_DIR)/sim/cells.v tests/cases/reset_x_unreset.sv scripts/reset_x_tb.sv,reset_x_tb,$(BUILD_DIR)/cases/reset_x_unreset.log) )

@@ -1,0 +1,58 @@
+source [file join [file dirname [info script]] corners.tcl]
+read_db $build/7_route.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+set block [ord::get_db_block]
+
+# M8 and M9 carry only the grid, and the platform gives them no resistance
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 0.0
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 0.0
+
+# fillers and supplies
+# the deck has no density rule, so no metal fill is added
+filler_placement {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_*}
+global_connect
+check_placement
+
+# wires, rules and antennas
+check_antennas -report_file $build/8_final.antenna.rpt
+source $hooks/final_checks.tcl
+
+# outputs, written ahead of extraction
+write_db $build/final.odb
+write_def $build/final.def
+set physical {}
+foreach master [lsort -unique [lmap inst [$block getInsts] {[$inst getMaster] getName}]] {
+  if {[string match TAPCELL_* $master] || [string match FILLER* $master]} { lappend physical $master }
+}
+write_verilog -remove_cells $physical $build/final.v
+write_sdc $build/final.sdc
+
+# timing on extracted wires
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/final.spef
+foreach corner {SS FF} {
+  read_spef -corner $corner $build/final.spef
+}
+foreach corner {SS FF} {
+  report_checks -scenes $corner -path_delay max -format end -group_path_count 20 > $build/8_final.setup_$corner.rpt
+  report_checks -scenes $corner -path_delay min -format end -group_path_count 20 > $build/8_final.hold_$corner.rpt
+}
+report_checks -path_delay max -group_path_count 5 -fields {slew capacitance} > $build/8_final.paths.rpt
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+report_design_area
+
+# shift mode, scan enable held high, clock at 100 MHz
+set ::SIGNOFF_MODE shift
+read_sdc $::env(SDC_FILE)
+foreach corner {SS FF} {
+  report_checks -scenes $corner -path_delay max -format end -group_path_count 20 > $build/8_final.shift_setup_$corner.rpt
+  report_checks -scenes $corner -path_delay min -format end -group_path_count 20 > $build/8_final.shift_hold_$corner.rpt
+}
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
