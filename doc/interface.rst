@@ -80,10 +80,10 @@ The queue registers ``rst_n`` once. Its internal reset is active in cycle t+1 wh
 - the ready table is set to all ones;
 - the throttles, the entry select register, the status bits and both error counts are cleared;
 - the credit model of rename is set to 0, and any pending mispredict is dropped;
-- ``rp_ack`` and every ``is<b>_valid`` are 0 in the following cycle, and so is ``cr_count``, except after the last cycle of the reset;
+- ``rp_ack`` and every ``is<b>_valid`` are 0 in the following cycle;
 - lanes, load results, mispredicts and register requests on the ports are ignored, and none is counted as an error.
 
-In the first cycle after the internal reset ends, ``cr_count`` is ``ENTRIES``. From then on the queue accepts every transfer. Rename holds no credit in that first cycle, so a lane sent in it is dropped as a lane without credit. A register request in that first cycle is accepted and acknowledged as usual. A reset in mid-traffic discards every uop and every request in flight.
+``cr_count`` is 0 from the cycle after ``rst_n`` is first sampled low, one cycle ahead of the other outputs, so that rename, which leaves its own reset at the same edge, never sees a stale credit. In the first cycle after the internal reset ends, ``cr_count`` is ``ENTRIES``. From then on the queue accepts every transfer. Rename holds no credit in that first cycle, so a lane sent in it is dropped as a lane without credit. A register request in that first cycle is accepted and acknowledged as usual. A reset in mid-traffic discards every uop and every request in flight.
 
 A mid-traffic reset that lasts a single cycle of ``rst_n`` low is a complete reset.
 
