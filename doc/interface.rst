@@ -92,7 +92,7 @@ Dispatch and credits
 
 Rename may send any subset of the four lanes in a cycle. The valid lanes of one cycle form a dispatch group, in program order from lane 0 to lane 3. Each valid lane spends one credit.
 
-The queue keeps its own count of the credits that rename holds. In cycle t rename holds the credits returned on ``cr_count`` before cycle t, less the lanes that it sent before cycle t. Credits on ``cr_count`` in cycle t can be spent from cycle t+1. If a group has more valid lanes than rename holds credits in that cycle, the youngest lanes beyond the count are dropped, each is counted in the protocol error count, and the protocol error status bit is set. A dropped lane without credit returns no credit, and the queue's count of rename's credits does not go below 0.
+The queue keeps its own count of the credits that rename holds. In cycle t rename holds the credits returned on ``cr_count`` before cycle t, less the lanes that it sent before cycle t. Credits on ``cr_count`` in cycle t can be spent from cycle t+1. If a group has more valid lanes than rename holds credits in that cycle, the youngest lanes beyond the count are dropped, each is counted in the protocol error count, and the protocol error status bit is set. A lane sent in cycle t is counted at the end of cycle t+1, so the count and the status bit show it from cycle t+2. A dropped lane without credit returns no credit, and the queue's count of rename's credits does not go below 0.
 
 A lane sent in cycle t (and not dropped) is written in cycle t+1 at the tail, in lane order, so that the k-th such lane takes the entry at distance k from the tail. The tail advances by the number of lanes written at the end of cycle t+1. A lane written at the end of cycle t+1 can be granted from cycle t+2.
 

@@ -1,0 +1,2035 @@
+`timescale 1ns/1ps
+
+module motala_iq_tb;
+
+  localparam int ENTRIES = 128;
+  localparam int RECORDS = 16384;
+  localparam int CONST_TAGS = 16;
+
+  localparam int RDY_ZERO = 0;
+  localparam int RDY_TRUE = 1;
+  localparam int RDY_MIX = 2;
+
+  localparam int SRC_RANDOM = 0;
+  localparam int SRC_GATE = 1;
+  localparam int SRC_DONE = 2;
+
+  localparam int MP_INQUEUE = 0;
+  localparam int MP_PASSED = 1;
+  localparam int MP_IGNORED = 2;
+  localparam int MP_ENTRY = 3;
+
+  // clock, set at its declaration so that no edge is seen at time 0
+  logic clk = 1'b0;
+  real  period_ns;
+  int   cycle;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 1.25;
+    end
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // stimulus
+  logic              rst_n;
+  logic              rst_n_next;
+  logic              rst_q;
+  logic [3:0]        dp_valid;
+  logic [3:0][183:0] dp_payload;
+  logic [3:0][7:0]   dp_src0_tag;
+  logic [3:0]        dp_src0_ready;
+  logic [3:0][7:0]   dp_src1_tag;
+  logic [3:0]        dp_src1_ready;
+  logic [3:0][7:0]   dp_dest_tag;
+  logic [1:0]        ld_valid;
+  logic [1:0][7:0]   ld_tag;
+  logic              mp_valid;
+  logic [7:0]        mp_entry;
+  logic              rp_req;
+  logic              rp_write;
+  logic [7:0]        rp_addr;
+  logic [31:0]       rp_wdata;
+  logic              scan_en;
+  logic [7:0]        scan_in;
+
+  // design outputs
+  wire [7:0]         dut_cr_count;
+  wire [3:0]         dut_is_valid;
+  wire [3:0][183:0]  dut_is_payload;
+  wire [3:0][7:0]    dut_is_src0_tag;
+  wire [3:0][7:0]    dut_is_src1_tag;
+  wire [3:0][7:0]    dut_is_entry;
+  wire               dut_rp_ack;
+  wire [31:0]        dut_rp_rdata;
+  wire [7:0]         dut_scan_out;
+
+  // reference outputs
+  wire [7:0]         ref_cr_count;
+  wire [3:0]         ref_is_valid;
+  wire [3:0][183:0]  ref_is_payload;
+  wire [3:0][7:0]    ref_is_src0_tag;
+  wire [3:0][7:0]    ref_is_src1_tag;
+  wire [3:0][7:0]    ref_is_entry;
+  wire               ref_rp_ack;
+  wire [31:0]        ref_rp_rdata;
+
+  motala_iq dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .dp0_valid(dp_valid[0]),
+    .dp0_payload(dp_payload[0]),
+    .dp0_src0_tag(dp_src0_tag[0]),
+    .dp0_src0_ready(dp_src0_ready[0]),
+    .dp0_src1_tag(dp_src1_tag[0]),
+    .dp0_src1_ready(dp_src1_ready[0]),
+    .dp0_dest_tag(dp_dest_tag[0]),
+    .dp1_valid(dp_valid[1]),
+    .dp1_payload(dp_payload[1]),
+    .dp1_src0_tag(dp_src0_tag[1]),
+    .dp1_src0_ready(dp_src0_ready[1]),
+    .dp1_src1_tag(dp_src1_tag[1]),
+    .dp1_src1_ready(dp_src1_ready[1]),
+    .dp1_dest_tag(dp_dest_tag[1]),
+    .dp2_valid(dp_valid[2]),
+    .dp2_payload(dp_payload[2]),
+    .dp2_src0_tag(dp_src0_tag[2]),
+    .dp2_src0_ready(dp_src0_ready[2]),
+    .dp2_src1_tag(dp_src1_tag[2]),
+    .dp2_src1_ready(dp_src1_ready[2]),
+    .dp2_dest_tag(dp_dest_tag[2]),
+    .dp3_valid(dp_valid[3]),
+    .dp3_payload(dp_payload[3]),
+    .dp3_src0_tag(dp_src0_tag[3]),
+    .dp3_src0_ready(dp_src0_ready[3]),
+    .dp3_src1_tag(dp_src1_tag[3]),
+    .dp3_src1_ready(dp_src1_ready[3]),
+    .dp3_dest_tag(dp_dest_tag[3]),
+    .cr_count(dut_cr_count),
+    .is0_valid(dut_is_valid[0]),
+    .is0_payload(dut_is_payload[0]),
+    .is0_src0_tag(dut_is_src0_tag[0]),
+    .is0_src1_tag(dut_is_src1_tag[0]),
+    .is0_entry(dut_is_entry[0]),
+    .is1_valid(dut_is_valid[1]),
+    .is1_payload(dut_is_payload[1]),
+    .is1_src0_tag(dut_is_src0_tag[1]),
+    .is1_src1_tag(dut_is_src1_tag[1]),
+    .is1_entry(dut_is_entry[1]),
+    .is2_valid(dut_is_valid[2]),
+    .is2_payload(dut_is_payload[2]),
+    .is2_src0_tag(dut_is_src0_tag[2]),
+    .is2_src1_tag(dut_is_src1_tag[2]),
+    .is2_entry(dut_is_entry[2]),
+    .is3_valid(dut_is_valid[3]),
+    .is3_payload(dut_is_payload[3]),
+    .is3_src0_tag(dut_is_src0_tag[3]),
+    .is3_src1_tag(dut_is_src1_tag[3]),
+    .is3_entry(dut_is_entry[3]),
+    .ld0_valid(ld_valid[0]),
+    .ld0_tag(ld_tag[0]),
+    .ld1_valid(ld_valid[1]),
+    .ld1_tag(ld_tag[1]),
+    .mp_valid(mp_valid),
+    .mp_entry(mp_entry),
+    .rp_req(rp_req),
+    .rp_write(rp_write),
+    .rp_addr(rp_addr),
+    .rp_wdata(rp_wdata),
+    .rp_ack(dut_rp_ack),
+    .rp_rdata(dut_rp_rdata),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(dut_scan_out)
+  );
+
+  iq_ref_model model (
+    .clk(clk),
+    .rst_n(rst_n),
+    .dp_valid(dp_valid),
+    .dp_payload(dp_payload),
+    .dp_src0_tag(dp_src0_tag),
+    .dp_src0_ready(dp_src0_ready),
+    .dp_src1_tag(dp_src1_tag),
+    .dp_src1_ready(dp_src1_ready),
+    .dp_dest_tag(dp_dest_tag),
+    .ld_valid(ld_valid),
+    .ld_tag(ld_tag),
+    .mp_valid(mp_valid),
+    .mp_entry(mp_entry),
+    .rp_req(rp_req),
+    .rp_write(rp_write),
+    .rp_addr(rp_addr),
+    .rp_wdata(rp_wdata),
+    .cr_count(ref_cr_count),
+    .is_valid(ref_is_valid),
+    .is_payload(ref_is_payload),
+    .is_src0_tag(ref_is_src0_tag),
+    .is_src1_tag(ref_is_src1_tag),
+    .is_entry(ref_is_entry),
+    .rp_ack(ref_rp_ack),
+    .rp_rdata(ref_rp_rdata)
+  );
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    rst_q <= rst_n;
+  end
+
+  // loop bounds held in a variable keep the simulator from unrolling the agents
+  int          lanes;
+
+  // run control
+  string       test_name;
+  int          seed;
+  string       break_mode;
+  int          max_cycles;
+  longint      checks;
+  int          last_progress;
+  int          resets_done;
+  longint      lanes_credited;
+  longint      lanes_nocredit;
+  longint      lanes_shadowed;
+  longint      issues_seen;
+  longint      loads_returned;
+  longint      measured_dispatches;
+  longint      partial_groups;
+  longint      filler_matches;
+  int          p_reg_errors;
+  bit          hold_queue;
+  longint unsigned rng_state;
+
+  // uop records of the bench, by sequence number
+  int          rec_seq          [RECORDS];
+  bit          rec_real         [RECORDS];
+  bit          rec_load         [RECORDS];
+  bit          rec_writes       [RECORDS];
+  bit          rec_squashed     [RECORDS];
+  bit          rec_issued       [RECORDS];
+  bit          rec_done         [RECORDS];
+  bit          rec_mispredicted [RECORDS];
+  bit          rec_hold         [RECORDS];
+  logic [7:0]  rec_dest         [RECORDS];
+  int          rec_done_cycle   [RECORDS];
+  int          rec_free_delay   [RECORDS];
+  int          next_seq;
+  int          last_writer      [256];
+
+  // rename
+  int          rename_credits;
+  logic [7:0]  free_tags [$];
+  int          writers [$];
+  int          gates [$];
+  int          rename_drop_until;
+  bit          rename_enable;
+  int          rename_rate;
+  int          rename_max_lanes;
+  bit          rename_full;
+  bit          rename_contiguous;
+  int          p_load;
+  int          p_nodest;
+  int          p_dep;
+  int          p_group_dep;
+  int          dep_window;
+  int          rdy_mode;
+  int          src_mode;
+  int          p_gate_src;
+  int          p_bad_parity;
+  int          p_nocredit;
+  bit          rename_force_nocredit;
+  int          p_filler_match;
+  int          p_force_ready_blocked;
+  int          free_delay_max;
+  int          p_reuse_fast;
+  int          group_seq [4];
+  bit          group_real [4];
+
+  // scripted group for directed checks
+  bit          script_pending;
+  logic [3:0]  script_mask;
+  int          script_kind [4];
+  int          script_src0 [4];
+  int          script_src1 [4];
+  bit          script_rdy0 [4];
+  bit          script_rdy1 [4];
+  int          script_seq  [4];
+  int          script_cycle;
+
+  // load-store unit
+  int          lsu_seq [$];
+  int          lsu_due [$];
+  int          lsu_latency;
+  bit          lsu_hold_all;
+
+  // branch unit
+  bit          branch_enable;
+  int          p_mp;
+  int          p_mp_passed;
+  int          p_mp_ignored;
+  int          p_back_to_back;
+  int          last_mp_cycle;
+  bit          last_mp_active;
+  int          last_mp_seq;
+  int          mp_request_kind;
+  int          mp_request_dist;
+  int          mispredicts_sent;
+  int          mispredicts_ignored_sent;
+  bit          break_branch_done;
+
+  // register master
+  bit          reg_enable;
+  int          p_reg;
+  int          throttle_mode;
+  int          master_state;
+  int          master_start;
+  bit          reg_queue_write [$];
+  logic [7:0]  reg_queue_addr  [$];
+  logic [31:0] reg_queue_data  [$];
+  int          responses;
+  logic [31:0] last_rdata;
+  int          reg_accesses;
+
+  function automatic longint unsigned rnd64();
+    rng_state = rng_state ^ (rng_state >> 12);
+    rng_state = rng_state ^ (rng_state << 25);
+    rng_state = rng_state ^ (rng_state >> 27);
+    return rng_state * 64'h2545f4914f6cdd1d;
+  endfunction
+
+  function automatic int rnd(input int n);
+    longint unsigned value;
+    value = rnd64();
+    if (n <= 1) begin
+      return 0;
+    end
+    return int'((value >> 11) % longint'(n));
+  endfunction
+
+  function automatic bit chance(input int percent);
+    return rnd(100) < percent;
+  endfunction
+
+  function automatic int rec_index(input int seq);
+    return seq % RECORDS;
+  endfunction
+
+  function automatic bit parity_bad(input logic [183:0] payload);
+    bit bad;
+    bad = 1'b0;
+    for (int j = 0; j < 8; j++) begin
+      if ((^payload[22*j +: 22]) ^ payload[176 + j]) begin
+        bad = 1'b1;
+      end
+    end
+    return bad;
+  endfunction
+
+  function automatic logic [183:0] set_parity(input logic [183:0] payload, input bit bad);
+    logic [183:0] p;
+    int k;
+    p = payload;
+    for (int j = 0; j < 8; j++) begin
+      p[176 + j] = ^p[22*j +: 22];
+    end
+    if (bad) begin
+      k = rnd(8);
+      p[176 + k] = ~p[176 + k];
+      if (chance(30)) begin
+        k = (k + 1 + rnd(7)) % 8;
+        p[176 + k] = ~p[176 + k];
+      end
+    end
+    return p;
+  endfunction
+
+  function automatic logic [183:0] make_payload(input int seq, input bit load, input bit nodest,
+                                                input logic [7:0] dest, input bit bad);
+    logic [183:0] p;
+    p[63:0] = rnd64();
+    p[127:64] = rnd64();
+    p[183:128] = 56'(rnd64());
+    p[31] = load;
+    p[30] = nodest;
+    p[95:64] = seq;
+    p[167:160] = dest;
+    return set_parity(p, bad);
+  endfunction
+
+  task automatic fail(input string text);
+    $display("BENCH FAIL cycle %0d test %s: %s", cycle, test_name, text);
+    $display("state: head %h tail %h credits %0d phase %0d throttle %h internal reset %0d (rst_n of the cycle before)",
+             model.head, model.tail, model.credits, model.phase, model.throttle, !rst_q);
+    print_summary();
+    $error("%s", text);
+    $finish;
+  endtask
+
+  task automatic print_summary();
+    $display("SUMMARY test=%s seed=%0d cycles=%0d dispatched=%0d issued=%0d mispredicts=%0d ignored=%0d passed=%0d back_to_back=%0d resets=%0d checks=%0d",
+             test_name, seed, cycle, model.stat_written, model.stat_issued, model.stat_mispredicts,
+             model.stat_ignored, model.stat_passed, model.stat_back_to_back, resets_done, checks);
+    $display("SUMMARY lanes credited=%0d without_credit=%0d dropped_by_mispredict=%0d cancelled_issue=%0d cancelled_broadcast=%0d parity_errors=%0d protocol_errors=%0d loads_returned=%0d register_accesses=%0d",
+             lanes_credited, lanes_nocredit, model.stat_mp_lane_drops, model.stat_cancel_issue,
+             model.stat_cancel_bcast, model.stat_parity_errors, model.stat_proto_errors, loads_returned, reg_accesses);
+    $display("SUMMARY bench mispredicts sent=%0d at_or_beyond_tail=%0d lanes_in_mispredict_shadow=%0d issues_seen=%0d groups_beyond_credit=%0d",
+             mispredicts_sent + mispredicts_ignored_sent, mispredicts_ignored_sent, lanes_shadowed, issues_seen, partial_groups);
+  endtask
+
+  // output comparison
+  task automatic compare(input string port, input logic [183:0] got, input logic [183:0] expected);
+    checks++;
+    if (got !== expected) begin
+      if (port == "rp_rdata" || port == "rp_ack") begin
+        fail($sformatf("%s mismatch: expected %0h, got %0h (%s of address %h, data %h, performed in the cycle before)",
+                       port, expected, got, model.last_write ? "write" : "read", model.last_addr, model.last_wdata));
+      end
+      fail($sformatf("%s mismatch: expected %0h, got %0h", port, expected, got));
+    end
+  endtask
+
+  task automatic check_outputs();
+    if (model.model_error) begin
+      fail($sformatf("reference model: %s", model.model_error_text));
+    end
+    if (!model.known) begin
+      return;
+    end
+    compare("cr_count", 184'(dut_cr_count), 184'(ref_cr_count));
+    compare("rp_ack", 184'(dut_rp_ack), 184'(ref_rp_ack));
+    if (model.rdata_known) begin
+      compare("rp_rdata", 184'(dut_rp_rdata), 184'(ref_rp_rdata));
+    end
+    for (int b = 0; b < lanes; b++) begin
+      compare($sformatf("is%0d_valid", b), 184'(dut_is_valid[b]), 184'(ref_is_valid[b]));
+      if (model.is_known[b]) begin
+        compare($sformatf("is%0d_entry", b), 184'(dut_is_entry[b]), 184'(ref_is_entry[b]));
+        compare($sformatf("is%0d_src0_tag", b), 184'(dut_is_src0_tag[b]), 184'(ref_is_src0_tag[b]));
+        compare($sformatf("is%0d_src1_tag", b), 184'(dut_is_src1_tag[b]), 184'(ref_is_src1_tag[b]));
+        compare($sformatf("is%0d_payload", b), dut_is_payload[b], ref_is_payload[b]);
+      end
+    end
+  endtask
+
+  // bench state after a reset of the core
+  task automatic reset_agents();
+    for (int s = next_seq - RECORDS + 1; s < next_seq; s++) begin
+      if (s >= 0) begin
+        rec_squashed[rec_index(s)] = 1'b1;
+      end
+    end
+    free_tags.delete();
+    for (int t = CONST_TAGS; t < 256; t++) begin
+      free_tags.push_back(8'(t));
+    end
+    writers.delete();
+    gates.delete();
+    lsu_seq.delete();
+    lsu_due.delete();
+    rename_drop_until = -1;
+    master_state = 0;
+    script_pending = 1'b0;
+    for (int t = 0; t < 256; t++) begin
+      last_writer[t] = -1;
+    end
+  endtask
+
+  // tags of completed writers go back to the free list
+  task automatic free_completed();
+    int kept [$];
+    int s;
+    int r;
+    for (int i = 0; i < writers.size(); i++) begin
+      s = writers[i];
+      r = rec_index(s);
+      if (rec_done[r] && !rec_hold[r] && cycle - rec_done_cycle[r] >= rec_free_delay[r]) begin
+        if (chance(p_reuse_fast)) begin
+          free_tags.push_front(rec_dest[r]);
+        end else begin
+          free_tags.push_back(rec_dest[r]);
+        end
+      end else begin
+        kept.push_back(s);
+      end
+    end
+    writers = kept;
+  endtask
+
+  // program order after a mispredicted branch is dead
+  task automatic squash_after(input int branch_seq);
+    int kept [$];
+    int r;
+    for (int s = branch_seq + 1; s < next_seq; s++) begin
+      r = rec_index(s);
+      if (rec_seq[r] == s) begin
+        rec_squashed[r] = 1'b1;
+      end
+    end
+    for (int i = 0; i < writers.size(); i++) begin
+      r = rec_index(writers[i]);
+      if (rec_squashed[r]) begin
+        free_tags.push_front(rec_dest[r]);
+      end else begin
+        kept.push_back(writers[i]);
+      end
+    end
+    writers = kept;
+    kept.delete();
+    for (int i = 0; i < gates.size(); i++) begin
+      if (!rec_squashed[rec_index(gates[i])]) begin
+        kept.push_back(gates[i]);
+      end
+    end
+    gates = kept;
+    for (int i = lsu_seq.size() - 1; i >= 0; i--) begin
+      if (rec_squashed[rec_index(lsu_seq[i])]) begin
+        if (break_mode == "lsu") begin
+          // keeps the return of the squashed load, late, to show the rule check firing
+          lsu_due[i] = cycle + 8;
+        end else begin
+          lsu_seq.delete(i);
+          lsu_due.delete(i);
+        end
+      end
+    end
+  endtask
+
+  // issue port observer: completions and load requests
+  task automatic observe_issues();
+    int s;
+    int r;
+    for (int b = 0; b < lanes; b++) begin
+      if (ref_is_valid[b]) begin
+        issues_seen++;
+        last_progress = cycle;
+        s = int'(ref_is_payload[b][95:64]);
+        if (s < 0) begin
+          fail($sformatf("a lane that the bench sent to be dropped was issued on bank %0d", b));
+        end
+        r = rec_index(s);
+        if (rec_seq[r] != s) begin
+          fail($sformatf("issued uop with unknown sequence number %0d on bank %0d", s, b));
+        end
+        if (!rec_real[r]) begin
+          fail($sformatf("a lane that the bench sent as dropped (sequence %0d) was issued on bank %0d", s, b));
+        end
+        rec_issued[r] = 1'b1;
+        if (rec_writes[r] && !rec_squashed[r]) begin
+          if (rec_load[r]) begin
+            lsu_seq.push_back(s);
+            lsu_due.push_back(cycle + 1 + rnd(lsu_latency));
+          end else begin
+            rec_done[r] = 1'b1;
+            rec_done_cycle[r] = cycle;
+          end
+        end
+      end
+    end
+  endtask
+
+  // load-store unit: returns load tags some cycles after issue
+  task automatic lsu_step();
+    int n;
+    int r;
+    int s;
+    ld_valid = '0;
+    ld_tag[0] = 8'(rnd(256));
+    ld_tag[1] = 8'(rnd(256));
+    if (!rst_q) begin
+      return;
+    end
+    n = 0;
+    for (int i = 0; i < lsu_seq.size() && n < 2; i++) begin
+      s = lsu_seq[i];
+      r = rec_index(s);
+      if (lsu_due[i] <= cycle && !rec_hold[r] && !lsu_hold_all) begin
+        if (rec_squashed[r] && last_writer[rec_dest[r]] != s) begin
+          fail($sformatf("load-store unit stimulus: tag %h of squashed load %0d returned after rename sent a new writer of it",
+                         rec_dest[r], s));
+        end
+        ld_valid[n] = 1'b1;
+        ld_tag[n] = rec_dest[r];
+        if (!rec_squashed[r]) begin
+          rec_done[r] = 1'b1;
+          rec_done_cycle[r] = cycle;
+        end
+        loads_returned++;
+        lsu_seq.delete(i);
+        lsu_due.delete(i);
+        i--;
+        n++;
+      end
+    end
+  endtask
+
+  function automatic bit target_ok(input int seq);
+    int r;
+    r = rec_index(seq);
+    return seq >= 0 && rec_seq[r] == seq && rec_real[r] && !rec_squashed[r] && !rec_mispredicted[r];
+  endfunction
+
+  // choose the entry of a mispredicted branch from the queue as the model sees it in cycle 0
+  task automatic pick_target(input int kind, input int want, output bit ok, output logic [7:0] id, output int seq);
+    logic [7:0] h;
+    logic [7:0] t;
+    int occ;
+    int pending;
+    int d;
+    int j;
+    int idx;
+    ok = 1'b0;
+    id = '0;
+    seq = -1;
+    h = model.head;
+    t = model.tail;
+    occ = int'(8'(t - h));
+    pending = $countones(model.dr_valid);
+    case (kind)
+      MP_INQUEUE: begin
+        for (int k = 0; k < 24 && !ok && occ > 0; k++) begin
+          d = (k == 0 && want >= 0) ? want % occ : rnd(occ);
+          idx = int'(7'(h + 8'(d)));
+          seq = int'(model.ent_payload[idx][95:64]);
+          if (model.ent_valid[idx] && target_ok(seq)) begin
+            ok = 1'b1;
+            id = h + 8'(d);
+          end
+        end
+      end
+      MP_PASSED: begin
+        for (int k = 0; k < 8 && !ok; k++) begin
+          j = 1 + rnd(16);
+          if (occ + pending + j + 8 <= ENTRIES) begin
+            idx = int'(7'(h - 8'(j)));
+            seq = int'(model.ent_payload[idx][95:64]);
+            if (!model.ent_valid[idx] && target_ok(seq) && rec_issued[rec_index(seq)]) begin
+              ok = 1'b1;
+              id = h - 8'(j);
+            end
+          end
+        end
+      end
+      MP_ENTRY: begin
+        idx = want % ENTRIES;
+        seq = int'(model.ent_payload[idx][95:64]);
+        if (model.ent_valid[idx] && target_ok(seq)) begin
+          ok = 1'b1;
+          id = 8'(want);
+        end
+      end
+      default: begin
+        if (!model.mpr_valid && cycle - last_mp_cycle > 3 && occ + pending <= ENTRIES - 1) begin
+          d = (want >= 0) ? want % (ENTRIES - occ - pending) : rnd(ENTRIES - occ - pending);
+          id = t + 8'(pending) + 8'(d);
+          ok = 1'b1;
+        end
+      end
+    endcase
+  endtask
+
+  task automatic assert_branch_rule(input int seq, input logic [7:0] id);
+    if (!target_ok(seq)) begin
+      fail($sformatf("branch unit stimulus: entry %h names uop %0d that is squashed, dropped or already mispredicted", id, seq));
+    end
+  endtask
+
+  task automatic send_mispredict(input int kind, input int want);
+    bit ok;
+    logic [7:0] id;
+    int seq;
+    int r;
+    pick_target(kind, want, ok, id, seq);
+    if (!ok) begin
+      return;
+    end
+    mp_valid = 1'b1;
+    mp_entry = id;
+    last_mp_cycle = cycle;
+    if (kind == MP_IGNORED) begin
+      last_mp_active = 1'b0;
+      mispredicts_ignored_sent++;
+      return;
+    end
+    r = rec_index(seq);
+    assert_branch_rule(seq, id);
+    rec_mispredicted[r] = 1'b1;
+    last_mp_active = 1'b1;
+    last_mp_seq = seq;
+    mispredicts_sent++;
+    squash_after(seq);
+    rename_drop_until = cycle + 1;
+  endtask
+
+  // branch unit
+  task automatic branch_step();
+    int kind;
+    logic [7:0] id;
+    int seq;
+    mp_valid = 1'b0;
+    mp_entry = 8'(rnd(256));
+    if (!rst_q) begin
+      return;
+    end
+    if (break_mode == "branch" && !break_branch_done && last_mp_active && last_mp_cycle == cycle - 1) begin
+      // names an entry that the mispredict of the previous cycle squashed, to show the rule check firing
+      break_branch_done = 1'b1;
+      for (int d = 0; d < int'(8'(model.tail - model.head)); d++) begin
+        seq = int'(model.ent_payload[7'(model.head + 8'(d))][95:64]);
+        if (!mp_valid && rec_seq[rec_index(seq)] == seq && rec_squashed[rec_index(seq)]) begin
+          mp_valid = 1'b1;
+          mp_entry = model.head + 8'(d);
+          assert_branch_rule(seq, mp_entry);
+        end
+      end
+      return;
+    end
+    if (mp_request_kind >= 0) begin
+      kind = mp_request_kind;
+      mp_request_kind = -1;
+      send_mispredict(kind, mp_request_dist);
+      return;
+    end
+    if (!branch_enable) begin
+      return;
+    end
+    if (last_mp_active && last_mp_cycle == cycle - 1 && chance(p_back_to_back)) begin
+      send_mispredict(chance(20) ? MP_PASSED : MP_INQUEUE, -1);
+      return;
+    end
+    if (rnd(1000) < p_mp) begin
+      if (chance(p_mp_ignored)) begin
+        kind = MP_IGNORED;
+      end else if (chance(p_mp_passed)) begin
+        kind = MP_PASSED;
+      end else begin
+        kind = MP_INQUEUE;
+      end
+      send_mispredict(kind, -1);
+    end
+  endtask
+
+  // rename: sources
+  task automatic pick_source(input int lane, output logic [7:0] tag, output logic ready);
+    int s;
+    int r;
+    int older [$];
+    bit found;
+    tag = 8'(rnd(CONST_TAGS));
+    ready = (rdy_mode == RDY_ZERO) ? 1'b0 : (rdy_mode == RDY_TRUE) ? 1'b1 : chance(50);
+    if (src_mode == SRC_GATE && gates.size() > 0 && chance(p_gate_src)) begin
+      s = gates[rnd(gates.size())];
+      tag = rec_dest[rec_index(s)];
+      ready = 1'b0;
+      return;
+    end
+    if (src_mode == SRC_DONE) begin
+      found = 1'b0;
+      for (int k = 0; k < 4 && !found && writers.size() > 0 && chance(p_dep); k++) begin
+        s = writers[writers.size() - 1 - rnd(dep_window < writers.size() ? dep_window : writers.size())];
+        r = rec_index(s);
+        if (rec_done[r] && cycle - rec_done_cycle[r] >= 1) begin
+          found = 1'b1;
+          tag = rec_dest[r];
+          ready = (rdy_mode == RDY_ZERO) ? 1'b0 : 1'b1;
+        end
+      end
+      return;
+    end
+    if (writers.size() > 0 && chance(p_dep)) begin
+      for (int o = 0; o < lane; o++) begin
+        if (group_real[o] && rec_writes[rec_index(group_seq[o])]) begin
+          older.push_back(group_seq[o]);
+        end
+      end
+      if (older.size() > 0 && chance(p_group_dep)) begin
+        s = older[rnd(older.size())];
+        tag = rec_dest[rec_index(s)];
+        // rename's own bit is overruled by the older lane of the group
+        ready = chance(p_force_ready_blocked);
+        return;
+      end
+      s = writers[writers.size() - 1 - rnd(dep_window < writers.size() ? dep_window : writers.size())];
+      r = rec_index(s);
+      tag = rec_dest[r];
+      ready = (rdy_mode == RDY_ZERO) ? 1'b0 : (rdy_mode == RDY_TRUE) ? rec_done[r] : (rec_done[r] && chance(50));
+    end
+  endtask
+
+  task automatic new_record(input int seq, input bit real_uop);
+    int r;
+    r = rec_index(seq);
+    rec_seq[r] = seq;
+    rec_real[r] = real_uop;
+    rec_load[r] = 1'b0;
+    rec_writes[r] = 1'b0;
+    rec_squashed[r] = !real_uop;
+    rec_issued[r] = 1'b0;
+    rec_done[r] = 1'b0;
+    rec_mispredicted[r] = 1'b0;
+    rec_hold[r] = 1'b0;
+    rec_dest[r] = '0;
+    rec_done_cycle[r] = 0;
+    rec_free_delay[r] = 0;
+  endtask
+
+  // a lane that the queue drops, without credit or in the shadow of a mispredict, carries no sequence number
+  task automatic send_dropped(input int lane);
+    dp_valid[lane] = 1'b1;
+    dp_dest_tag[lane] = 8'(rnd(256));
+    dp_src0_tag[lane] = 8'(rnd(CONST_TAGS));
+    dp_src1_tag[lane] = 8'(rnd(CONST_TAGS));
+    dp_src0_ready[lane] = 1'b1;
+    dp_src1_ready[lane] = 1'b1;
+    dp_payload[lane] = make_payload(-1, 1'b0, 1'b1, dp_dest_tag[lane], chance(p_bad_parity));
+  endtask
+
+  task automatic send_real(input int lane, input bit scripted);
+    int seq;
+    int r;
+    bit load;
+    bit nodest;
+    logic [7:0] dest;
+    logic [7:0] tag0;
+    logic [7:0] tag1;
+    logic rdy0;
+    logic rdy1;
+    seq = next_seq;
+    next_seq++;
+    r = rec_index(seq);
+    new_record(seq, 1'b1);
+    if (scripted) begin
+      load = script_kind[lane] == 1;
+      nodest = script_kind[lane] == 2;
+    end else begin
+      load = chance(p_load);
+      nodest = !load && chance(p_nodest);
+    end
+    if (!nodest && free_tags.size() == 0) begin
+      load = 1'b0;
+      nodest = 1'b1;
+    end
+    if (scripted) begin
+      tag0 = 8'(rnd(CONST_TAGS));
+      tag1 = 8'(rnd(CONST_TAGS));
+      // -2 names the lane before, -3 the lane two before
+      if (script_src0[lane] < -1) begin
+        tag0 = rec_dest[rec_index(group_seq[lane + script_src0[lane] + 1])];
+      end else if (script_src0[lane] >= 0) begin
+        tag0 = rec_dest[rec_index(script_src0[lane])];
+      end
+      if (script_src1[lane] < -1) begin
+        tag1 = rec_dest[rec_index(group_seq[lane + script_src1[lane] + 1])];
+      end else if (script_src1[lane] >= 0) begin
+        tag1 = rec_dest[rec_index(script_src1[lane])];
+      end
+      rdy0 = script_rdy0[lane];
+      rdy1 = script_rdy1[lane];
+      script_seq[lane] = seq;
+    end else begin
+      pick_source(lane, tag0, rdy0);
+      pick_source(lane, tag1, rdy1);
+    end
+    dest = nodest ? 8'(rnd(256)) : free_tags.pop_front();
+    rec_load[r] = load;
+    rec_writes[r] = !nodest;
+    rec_dest[r] = dest;
+    rec_free_delay[r] = rnd(free_delay_max + 1);
+    if (!nodest) begin
+      writers.push_back(seq);
+      last_writer[dest] = seq;
+    end
+    dp_valid[lane] = 1'b1;
+    dp_src0_tag[lane] = tag0;
+    dp_src0_ready[lane] = rdy0;
+    dp_src1_tag[lane] = tag1;
+    dp_src1_ready[lane] = rdy1;
+    dp_dest_tag[lane] = dest;
+    dp_payload[lane] = make_payload(seq, load, nodest, dest, chance(p_bad_parity));
+    group_seq[lane] = seq;
+    group_real[lane] = 1'b1;
+  endtask
+
+  task automatic rename_step();
+    logic [3:0] mask;
+    int n;
+    int credit_left;
+    int credited;
+    int nocredit;
+    bit shadow;
+    bit scripted;
+    logic [183:0] p;
+    for (int l = 0; l < lanes; l++) begin
+      dp_valid[l] = 1'b0;
+      dp_payload[l] = {rnd64(), rnd64(), rnd64()};
+      dp_src0_tag[l] = 8'(rnd(256));
+      dp_src1_tag[l] = 8'(rnd(256));
+      dp_src0_ready[l] = rnd(2) == 1;
+      dp_src1_ready[l] = rnd(2) == 1;
+      dp_dest_tag[l] = 8'(rnd(256));
+      group_real[l] = 1'b0;
+      group_seq[l] = -1;
+    end
+    credited = 0;
+    nocredit = 0;
+    if (model.known && rst_q && rename_credits != model.credits) begin
+      fail($sformatf("bench rename holds %0d credits, the reference model counts %0d", rename_credits, model.credits));
+    end
+    if (rst_q) begin
+      free_completed();
+      shadow = cycle <= rename_drop_until;
+      scripted = 1'b0;
+      mask = '0;
+      if (shadow) begin
+        if (chance(60)) begin
+          mask = 4'(rnd(16));
+        end
+      end else if (rename_force_nocredit) begin
+        mask = 4'(1 + rnd(15));
+      end else if (script_pending) begin
+        mask = script_mask;
+        scripted = 1'b1;
+        script_pending = 1'b0;
+        script_cycle = cycle;
+      end else if (rename_enable && chance(rename_rate)) begin
+        n = rename_full ? 4 : 1 + rnd(rename_max_lanes);
+        if (rename_full || rename_contiguous) begin
+          mask = 4'((1 << n) - 1);
+        end else begin
+          while ($countones(mask) < n) begin
+            mask[rnd(4)] = 1'b1;
+          end
+        end
+      end
+      credit_left = rename_credits;
+      for (int l = 0; l < lanes; l++) begin
+        if (mask[l]) begin
+          if (credit_left == 0) begin
+            if (rename_force_nocredit || chance(p_nocredit)) begin
+              send_dropped(l);
+              nocredit++;
+            end
+          end else begin
+            credit_left--;
+            credited++;
+            if (shadow || rename_force_nocredit) begin
+              send_dropped(l);
+              lanes_shadowed++;
+            end else begin
+              send_real(l, scripted);
+            end
+          end
+        end
+      end
+      // a store whose filler destination names the source of a later lane
+      for (int l = 0; l < 3; l++) begin
+        if (group_real[l] && !rec_writes[rec_index(group_seq[l])] && chance(p_filler_match)) begin
+          for (int m = 3; m > l; m--) begin
+            if (group_real[m]) begin
+              dp_dest_tag[l] = dp_src0_tag[m];
+            end
+          end
+          p = dp_payload[l];
+          p[167:160] = dp_dest_tag[l];
+          dp_payload[l] = set_parity(p, parity_bad(dp_payload[l]));
+          rec_dest[rec_index(group_seq[l])] = dp_dest_tag[l];
+          filler_matches++;
+        end
+      end
+      if (credited > 0 && nocredit > 0) begin
+        partial_groups++;
+      end
+      lanes_credited += credited;
+      lanes_nocredit += nocredit;
+      if (!shadow) begin
+        measured_dispatches += credited;
+      end
+    end
+    rename_force_nocredit = 1'b0;
+    rename_credits = rst_q ? rename_credits + int'(ref_cr_count) - credited : 0;
+  endtask
+
+  // register port master
+  task automatic random_request(output bit write, output logic [7:0] addr, output logic [31:0] data);
+    int op;
+    logic [7:0] h;
+    int occ;
+    write = chance(40);
+    data = 32'(rnd64());
+    op = rnd(16);
+    if (chance(p_reg_errors)) begin
+      op = 7 + rnd(3);
+      write = chance(50);
+    end
+    h = model.head;
+    occ = int'(8'(model.tail - model.head));
+    case (op)
+      0: addr = 8'h00;
+      1: begin
+        addr = 8'h01;
+        if (throttle_mode == 0) begin
+          write = 1'b0;
+        end else if (throttle_mode == 2) begin
+          data = '0;
+        end else begin
+          for (int b = 0; b < lanes; b++) begin
+            data[4*b +: 4] = chance(50) ? 4'd0 : 4'(1 + rnd(15));
+          end
+        end
+      end
+      2: addr = 8'h02;
+      3: begin
+        addr = 8'h03;
+        data[6:0] = chance(80) ? 7'(h + 8'(rnd(occ + 4))) : 7'(rnd(128));
+      end
+      4, 5, 6: begin
+        addr = 8'h04;
+        write = chance(10);
+      end
+      7: addr = 8'h05;
+      8: addr = 8'h06;
+      9: addr = 8'h07;
+      10: addr = 8'(8 + rnd(248));
+      11: begin
+        addr = chance(50) ? 8'h00 : (chance(50) ? 8'h02 : 8'h04);
+        write = 1'b1;
+      end
+      default: addr = 8'(rnd(8));
+    endcase
+    if (addr == 8'h01 && throttle_mode == 0) begin
+      write = 1'b0;
+    end
+  endtask
+
+  task automatic master_step();
+    bit write;
+    logic [7:0] addr;
+    logic [31:0] data;
+    if (!rst_q) begin
+      rp_req = 1'b0;
+      rp_write = rnd(2) == 1;
+      rp_addr = 8'(rnd(256));
+      rp_wdata = 32'(rnd64());
+      master_state = 0;
+      return;
+    end
+    if (master_state == 1) begin
+      if (ref_rp_ack) begin
+        responses++;
+        last_rdata = ref_rp_rdata;
+        master_state = 0;
+      end else if (cycle - master_start > 4) begin
+        fail("register port master: no acknowledge within four cycles");
+      end
+      return;
+    end
+    if (reg_queue_addr.size() > 0) begin
+      write = reg_queue_write.pop_front();
+      addr = reg_queue_addr.pop_front();
+      data = reg_queue_data.pop_front();
+    end else if (reg_enable && chance(p_reg)) begin
+      random_request(write, addr, data);
+    end else begin
+      rp_req = 1'b0;
+      rp_write = rnd(2) == 1;
+      rp_addr = 8'(rnd(256));
+      rp_wdata = 32'(rnd64());
+      return;
+    end
+    rp_req = 1'b1;
+    rp_write = write;
+    rp_addr = addr;
+    rp_wdata = data;
+    master_state = 1;
+    master_start = cycle;
+    reg_accesses++;
+  endtask
+
+  // one clock of every agent, in the middle of the cycle
+  task automatic clock_agents();
+    check_outputs();
+    if (!rst_q) begin
+      reset_agents();
+    end
+    observe_issues();
+    rst_n = rst_n_next;
+    master_step();
+    branch_step();
+    lsu_step();
+    rename_step();
+    if (!model.known || model.tail == model.head) begin
+      last_progress = cycle;
+    end
+    if (hold_queue) begin
+      last_progress = cycle;
+    end
+    if (cycle - last_progress > 1500) begin
+      fail("watchdog: no uop issued for 1500 cycles while the queue holds entries");
+    end
+    if (cycle > max_cycles) begin
+      fail($sformatf("watchdog: run passed %0d cycles", max_cycles));
+    end
+  endtask
+
+  event agents_done;
+
+  always @(negedge clk) begin
+    clock_agents();
+    -> agents_done;
+  end
+
+  // scenario code changes knobs between two agent clocks
+  task automatic tick();
+    @(agents_done);
+  endtask
+
+  task automatic wait_cycles(input int n);
+    repeat (n) tick();
+  endtask
+
+  task automatic reg_access(input bit write, input logic [7:0] addr, input logic [31:0] data,
+                            output logic [31:0] rdata);
+    int first_count;
+    first_count = responses;
+    reg_queue_write.push_back(write);
+    reg_queue_addr.push_back(addr);
+    reg_queue_data.push_back(data);
+    while (responses == first_count) begin
+      tick();
+    end
+    rdata = last_rdata;
+  endtask
+
+  task automatic expect_read(input logic [7:0] addr, input logic [31:0] expected);
+    logic [31:0] value;
+    reg_access(1'b0, addr, 32'(rnd64()), value);
+    checks++;
+    if (value !== expected) begin
+      fail($sformatf("register %h read %0h, expected %0h", addr, value, expected));
+    end
+  endtask
+
+  function automatic bit queue_idle();
+    bit idle;
+    idle = model.tail == model.head && model.dr_valid == 0 && !model.mpr_valid && dp_valid == 0 && !mp_valid;
+    for (int b = 0; b < lanes; b++) begin
+      if (model.stage_grant[b].valid || model.stage_read[b].valid || model.is_valid[b]) begin
+        idle = 1'b0;
+      end
+    end
+    return idle;
+  endfunction
+
+  task automatic release_all();
+    for (int i = 0; i < gates.size(); i++) begin
+      rec_hold[rec_index(gates[i])] = 1'b0;
+    end
+    gates.delete();
+    lsu_hold_all = 1'b0;
+  endtask
+
+  task automatic drain_queue();
+    int start;
+    rename_enable = 1'b0;
+    branch_enable = 1'b0;
+    release_all();
+    start = cycle;
+    while (!queue_idle() || master_state != 0 || cycle <= rename_drop_until) begin
+      tick();
+      if (cycle - start > 3000) begin
+        fail("drain: the queue did not empty within 3000 cycles");
+      end
+    end
+  endtask
+
+  // held loads that later uops wait on
+  task automatic make_gates(input int n);
+    script_mask = 4'((1 << n) - 1);
+    for (int l = 0; l < lanes; l++) begin
+      script_kind[l] = 1;
+      script_src0[l] = -1;
+      script_src1[l] = -1;
+      script_rdy0[l] = 1'b1;
+      script_rdy1[l] = 1'b1;
+    end
+    while (rename_credits < n) begin
+      tick();
+    end
+    script_pending = 1'b1;
+    while (script_pending) begin
+      tick();
+    end
+    for (int l = 0; l < n; l++) begin
+      rec_hold[rec_index(script_seq[l])] = 1'b1;
+      gates.push_back(script_seq[l]);
+    end
+  endtask
+
+  task automatic release_gate(input int i);
+    rec_hold[rec_index(gates[i])] = 1'b0;
+    gates.delete(i);
+  endtask
+
+  task automatic set_defaults();
+    rename_enable = 1'b0;
+    rename_rate = 100;
+    rename_max_lanes = 4;
+    rename_full = 1'b0;
+    rename_contiguous = 1'b0;
+    p_load = 20;
+    p_nodest = 15;
+    p_dep = 60;
+    p_group_dep = 30;
+    dep_window = 8;
+    rdy_mode = RDY_MIX;
+    src_mode = SRC_RANDOM;
+    p_gate_src = 0;
+    p_bad_parity = 0;
+    p_nocredit = 0;
+    rename_force_nocredit = 1'b0;
+    p_filler_match = 0;
+    p_force_ready_blocked = 0;
+    free_delay_max = 3;
+    p_reuse_fast = 0;
+    lsu_latency = 6;
+    lsu_hold_all = 1'b0;
+    branch_enable = 1'b0;
+    p_mp = 0;
+    p_mp_passed = 20;
+    p_mp_ignored = 10;
+    p_back_to_back = 30;
+    mp_request_kind = -1;
+    mp_request_dist = -1;
+    reg_enable = 1'b0;
+    p_reg = 20;
+    throttle_mode = 0;
+    p_reg_errors = 0;
+  endtask
+
+  task automatic randomize_knobs(input bit allow_nocredit);
+    rename_enable = 1'b1;
+    rename_rate = 20 + rnd(81);
+    rename_max_lanes = 1 + rnd(4);
+    rename_full = chance(15);
+    rename_contiguous = chance(30);
+    p_load = rnd(40);
+    p_nodest = rnd(30);
+    p_dep = 20 + rnd(75);
+    p_group_dep = rnd(50);
+    dep_window = 1 + rnd(16);
+    rdy_mode = rnd(3);
+    src_mode = SRC_RANDOM;
+    p_bad_parity = chance(30) ? rnd(6) : 0;
+    p_nocredit = allow_nocredit ? rnd(30) : 0;
+    p_filler_match = rnd(40);
+    p_force_ready_blocked = rnd(30);
+    free_delay_max = rnd(5);
+    p_reuse_fast = rnd(60);
+    lsu_latency = 1 + rnd(12);
+    branch_enable = 1'b1;
+    p_mp = rnd(50);
+    p_mp_passed = rnd(30);
+    p_mp_ignored = rnd(25);
+    p_back_to_back = rnd(50);
+    reg_enable = 1'b1;
+    p_reg = 10 + rnd(50);
+    throttle_mode = rnd(3);
+  endtask
+
+  // scripted single groups
+  task automatic send_script(input logic [3:0] mask);
+    script_mask = mask;
+    while (rename_credits < $countones(mask) || cycle <= rename_drop_until) begin
+      tick();
+    end
+    script_pending = 1'b1;
+    while (script_pending) begin
+      tick();
+    end
+  endtask
+
+  task automatic script_lane(input int lane, input int kind, input int src0, input bit rdy0,
+                             input int src1, input bit rdy1);
+    script_kind[lane] = kind;
+    script_src0[lane] = src0;
+    script_rdy0[lane] = rdy0;
+    script_src1[lane] = src1;
+    script_rdy1[lane] = rdy1;
+  endtask
+
+  function automatic int bank_of_seq(input int seq);
+    int found;
+    found = -1;
+    for (int b = 0; b < lanes; b++) begin
+      if (ref_is_valid[b] && int'(ref_is_payload[b][95:64]) == seq) begin
+        found = b;
+      end
+    end
+    return found;
+  endfunction
+
+  task automatic wait_issue(input int seq, output int when, output int bank);
+    int start;
+    start = cycle;
+    bank = -1;
+    while (bank < 0) begin
+      tick();
+      bank = bank_of_seq(seq);
+      if (cycle - start > 200) begin
+        fail($sformatf("uop %0d did not issue within 200 cycles", seq));
+      end
+    end
+    when = cycle;
+  endtask
+
+  task automatic fill_until(input int occupancy, input int limit);
+    int start;
+    start = cycle;
+    rename_enable = 1'b1;
+    while (int'(8'(model.tail - model.head)) < occupancy && cycle - start < limit) begin
+      tick();
+    end
+    rename_enable = 1'b0;
+    wait_cycles(3);
+  endtask
+
+  task automatic test_directed();
+    logic [31:0] value;
+    int sent;
+    int when0;
+    int when1;
+    int bank0;
+    int bank1;
+    int counts [4];
+    int expected [4];
+
+    // register map after reset
+    expect_read(8'h00, 32'h4d510180);
+    for (int a = 1; a < 8; a++) begin
+      expect_read(8'(a), 32'h0);
+    end
+    expect_read(8'h08, 32'h0);
+    expect_read(8'h80, 32'h0);
+    expect_read(8'hff, 32'h0);
+
+    // writable fields, read-only and unused addresses
+    reg_access(1'b1, 8'h01, 32'hffff4321, value);
+    if (value !== 32'h0) fail("THROTTLE write did not return the old value 0");
+    expect_read(8'h01, 32'h00004321);
+    reg_access(1'b1, 8'h03, 32'hffffff85, value);
+    expect_read(8'h03, 32'h00000005);
+    reg_access(1'b1, 8'h00, 32'hdeadbeef, value);
+    if (value !== 32'h4d510180) fail("write to ID did not return ID");
+    expect_read(8'h00, 32'h4d510180);
+    reg_access(1'b1, 8'h02, 32'hffffffff, value);
+    expect_read(8'h02, 32'h0);
+    reg_access(1'b1, 8'h44, 32'h12345678, value);
+    if (value !== 32'h0) fail("write to an unused address did not return 0");
+    reg_access(1'b1, 8'h01, 32'h0, value);
+    if (value !== 32'h4321) fail("THROTTLE write did not return the old value");
+    reg_access(1'b1, 8'h03, 32'h0, value);
+
+    // one uop on lane 2 lands in entry 0 and issues five cycles after it was sent
+    script_lane(2, 0, -1, 1'b1, -1, 1'b0);
+    send_script(4'b0100);
+    sent = script_cycle;
+    wait_issue(script_seq[2], when0, bank0);
+    checks++;
+    if (when0 != sent + 5 || bank0 != 0 || dut_is_entry[0] !== 8'h00) begin
+      fail($sformatf("single uop sent in cycle %0d issued in cycle %0d on bank %0d, expected cycle %0d on bank 0 as entry 0",
+                     sent, when0, bank0, sent + 5));
+    end
+
+    // producer and consumer in one group issue two cycles apart
+    script_lane(0, 0, -1, 1'b1, -1, 1'b1);
+    script_lane(1, 0, -2, 1'b0, -1, 1'b1);
+    send_script(4'b0011);
+    wait_issue(script_seq[0], when0, bank0);
+    bank1 = -1;
+    while (bank1 < 0) begin
+      tick();
+      bank1 = bank_of_seq(script_seq[1]);
+      if (cycle - when0 > 50) fail("consumer did not issue");
+    end
+    when1 = cycle;
+    checks++;
+    if (when1 != when0 + 2) begin
+      fail($sformatf("consumer issued %0d cycles after its producer, expected 2", when1 - when0));
+    end
+
+    // load and its consumer, and a store whose filler destination is the consumer's source
+    script_lane(0, 1, -1, 1'b1, -1, 1'b1);
+    script_lane(1, 2, -1, 1'b1, -1, 1'b1);
+    script_lane(2, 0, -2, 1'b0, -1, 1'b0);
+    script_lane(3, 0, -1, 1'b0, -1, 1'b0);
+    script_src0[2] = -3;
+    p_filler_match = 100;
+    send_script(4'b1111);
+    p_filler_match = 0;
+    wait_cycles(30);
+
+    // throttle against grants: 1, 2, 4 and 8 grant cycles in 16
+    drain_queue();
+    make_gates(1);
+    src_mode = SRC_GATE;
+    p_gate_src = 100;
+    rdy_mode = RDY_ZERO;
+    p_load = 0;
+    p_nodest = 0;
+    rename_full = 1'b1;
+    fill_until(ENTRIES, 100);
+    reg_access(1'b1, 8'h01, 32'h8421, value);
+    release_gate(0);
+    src_mode = SRC_RANDOM;
+    wait_cycles(24);
+    for (int b = 0; b < lanes; b++) begin
+      counts[b] = 0;
+    end
+    repeat (32) begin
+      tick();
+      for (int b = 0; b < lanes; b++) begin
+        counts[b] += int'(dut_is_valid[b]);
+      end
+    end
+    expected[0] = 2;
+    expected[1] = 4;
+    expected[2] = 8;
+    expected[3] = 16;
+    for (int b = 0; b < lanes; b++) begin
+      checks++;
+      if (counts[b] != expected[b]) begin
+        fail($sformatf("bank %0d issued %0d uops in 32 cycles under THROTTLE 8421, expected %0d", b, counts[b], expected[b]));
+      end
+    end
+
+    // throttle rewritten while grants go on, with entry-state reads
+    reg_enable = 1'b1;
+    p_reg = 60;
+    throttle_mode = 1;
+    wait_cycles(200);
+    reg_enable = 1'b0;
+    wait_cycles(4);
+    reg_access(1'b1, 8'h01, 32'h0, value);
+    drain_queue();
+
+    // short mixed traffic
+    randomize_knobs(1'b0);
+    wait_cycles(400);
+  endtask
+
+  task automatic test_random();
+    for (int phase = 0; phase < 7; phase++) begin
+      randomize_knobs(seed % 2 == 0);
+      if (chance(30)) begin
+        make_gates(1);
+        src_mode = SRC_GATE;
+        p_gate_src = 30 + rnd(50);
+        wait_cycles(60 + rnd(60));
+        release_gate(0);
+        src_mode = SRC_RANDOM;
+      end
+      wait_cycles(250 + rnd(200));
+    end
+  endtask
+
+  task automatic test_workload();
+    int window;
+    int issued;
+    int dispatched;
+    real issue_rate;
+    real dispatch_rate;
+    set_defaults();
+    rename_enable = 1'b1;
+    rename_full = 1'b1;
+    rename_rate = 100;
+    src_mode = SRC_DONE;
+    rdy_mode = RDY_TRUE;
+    p_dep = 70;
+    dep_window = 24;
+    p_load = 15;
+    p_nodest = 15;
+    lsu_latency = 4;
+    free_delay_max = 2;
+    reg_enable = 1'b1;
+    p_reg = 30;
+    throttle_mode = 0;
+    wait_cycles(100);
+    window = 2000;
+    issued = 0;
+    measured_dispatches = 0;
+    repeat (window) begin
+      tick();
+      issued += $countones(dut_is_valid);
+    end
+    dispatched = int'(measured_dispatches);
+    issue_rate = real'(issued) / real'(window);
+    dispatch_rate = real'(dispatched) / real'(window);
+    $display("FIGURE issue_per_cycle %0.2f", issue_rate);
+    $display("FIGURE dispatch_per_cycle %0.2f", dispatch_rate);
+    $display("FIGURE cycles %0d", window);
+    if (issued < 4 * window || dispatched < 4 * window) begin
+      fail($sformatf("sustained workload below four a cycle: %0d issues and %0d dispatches in %0d cycles",
+                     issued, dispatched, window));
+    end
+  endtask
+
+  task automatic test_wakeup();
+    set_defaults();
+    rename_enable = 1'b1;
+    rdy_mode = RDY_ZERO;
+    p_dep = 85;
+    p_group_dep = 40;
+    p_load = 25;
+    p_nodest = 20;
+    p_filler_match = 80;
+    free_delay_max = 0;
+    p_reuse_fast = 80;
+    reg_enable = 1'b1;
+    p_reg = 60;
+    for (int phase = 0; phase < 8; phase++) begin
+      rename_rate = 25 * (1 + phase % 4);
+      dep_window = 1 << (phase % 4);
+      lsu_latency = 1 + phase % 5;
+      rename_contiguous = phase % 2 == 1;
+      wait_cycles(300);
+    end
+  endtask
+
+  task automatic wrap_round(input int target);
+    int k;
+    drain_queue();
+    k = (target - int'(model.head[1:0]) - 2 + 8) % 4;
+    if (k > 0) begin
+      for (int l = 0; l < lanes; l++) begin
+        script_lane(l, 0, -1, 1'b1, -1, 1'b1);
+      end
+      send_script(4'((1 << k) - 1));
+      drain_queue();
+    end
+    make_gates(2);
+    while (!queue_idle()) begin
+      tick();
+    end
+    if (int'(model.head[1:0]) != target) begin
+      fail($sformatf("bench: head %h is not in bank %0d", model.head, target));
+    end
+    src_mode = SRC_GATE;
+    p_gate_src = 80;
+    rdy_mode = RDY_ZERO;
+    p_load = 10;
+    p_nodest = 10;
+    p_dep = 30;
+    rename_full = 1'b1;
+    rename_rate = 100;
+    fill_until(ENTRIES, 100);
+    if (int'(8'(model.tail - model.head)) != ENTRIES) begin
+      fail("bench: the queue did not fill");
+    end
+    wait_cycles(2);
+    release_gate(0);
+    rename_enable = 1'b1;
+    rename_rate = 70;
+    wait_cycles(40);
+    release_gate(0);
+    wait_cycles(30);
+    rename_enable = 1'b0;
+    src_mode = SRC_RANDOM;
+  endtask
+
+  task automatic test_full_wrap();
+    int banks [8];
+    banks = '{1, 2, 3, 1, 2, 3, 0, 2};
+    set_defaults();
+    reg_enable = 1'b1;
+    p_reg = 20;
+    for (int i = 0; i < 8; i++) begin
+      wrap_round(banks[i]);
+    end
+  endtask
+
+  // a full queue whose older half waits on a held load and whose younger half is ready
+  task automatic peel_fill();
+    int old_gate;
+    int young_gate;
+    drain_queue();
+    make_gates(2);
+    old_gate = gates[0];
+    young_gate = gates[1];
+    src_mode = SRC_GATE;
+    p_gate_src = 100;
+    rdy_mode = RDY_ZERO;
+    p_load = 15;
+    p_nodest = 15;
+    rename_full = 1'b1;
+    rename_rate = 100;
+    gates.delete();
+    gates.push_back(old_gate);
+    fill_until(ENTRIES / 2, 60);
+    gates.delete();
+    gates.push_back(young_gate);
+    fill_until(ENTRIES, 60);
+    gates.delete();
+    gates.push_back(old_gate);
+    rec_hold[rec_index(young_gate)] = 1'b0;
+    wait_cycles(3);
+  endtask
+
+  task automatic test_mispredict();
+    int old_gate;
+    int young_gate;
+    int fill;
+    int sweep;
+    int kind;
+    int want;
+    int occ;
+    int bursts;
+    int step;
+    logic [7:0] position;
+    sweep = 0;
+    set_defaults();
+    reg_enable = 1'b1;
+    p_reg = 20;
+    for (int round = 0; round < 32; round++) begin
+      drain_queue();
+      make_gates(2);
+      old_gate = gates[0];
+      young_gate = gates[1];
+      fill = (round % 3 == 0) ? ENTRIES - 2 : 8 + rnd(100);
+      src_mode = SRC_GATE;
+      p_gate_src = 70;
+      rdy_mode = RDY_ZERO;
+      p_load = 15;
+      p_nodest = 15;
+      p_dep = 30;
+      rename_full = 1'b1;
+      rename_rate = 100;
+      gates.delete();
+      gates.push_back(old_gate);
+      fill_until(fill / 2, 60);
+      gates.delete();
+      gates.push_back(young_gate);
+      fill_until(fill, 60);
+      gates.delete();
+      gates.push_back(old_gate);
+
+      // the younger half becomes ready in every bank
+      rec_hold[rec_index(young_gate)] = 1'b0;
+      wait_cycles(2 + rnd(6));
+      rename_enable = 1'b1;
+      rename_full = 1'b0;
+      rename_rate = 50;
+      src_mode = SRC_RANDOM;
+      bursts = 1 + rnd(6);
+      for (int k = 0; k < bursts; k++) begin
+        occ = int'(8'(model.tail - model.head));
+        case (sweep % 10)
+          6: begin
+            kind = MP_PASSED;
+            want = -1;
+          end
+          7: begin
+            kind = MP_IGNORED;
+            want = (sweep / 10) % 3;
+          end
+          default: begin
+            kind = MP_INQUEUE;
+            want = (sweep % 2 == 0) ? sweep / 2 : occ - 1 - (sweep / 2) % (occ > 0 ? occ : 1);
+          end
+        endcase
+        if (kind == MP_IGNORED) begin
+          rename_enable = 1'b0;
+          wait_cycles(4);
+          rename_enable = 1'b1;
+        end
+        mp_request_kind = kind;
+        mp_request_dist = want;
+        tick();
+        if (sweep % 10 == 8 || sweep % 10 == 3) begin
+          mp_request_kind = chance(30) ? MP_PASSED : MP_INQUEUE;
+          mp_request_dist = -1;
+          tick();
+        end
+        sweep++;
+        wait_cycles(rnd(5));
+      end
+      rename_enable = 1'b0;
+      rec_hold[rec_index(old_gate)] = 1'b0;
+      gates.delete();
+      wait_cycles(10);
+    end
+
+    // back-to-back mispredicts that peel a full queue from the tail, first one entry at a time for every
+    // distance from the head, then with growing steps for every distance from the tail
+    step = 0;
+    for (int pass = 0; pass == 0 || step < ENTRIES; pass++) begin
+      peel_fill();
+      position = model.tail - 8'd2;
+      if (pass == 0) begin
+        while (position != model.head - 8'd1 && int'(8'(position - model.head)) < ENTRIES) begin
+          mp_request_kind = MP_ENTRY;
+          mp_request_dist = int'(position);
+          tick();
+          position = position - 8'd1;
+        end
+      end else begin
+        position = model.tail - 8'd1 - 8'(step);
+        while (step < ENTRIES && int'(8'(position - model.head)) < ENTRIES) begin
+          mp_request_kind = MP_ENTRY;
+          mp_request_dist = int'(position);
+          tick();
+          step++;
+          position = position - 8'(step);
+        end
+      end
+      wait_cycles(4);
+      release_all();
+      wait_cycles(4);
+    end
+
+    // mispredicts in random traffic
+    randomize_knobs(1'b0);
+    p_mp = 80;
+    p_back_to_back = 50;
+    wait_cycles(800);
+  endtask
+
+  task automatic test_errors();
+    logic [31:0] value;
+    int left;
+
+    // parity errors sent from rename
+    randomize_knobs(1'b0);
+    p_bad_parity = 50;
+    rename_rate = 50 + rnd(51);
+    p_mp = 10;
+    reg_enable = 1'b1;
+    p_reg = 70;
+    p_reg_errors = 70;
+    throttle_mode = 0;
+    wait_cycles(700);
+    drain_queue();
+    reg_access(1'b0, 8'h06, 32'h0, value);
+    reg_access(1'b1, 8'h06, 32'h0, value);
+    reg_access(1'b1, 8'h05, 32'h3, value);
+    expect_read(8'h05, 32'h0);
+    expect_read(8'h06, 32'h0);
+
+    // a group larger than the credits, then lanes without credit against a full queue
+    p_bad_parity = 5;
+    make_gates(1);
+    src_mode = SRC_GATE;
+    p_gate_src = 100;
+    rdy_mode = RDY_ZERO;
+    rename_full = 1'b0;
+    rename_max_lanes = 1;
+    rename_rate = 100;
+    branch_enable = 1'b0;
+    left = 1 + rnd(3);
+    rename_enable = 1'b1;
+    while (rename_credits > left) begin
+      tick();
+    end
+    rename_full = 1'b1;
+    p_nocredit = 100;
+    tick();
+    rename_full = 1'b0;
+    rename_max_lanes = 4;
+    rename_rate = 70;
+    wait_cycles(150);
+    reg_enable = 1'b0;
+    wait_cycles(4);
+    reg_access(1'b1, 8'h01, 32'h8421, value);
+    reg_enable = 1'b1;
+    release_gate(0);
+    src_mode = SRC_RANDOM;
+    rename_full = 1'b1;
+    wait_cycles(200);
+    reg_enable = 1'b0;
+    wait_cycles(4);
+    reg_access(1'b1, 8'h01, 32'h0, value);
+    reg_enable = 1'b1;
+    p_nocredit = 0;
+    drain_queue();
+    reg_access(1'b1, 8'h07, 32'h0, value);
+    reg_access(1'b1, 8'h05, 32'h2, value);
+    expect_read(8'h07, 32'h0);
+  endtask
+
+  // both error counts up to their limit of ffff
+  task automatic test_saturate();
+    max_cycles = 40000;
+    set_defaults();
+    make_gates(1);
+    src_mode = SRC_GATE;
+    p_gate_src = 100;
+    rdy_mode = RDY_ZERO;
+    rename_full = 1'b1;
+    fill_until(ENTRIES, 100);
+    hold_queue = 1'b1;
+    p_nocredit = 100;
+    rename_enable = 1'b1;
+    wait_cycles(16400);
+    rename_enable = 1'b0;
+    hold_queue = 1'b0;
+    expect_read(8'h07, 32'h0000ffff);
+    p_nocredit = 0;
+    drain_queue();
+
+    src_mode = SRC_DONE;
+    rdy_mode = RDY_TRUE;
+    p_bad_parity = 100;
+    p_load = 0;
+    rename_enable = 1'b1;
+    rename_rate = 100;
+    wait_cycles(16400);
+    expect_read(8'h06, 32'h0000ffff);
+    expect_read(8'h05, 32'h00000003);
+  endtask
+
+  task automatic reset_pulse(input int low_cycles, input bit request_first);
+    logic [31:0] value;
+    int nocredit_before;
+    int lanes;
+    int first;
+    bit enable;
+    p_bad_parity = 0;
+    p_nocredit = 0;
+    rst_n_next = 1'b0;
+    tick();
+    repeat (low_cycles - 1) tick();
+    rst_n_next = 1'b1;
+    tick();
+
+    // first cycle after the internal reset: a lane without credit and a register request
+    rename_force_nocredit = 1'b1;
+    nocredit_before = int'(lanes_nocredit);
+    reg_queue_write.push_back(!request_first);
+    reg_queue_addr.push_back(request_first ? 8'h00 : 8'h01);
+    reg_queue_data.push_back(32'h00003210);
+    tick();
+    first = cycle;
+    lanes = int'(lanes_nocredit) - nocredit_before;
+    checks++;
+    if (dut_cr_count !== 8'(ENTRIES)) begin
+      fail($sformatf("cr_count in the first cycle after reset is %0d, expected %0d", dut_cr_count, ENTRIES));
+    end
+    if (lanes == 0 || master_start != first) begin
+      fail("bench: no lane or request in the first cycle after reset");
+    end
+    tick();
+    tick();
+    checks++;
+    if (dut_rp_ack !== 1'b1) begin
+      fail("register request of the first cycle after reset not acknowledged two cycles later");
+    end
+    if (request_first && dut_rp_rdata !== 32'h4d510180) begin
+      fail("ID read in the first cycle after reset returned a wrong value");
+    end
+    enable = reg_enable;
+    reg_enable = 1'b0;
+    expect_read(8'h07, 32'(lanes));
+    expect_read(8'h05, 32'h2);
+    if (!request_first) begin
+      expect_read(8'h01, 32'h3210);
+    end
+    reg_access(1'b1, 8'h05, 32'h3, value);
+    reg_access(1'b1, 8'h07, 32'h0, value);
+    reg_enable = enable;
+    resets_done++;
+  endtask
+
+  task automatic test_reset();
+    int lengths [6];
+    lengths = '{1, 2, 3, 1, 5, 2};
+    for (int i = 0; i < 6; i++) begin
+      randomize_knobs(1'b0);
+      p_reg = 40;
+      throttle_mode = 2;
+      wait_cycles(150 + rnd(250));
+      reset_pulse(lengths[i], i % 2 == 0);
+    end
+    randomize_knobs(1'b0);
+    wait_cycles(300);
+  endtask
+
+  task automatic require(input bit condition, input string text);
+    if (!condition) begin
+      fail($sformatf("run did not reach its purpose: %s", text));
+    end
+  endtask
+
+  initial begin
+    lanes = 4;
+    cycle = 0;
+    checks = 0;
+    last_progress = 0;
+    resets_done = 0;
+    lanes_credited = 0;
+    lanes_nocredit = 0;
+    lanes_shadowed = 0;
+    issues_seen = 0;
+    loads_returned = 0;
+    measured_dispatches = 0;
+    partial_groups = 0;
+    filler_matches = 0;
+    next_seq = 0;
+    hold_queue = 1'b0;
+    rename_credits = 0;
+    last_mp_cycle = -100;
+    last_mp_active = 1'b0;
+    last_mp_seq = -1;
+    mispredicts_sent = 0;
+    mispredicts_ignored_sent = 0;
+    break_branch_done = 1'b0;
+    master_state = 0;
+    master_start = 0;
+    responses = 0;
+    last_rdata = '0;
+    reg_accesses = 0;
+    script_pending = 1'b0;
+    script_mask = '0;
+    script_cycle = 0;
+    for (int l = 0; l < lanes; l++) begin
+      script_lane(l, 0, -1, 1'b1, -1, 1'b1);
+      script_seq[l] = -1;
+      group_seq[l] = -1;
+      group_real[l] = 1'b0;
+    end
+    for (int r = 0; r < RECORDS; r++) begin
+      rec_seq[r] = -1;
+      rec_real[r] = 1'b0;
+      rec_load[r] = 1'b0;
+      rec_writes[r] = 1'b0;
+      rec_squashed[r] = 1'b1;
+      rec_issued[r] = 1'b0;
+      rec_done[r] = 1'b0;
+        rec_mispredicted[r] = 1'b0;
+      rec_hold[r] = 1'b0;
+      rec_dest[r] = '0;
+      rec_done_cycle[r] = 0;
+      rec_free_delay[r] = 0;
+    end
+    set_defaults();
+    reset_agents();
+
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "directed";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    if (!$value$plusargs("break=%s", break_mode)) begin
+      break_mode = "";
+    end
+    rng_state = 64'h9e3779b97f4a7c15 ^ (64'(seed) * 64'hbf58476d1ce4e5b9);
+    for (int i = 0; i < test_name.len(); i++) begin
+      rng_state = (rng_state ^ 64'(test_name[i])) * 64'h100000001b3;
+    end
+    if (rng_state == 0) begin
+      rng_state = 1;
+    end
+    max_cycles = 12000;
+
+    rst_n = 1'b0;
+    rst_n_next = 1'b0;
+    rst_q = 1'b0;
+    dp_valid = '0;
+    dp_payload = '0;
+    dp_src0_tag = '0;
+    dp_src0_ready = '0;
+    dp_src1_tag = '0;
+    dp_src1_ready = '0;
+    dp_dest_tag = '0;
+    ld_valid = '0;
+    ld_tag = '0;
+    mp_valid = 1'b0;
+    mp_entry = '0;
+    rp_req = 1'b0;
+    rp_write = 1'b0;
+    rp_addr = '0;
+    rp_wdata = '0;
+    scan_en = 1'b0;
+    scan_in = '0;
+
+    wait_cycles(4);
+    rst_n_next = 1'b1;
+    wait_cycles(3);
+    if (!model.known) begin
+      fail("reference model left no reset");
+    end
+
+    case (test_name)
+      "directed": test_directed();
+      "random": begin
+        if (break_mode != "") begin
+          max_cycles = 40000;
+          while (cycle < 30000) begin
+            test_random();
+          end
+        end else begin
+          test_random();
+        end
+      end
+      "workload": test_workload();
+      "full_wrap": test_full_wrap();
+      "wakeup": test_wakeup();
+      "reset": test_reset();
+      "mispredict": test_mispredict();
+      "errors": test_errors();
+      "saturate": test_saturate();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    drain_queue();
+    wait_cycles(4);
+
+    case (test_name)
+      "wakeup": begin
+        for (int k = 0; k < 6; k++) begin
+          require(model.stat_write_after_bcast[k] > 0, $sformatf("no source written %0d cycles after its broadcast", k));
+        end
+        require(model.stat_entry_wakeups > 0, "no source woken in its entry");
+        require(model.stat_group_block > 0, "no source named an older lane of its group");
+        require(model.stat_clear_beats_bcast > 0, "no ready-table clear met a broadcast of its tag");
+        require(filler_matches > 0, "no store filler destination matched a later source");
+      end
+      "full_wrap": begin
+        require(model.stat_full_low_bank_grants >= 16, "too few grants below the head's bank with a full queue");
+        $display("SUMMARY grants in banks below the head's bank with a full queue: %0d", model.stat_full_low_bank_grants);
+      end
+      "mispredict": begin
+        require(model.stat_mispredicts >= 60, "fewer than 60 mispredicts");
+        require(model.stat_passed > 0, "no mispredict of a passed branch");
+        require(model.stat_ignored > 0, "no mispredict at or beyond the tail");
+        require(model.stat_back_to_back > 0, "no back-to-back mispredicts");
+        require(model.stat_cancel_issue > 0 && model.stat_cancel_bcast > 0, "no younger grant cancelled");
+        require(model.stat_mp_lane_drops > 0, "no lane dropped by a mispredict");
+        require($countones(model.seen_head_distance) == ENTRIES, "a distance from the head was not mispredicted");
+        require($countones(model.seen_tail_distance) == ENTRIES, "a distance from the tail was not mispredicted");
+      end
+      "errors": begin
+        require(model.stat_parity_errors > 0 && model.stat_proto_errors > 0, "no parity or protocol error");
+        require(model.stat_clear_parity_with_error > 0, "no parity clear in the cycle of a parity error");
+        require(model.stat_clear_proto_with_error > 0, "no protocol clear in the cycle of a protocol error");
+        require(partial_groups > 0, "no group larger than the credits");
+      end
+      "reset": begin
+        require(resets_done == 6, "fewer than six resets");
+      end
+      default: ;
+    endcase
+    $display("SUMMARY sources written 0 to 5 cycles after their broadcast: %0d %0d %0d %0d %0d %0d, woken in the entry: %0d",
+             model.stat_write_after_bcast[0], model.stat_write_after_bcast[1], model.stat_write_after_bcast[2],
+             model.stat_write_after_bcast[3], model.stat_write_after_bcast[4], model.stat_write_after_bcast[5],
+             model.stat_entry_wakeups);
+    $display("SUMMARY mispredict distances seen: %0d from the head, %0d from the tail",
+             $countones(model.seen_head_distance), $countones(model.seen_tail_distance));
+    print_summary();
+    $display("BENCH PASS");
+    $finish;
+  end
+
+  initial begin
+    wait (max_cycles > 0);
+    #(period_ns * 50000.0);
+    fail("watchdog: simulated time limit reached");
+  end
+
+endmodule
