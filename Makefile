@@ -7,6 +7,8 @@ include tools/tools.mk
 include flow/flow.mk
 include tools/backend.mk
 include flow/backend.mk
+include tools/views.mk
+include flow/views.mk
 
 .PHONY: all bench function early ci signoff signoff-timing views
 

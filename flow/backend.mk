@@ -78,11 +78,9 @@ scan-shift: $(BUILD_DIR)/final.def $(BUILD_DIR)/sim/cells.v
 	$(call run_sim,-f $(BUILD_DIR)/sim/scan/scan_tb.f,scan_tb,$(BUILD_DIR)/sim/scan.log)
 
 # The RTL takes the cell models for its clock gate. The synthesized netlist runs too once it exists.
-reset-x: $(BUILD_DIR)/sim/cells.v
-	$(call run_sim,$(BUILD_DIR)/sim/cells.v $(DESIGN_FILES) scripts/reset_x_tb.sv,reset_x_tb,$(BUILD_DIR)/sim/reset_x_rtl.log)
-	if [ -f $(BUILD_DIR)/synth.v ]; then \
-	    $(call run_sim,$(BUILD_DIR)/sim/cells.v models/fakeregfile_32x46.v $(BUILD_DIR)/synth.v scripts/reset_x_tb.sv,reset_x_tb,$(BUILD_DIR)/sim/reset_x_synth.log); \
-	fi
+reset-x: $(BUILD_DIR)/sim/cells.v $(BUILD_DIR)/synth.v
+	$(call run_sim,$(BUILD_DIR)/sim/cells.v models/fakeregfile_32x46.v $(DESIGN_FILES) scripts/reset_x_tb.sv,reset_x_tb,$(BUILD_DIR)/sim/reset_x_rtl.log)
+	$(call run_sim,$(BUILD_DIR)/sim/cells.v models/fakeregfile_32x46.v $(BUILD_DIR)/synth.v scripts/reset_x_tb.sv,reset_x_tb,$(BUILD_DIR)/sim/reset_x_synth.log)
 
 # each check once on an input that must fail it, and the scan check also on one that must pass
 check-cases: $(BUILD_DIR)/sim/cells.v $(BUILD_DIR)/4_place.def

@@ -9,7 +9,7 @@ export PLATFORM_DIR BUILD_DIR SDC_FILE
 
 DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 ifeq ($(strip $(DESIGN_FILES)),)
-DESIGN_FILES := $(wildcard rtl/*.sv) $(wildcard models/*.v)
+$(error design.json gives no RTL files)
 endif
 
 FLOW_SETUP := flow/setup.tcl

@@ -11,12 +11,16 @@ design = "motala_iq" if len(sys.argv) < 2 else sys.argv[1]
 allow_empty = re.compile(r"fakeregfile_.*")
 
 # reader settings from the kit's technology file
-# The technology file names its LEF relative to the DEF, so the path is given in full here; without
-# it the vias are lost with a warning only.
+# The technology file names its LEF relative to the DEF, so the paths are given in full here; without
+# the technology LEF the vias are lost, and without the cell LEFs every flipped row is mirrored about
+# the wrong axis, both with warnings only.
 technology = db.Technology()
 technology.load(os.path.join(platform, "KLayout", "asap7.lyt"))
 options = technology.load_layout_options
-options.lefdef_config.lef_files = [os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")]
+lef_dir = os.path.join(platform, "lef")
+options.lefdef_config.lef_files = [os.path.join(lef_dir, "asap7_tech_1x_201209.lef")] + [
+    os.path.join(lef_dir, f"asap7sc7p5t_28_{flavour}_1x_220121a.lef") for flavour in ("L", "SL", "R")
+] + [os.path.join(lef_dir, "fakeregfile_32x46.lef")]
 
 layout = db.Layout()
 layout.read(os.path.join(build, "final.def"), options)

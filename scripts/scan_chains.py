@@ -62,9 +62,9 @@ for chain in range(arguments.chains):
             flops.append(name)
             inversions += 1
             net = pins.get("SI", "")
-        elif cell.startswith(("BUF", "HB")):
+        elif cell.startswith(("BUF", "HB", "CKBUF")):
             net = pins.get("A", "")
-        elif cell.startswith("INV"):
+        elif cell.startswith(("INV", "CKINV")):
             inversions += 1
             net = pins.get("A", "")
         else:

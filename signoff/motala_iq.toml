@@ -1,4 +1,4 @@
-include = "signoff/motala_iq.limits.toml"
+include = ["signoff/motala_iq.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 3
 
@@ -25,3 +25,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["rp_wdata[16]", "rp_wdata[17]", "rp_wdata[18]", "rp_wdata[19]", "rp_wdata[20]", "rp_wdata[21]",
+         "rp_wdata[22]", "rp_wdata[23]", "rp_wdata[24]", "rp_wdata[25]", "rp_wdata[26]", "rp_wdata[27]",
+         "rp_wdata[28]", "rp_wdata[29]", "rp_wdata[30]", "rp_wdata[31]"]
+reason = "no writable register field lies above bit 15, while the register port carries 32 bits"
