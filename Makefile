@@ -20,7 +20,7 @@ bench:
 
 # sign-off's function checks on the sources alone
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # constraints and taps on the placed design
 early: $(BUILD_DIR)/4_place.def

@@ -1,0 +1,14 @@
+Runs
+====
+
+Each row is one run of the flow or of the sign-off command on the full design at 128 entries. Slacks are at SS in functional mode unless marked, in ps. Hold is the worst of SS and FF. Overflow counts gcell edges over capacity after global route. Area is the standard-cell area in um2. A record under ``runs/`` gives the paths, causes and fixes of each run that decided something.
+
+=================== ============================== ============ ====== ======= ========== ======= ======== ====================
+Run                 Stage reached                  WNS          TNS    Hold    Overflow   DRC     Area     Record
+=================== ============================== ============ ====== ======= ========== ======= ======== ====================
+place-1             detailed placement, ideal clk  +41.9        0      +4.7    n/a        n/a     5,699    ``place_first.rst``
+backend-1           routed, own reports            +56.7        0      +14.8   1          0       8,765    ``backend_first.rst``
+signoff-1           whole sign-off                 +73.5        0      +11.3   1          117,797 7,037    ``signoff_first.rst``
+=================== ============================== ============ ====== ======= ========== ======= ======== ====================
+
+The area of place-1 is that of the synthesized netlist. Those of the later runs are the placed standard cells less taps and fillers, as the flow and the sign-off command count them.
