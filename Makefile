@@ -3,12 +3,12 @@
 SHELL := /bin/bash
 SIGNOFF_CONFIG := signoff/motala_iq.toml
 
-include tools/tools.mk
 include flow/flow.mk
-include tools/backend.mk
 include flow/backend.mk
-include tools/views.mk
 include flow/views.mk
+include tools/tools.mk
+include tools/backend.mk
+include tools/views.mk
 
 .PHONY: all bench function early ci signoff signoff-timing views
 

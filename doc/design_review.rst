@@ -18,76 +18,76 @@ The plan of Motala-IQ was reviewed against the requirements before design work b
      - high
      - A bank below the head's bank starts one row later, at row ``hr + 1`` modulo ``ENTRIES/4``.
      - ``test=full_wrap``
-     - not run yet
+     - passed in run signoff-1
    * - R2
      - A consumer dispatched after its producer's broadcast, with rename's ready bit still 0, compared only with later broadcasts and did not wake, so the head stopped at it for good.
      - high
      - A 256-bit ready table in the dispatch stage, set by broadcasts and at reset, cleared by the dispatch of a writer, and ORed into the lane's ready bits with the same-group mask. Loads and uops without a destination do not broadcast at grant, and the planned wakeup output was dropped.
      - ``test=wakeup``
-     - not run yet
+     - passed in run signoff-1
    * - R3
      - With a reset synchronizer inside the queue, rename left reset a cycle later and missed the single return of all credits. A reset of the queue alone left rename with more credits than entries.
      - high
      - ``rst_n`` is the synchronous reset of the core, shared with rename and registered once inside. All credits return in the first cycle after the internal reset, and a reset always takes rename with it.
      - ``test=reset``
-     - not run yet
+     - passed in run signoff-1
    * - R4
      - A younger uop granted in cycle 1 of a mispredict, while its entry was still valid, was broadcast and issued, and its macro row was read at the edge where a refill wrote it.
      - high
      - The mispredict is held for cycles 1 and 2, and younger grants are cancelled in the grant register before broadcast, macro read and issue.
      - ``test=mispredict``, with the assertion that no macro row is read and written at the same edge
-     - not run yet
+     - passed in run signoff-1, with the RTL assertion on
    * - R5
      - The macros take 97 um of the 153 um width and leave about 7 um for each of the eight pin channels, too narrow for rows with taps, so the delay cells planned beside the macro pins had no legal place.
      - high
      - The channels carry routing only, under a placement blockage, and the delay cells and buffers sit in full rows at the channel mouths.
      - placement and tap checks of ``signoff run --early``, and the project's floorplan check
-     - not run yet
+     - passed in runs place-1 (early run and floorplan check) and signoff-1 (placement)
    * - R6
      - A clock gate driving a whole register of about 210 flops needed a buffer level below it, so gated flops arrived 30 to 60 ps after free ones, or the free ones had to be padded past the insertion limit.
      - high
-     - Each gate is the last tree stage and drives at most 27 flops (24 for an entry), and the gated nets are listed to the tree builder. The budget is 100 ps of trunk and 220 ps below it, 320 ps in all, with 65 ps of skew.
+     - Each gate drives at most 27 flops (26 for an entry). The plan made each gate the last tree stage with its gated net listed to the tree builder, but the builder then left the gated flops about 80 ps behind the free ones, so the tree is built from the clock through the gates, with buffers below them, and balances both kinds. Routed, insertion is 297 ps and skew 40 ps at SS.
      - the project's clock report after the tree and after routing, and the ``clocks`` and ``slack`` checks of ``signoff``
-     - not run yet
+     - met in runs backend-1 and signoff-1, with the changed fix
    * - R7
      - Fed at all M9 shapes, the IR check read under 1% and hid the drop in M8 and M9. Fed at bump sites on a 50 um pitch, the plain grid would drop 3 to 6% at this power density.
      - medium
      - The check is fed at the assumed bump sites, each rail on a 40 um array as stated in the integration notes, and the grid gains M7 straps, wide M8 and M9 straps and a denser mesh over the macro row.
      - the ``ir`` check of ``signoff`` fed at the bump sites, with the drop map of each rail in the run record
-     - not run yet
+     - failed in run signoff-1 (17.1% on VDD, 35.0% on VSS), open
    * - S1
      - With a full queue that had wrapped, a mispredict naming an entry the head had passed matched both the passed rule and the beyond-the-tail rule, and a raw identifier compare in the grant stage took a younger refilled uop for older and let it issue.
      - high
      - Fixed in the specification. Age is the distance from the head modulo 2 * ``ENTRIES``, in the grant and issue stages too, and a passed branch is tested before the tail.
      - ``test=mispredict``
-     - not run yet
+     - passed in run signoff-1
    * - S2
      - A late mispredict of a branch that an earlier mispredict had squashed named an entry since refilled with correct-path uops, and invalidated them, so the core hung.
      - high
      - Fixed as a contract of the branch unit: no squashed branch, each branch once, and before the head has moved more than ``ENTRIES`` entries past it. The testbench asserts it.
      - the contract assertions of ``test=mispredict``
-     - not run yet
+     - passed in run signoff-1, and the assertion seen to fire on a broken stimulus
    * - S3
      - A store in an older lane carried a filler destination tag equal to a source of a younger lane in the same group. The source was written not ready, and since the store does not broadcast, the younger uop waited for ever.
      - high
      - Fixed. The same-group rule applies only to a valid older lane that writes a register, as the ready-table clear does.
      - ``test=wakeup``, including a store with a filler destination tag
-     - not run yet
+     - passed in run signoff-1
    * - S4
      - A squashed load returned its tag after rename had sent a new writer of that tag, and the broadcast woke the new writer's consumer early. The load bus carries only a tag, so the queue cannot tell the two apart.
      - high
      - Fixed as a contract of the load-store unit, which does not return a squashed load's tag in or after the cycle in which rename sends a new writer of it. The testbench asserts it.
      - ``test=random`` with the assertion of the load-store unit
-     - not run yet
+     - passed in run signoff-1, and the assertion seen to fire on a broken stimulus
    * - S5
      - A rename that registers the mispredict sends one more wrong-path group in cycle 1, which the queue, dropping only the lanes of cycle 0, wrote at the new tail as correct path.
      - high
      - Fixed. Lanes of cycles 0 and 1 are dropped with their credits returned, and rename sends correct-path lanes from cycle 2.
      - ``test=mispredict`` with lanes in cycles 0 and 1 dropped
-     - not run yet
+     - passed in run signoff-1
    * - S6
      - Timed from the clock pin, the dispatch inputs lacked about 300 ps of hold each, some 7,600 delay cells. Timed against an assumed outside latency instead, the block signed off while a neighbour with a shorter tree could fail hold in silicon.
      - high
      - Settled in the integration notes. Port budgets count from the mean clock arrival at the block's registers, the core delivers ``clk`` early by the block's insertion delay, and the neighbours' paths carry the core's skew as hold margin.
      - the latency contract of the integration notes, and the port timing of ``signoff``
-     - not run yet
+     - passed in run signoff-1 (port timing in both modes at SS and FF)

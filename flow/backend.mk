@@ -83,17 +83,25 @@ reset-x: $(BUILD_DIR)/sim/cells.v $(BUILD_DIR)/synth.v
 	$(call run_sim,$(BUILD_DIR)/sim/cells.v models/fakeregfile_32x46.v $(BUILD_DIR)/synth.v scripts/reset_x_tb.sv,reset_x_tb,$(BUILD_DIR)/sim/reset_x_synth.log)
 
 # each check once on an input that must fail it, and the scan check also on one that must pass
-check-cases: $(BUILD_DIR)/sim/cells.v $(BUILD_DIR)/4_place.def
+check-cases: $(BUILD_DIR)/sim/cells.v $(BUILD_DIR)/4_place.def equivalence-case
 	mkdir -p $(BUILD_DIR)/cases
-	! python3 scripts/check_hold_share.py --def tests/cases/cell_shares_over.def --platform $(PLATFORM_DIR) \
-	    tests/cases/empty_hold_list.txt
-	! python3 scripts/check_slvt_share.py --def tests/cases/cell_shares_over.def --platform $(PLATFORM_DIR)
-	! ( CLOCK_DB=$(BUILD_DIR)/4_place.odb CLOCK_STAGE=tree CLOCK_REPORT=$(BUILD_DIR)/cases/clock_untreed.txt \
-	    $(call run_layout_check,scripts/clock_report.tcl,$(BUILD_DIR)/cases/clock_untreed.log) )
+	python3 scripts/check_hold_share.py --def tests/cases/cell_shares_over.def --platform $(PLATFORM_DIR) \
+	    tests/cases/empty_hold_list.txt > $(BUILD_DIR)/cases/hold_share.out 2>&1; \
+	    scripts/expect_fail.sh $(BUILD_DIR)/cases/hold_share.out $$?
+	python3 scripts/check_slvt_share.py --def tests/cases/cell_shares_over.def --platform $(PLATFORM_DIR) \
+	    > $(BUILD_DIR)/cases/slvt_share.out 2>&1; scripts/expect_fail.sh $(BUILD_DIR)/cases/slvt_share.out $$?
+	( CLOCK_DB=$(BUILD_DIR)/4_place.odb CLOCK_STAGE=tree CLOCK_REPORT=$(BUILD_DIR)/cases/clock_untreed.txt \
+	    $(call run_layout_check,scripts/clock_report.tcl,$(BUILD_DIR)/cases/clock_untreed.log) ) \
+	    > $(BUILD_DIR)/cases/clock_untreed.out 2>&1; scripts/expect_fail.sh $(BUILD_DIR)/cases/clock_untreed.out $$?
 	python3 scripts/scan_chains.py --netlist tests/cases/scan_case.v --top scan_case --out $(BUILD_DIR)/cases/scan_good \
 	    --models $(BUILD_DIR)/sim/cells.v
 	$(call run_sim,-f $(BUILD_DIR)/cases/scan_good/scan_tb.f,scan_tb,$(BUILD_DIR)/cases/scan_good.log)
 	python3 scripts/scan_chains.py --netlist tests/cases/scan_case_gate_shut.v --top scan_case --out $(BUILD_DIR)/cases/scan_shut \
 	    --models $(BUILD_DIR)/sim/cells.v
-	! ( $(call run_sim,-f $(BUILD_DIR)/cases/scan_shut/scan_tb.f,scan_tb,$(BUILD_DIR)/cases/scan_shut.log) )
-	! ( $(call run_sim,$(BUILD_DIR)/sim/cells.v tests/cases/reset_x_unreset.sv scripts/reset_x_tb.sv,reset_x_tb,$(BUILD_DIR)/cases/reset_x_unreset.log) )
+	( $(call run_sim,-f $(BUILD_DIR)/cases/scan_shut/scan_tb.f,scan_tb,$(BUILD_DIR)/cases/scan_shut.log) ) \
+	    > $(BUILD_DIR)/cases/scan_shut.out 2>&1; scripts/expect_fail.sh $(BUILD_DIR)/cases/scan_shut.out $$?
+	( $(call run_sim,$(BUILD_DIR)/sim/cells.v tests/cases/reset_x_unreset.sv scripts/reset_x_tb.sv,reset_x_tb,$(BUILD_DIR)/cases/reset_x_unreset.log) ) \
+	    > $(BUILD_DIR)/cases/reset_x_unreset.out 2>&1; scripts/expect_fail.sh $(BUILD_DIR)/cases/reset_x_unreset.out $$?
+	sed '/^ *- u_bank1.u_ram2.u_macro fakeregfile_32x46 /s/ FN ;/ N ;/' $(BUILD_DIR)/4_place.def > $(BUILD_DIR)/cases/macro_turned.def
+	( $(call run_check,flow/check_floorplan.tcl,$(BUILD_DIR)/cases/macro_turned.def,$(BUILD_DIR)/cases/floorplan.log) ) \
+	    > $(BUILD_DIR)/cases/floorplan.out 2>&1; scripts/expect_fail.sh $(BUILD_DIR)/cases/floorplan.out $$?

@@ -89,17 +89,18 @@ proc late_arrival {pin corner} {
 
 # the trunk ends at its last buffer's output, at the centre of the die
 set trunk_ends [lsort -dictionary [lsearch -all -inline [lmap inst [$block getInsts] {$inst getName}] clock_trunk_*]]
-if {![llength $trunk_ends]} {
-  error "clock report: no trunk buffers"
-}
-set tap [get_pins [lindex $trunk_ends end]/Y]
-
 set lines {}
 set failures {}
+if {![llength $trunk_ends]} {
+  lappend failures "no trunk buffers"
+}
+
 lappend lines [format "%-6s %-7s %6s %10s %10s %8s" corner group sinks "first ps" "last ps" "skew ps"]
 foreach corner {SS FF} {
-  set arrival [late_arrival $tap $corner]
-  lappend lines [format "%-6s %-7s %6d %10.1f %10.1f %8s" $corner trunk 1 $arrival $arrival -]
+  if {[llength $trunk_ends]} {
+    set arrival [late_arrival [get_pins [lindex $trunk_ends end]/Y] $corner]
+    lappend lines [format "%-6s %-7s %6d %10.1f %10.1f %8s" $corner trunk 1 $arrival $arrival -]
+  }
   set everything {}
   foreach group {free gated macro} {
     set arrivals [lmap pin [dict get $groups $group] {late_arrival $pin $corner}]
