@@ -16,3 +16,13 @@ run_check = DEF_FILE=$(2) laypnr -exit $(1) > $(3) 2>&1; status=$$?; grep -E '^(
 .PHONY: equivalence
 equivalence: $(BUILD_DIR)/4_place.def
 	tools/eqcheck.sh $(BUILD_DIR)/4_place.v
+
+# the equivalence check once on a netlist with one gate changed, which it must refuse with exit 1
+.PHONY: equivalence-case
+equivalence-case: $(BUILD_DIR)/4_place.def
+	mkdir -p $(BUILD_DIR)/cases
+	awk '!done && /^ AND2x2_ASAP7_75t_R /{sub(/AND2x2/, "OR2x2"); done = 1} {print}' $(BUILD_DIR)/4_place.v > $(BUILD_DIR)/cases/gate_changed.v
+	tools/eqcheck.sh $(BUILD_DIR)/cases/gate_changed.v > $(BUILD_DIR)/cases/equivalence.out 2>&1; status=$$?; \
+	    if [ $$status -eq 1 ] && grep -q NOT-EQUIVALENT $(BUILD_DIR)/cases/equivalence.out; then \
+	        echo "caught: $$(grep -m1 Verdict $(BUILD_DIR)/cases/equivalence.out)"; \
+	    else echo "not caught (exit $$status)"; exit 1; fi
