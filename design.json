@@ -9,7 +9,8 @@
   "bench": {"top": "motala_iq_tb", "files": ["tb/iq_ref_model.sv", "tb/motala_iq_tb.sv"], "inc": [], "data": [],
             "seconds": 40,
             "plusargs": ["+test=directed", "+test=random +seed=1", "+test=random +seed=2", "+test=full_wrap",
-                         "+test=wakeup", "+test=reset", "+test=mispredict", "+test=errors", "+test=workload"]},
+                         "+test=wakeup", "+test=reset", "+test=mispredict", "+test=errors", "+test=workload",
+                         "+test=ready_table"]},
   "spec": "doc/interface.rst",
   "model": "tb/iq_ref_model.sv",
   "macros": ["fakeregfile_32x46"],

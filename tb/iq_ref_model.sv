@@ -118,6 +118,24 @@ module iq_ref_model (
   logic   mp_active_last;
   logic [127:0] seen_head_distance;
   logic [127:0] seen_tail_distance;
+
+  // ready-table exposure: what a wrong table bit would have changed at a lane's write, by tag
+  logic [5:0] expose_set_buses   [256];
+  logic [3:0] expose_clear_lanes [256];
+  logic [3:0] expose_grant_tag   [256];
+  logic [3:0] expose_bcast_tag   [256];
+  logic [3:0] expose_idle_bank   [256];
+  logic [5:0] seen_set_buses     [256];
+  logic [3:0] seen_clear_lanes   [256];
+  logic [3:0] seen_grant_tag     [256];
+  logic [3:0] seen_bcast_tag     [256];
+  logic [3:0] seen_idle_bank     [256];
+  logic [3:0] bank_granted;
+  logic [3:0] bank_broadcast;
+  logic [3:0][7:0] bank_grant_tag;
+  logic [3:0][7:0] bank_bcast_tag;
+  longint stat_table_ready;
+  longint stat_table_blocked;
   logic   model_error;
   string  model_error_text;
 
@@ -167,6 +185,14 @@ module iq_ref_model (
   logic [8:0]   cr_sum;
   logic         clear_parity;
   logic         clear_proto;
+  logic [3:0]   writer_lanes;
+  logic [3:0]   blocked0;
+  logic [3:0]   blocked1;
+  logic [255:0] table_cleared;
+  logic [5:0]   other_buses;
+  logic [3:0]   stale_grant;
+  logic [3:0]   stale_bcast;
+  int           tables;
 
   function automatic logic parity_bad(input logic [183:0] p);
     logic bad;
@@ -234,6 +260,56 @@ module iq_ref_model (
       default: return 32'h0;
     endcase
   endfunction
+
+  // a source written from the table alone takes what the bench has exposed its tag to
+  task automatic note_table_source(input logic [7:0] tag);
+    if (ready_table[tag]) begin
+      seen_clear_lanes[tag] |= expose_clear_lanes[tag];
+      stat_table_ready++;
+    end else begin
+      seen_set_buses[tag] |= expose_set_buses[tag];
+      seen_grant_tag[tag] |= expose_grant_tag[tag];
+      seen_bcast_tag[tag] |= expose_bcast_tag[tag];
+      seen_idle_bank[tag] |= expose_idle_bank[tag];
+      stat_table_blocked++;
+    end
+  endtask
+
+  // buses, lanes and banks of this cycle that a wrong set or clear could have turned into a wrong bit
+  task automatic expose_table();
+    for (int b = 0; b < banks; b++) begin
+      stale_grant[b] = 1'b0;
+    end
+    for (int t = 0; t < tables; t++) begin
+      other_buses = '0;
+      for (int k = 0; k < buses; k++) begin
+        other_buses[k] = bc_valid[k] && bc_tag[k] != 8'(t);
+      end
+      for (int b = 0; b < banks; b++) begin
+        stale_grant[b] = !bc_valid[b] && bank_granted[b] && bank_grant_tag[b] == 8'(t);
+        stale_bcast[b] = !bc_valid[b] && bank_broadcast[b] && bank_bcast_tag[b] == 8'(t);
+      end
+      if (table_cleared[t]) begin
+        expose_set_buses[t] = '0;
+        expose_grant_tag[t] = '0;
+        expose_bcast_tag[t] = '0;
+        expose_idle_bank[t] = '0;
+        expose_clear_lanes[t] = '0;
+      end else begin
+        if (!ready_table[t]) begin
+          expose_set_buses[t] |= other_buses;
+          expose_grant_tag[t] |= stale_grant;
+          expose_bcast_tag[t] |= stale_bcast;
+          expose_idle_bank[t] |= ~bc_valid[3:0];
+        end
+        if (broadcast_hit(8'(t))) begin
+          expose_clear_lanes[t] = writer_lanes;
+        end else begin
+          expose_clear_lanes[t] |= writer_lanes;
+        end
+      end
+    end
+  endtask
 
   task automatic fail_model(input string text);
     if (!model_error) begin
@@ -330,6 +406,25 @@ module iq_ref_model (
     mp_active_last = 1'b0;
     seen_head_distance = '0;
     seen_tail_distance = '0;
+    tables = 256;
+    for (int t = 0; t < 256; t++) begin
+      expose_set_buses[t] = '0;
+      expose_clear_lanes[t] = '0;
+      expose_grant_tag[t] = '0;
+      expose_bcast_tag[t] = '0;
+      expose_idle_bank[t] = '0;
+      seen_set_buses[t] = '0;
+      seen_clear_lanes[t] = '0;
+      seen_grant_tag[t] = '0;
+      seen_bcast_tag[t] = '0;
+      seen_idle_bank[t] = '0;
+    end
+    bank_granted = '0;
+    bank_broadcast = '0;
+    bank_grant_tag = '0;
+    bank_bcast_tag = '0;
+    stat_table_ready = 0;
+    stat_table_blocked = 0;
     model_error = 1'b0;
     model_error_text = "";
   end
@@ -343,6 +438,15 @@ module iq_ref_model (
       ent_issued[i] = 1'b0;
     end
     ready_table = '1;
+    for (int t = 0; t < tables; t++) begin
+      expose_set_buses[t] = '0;
+      expose_clear_lanes[t] = '0;
+      expose_grant_tag[t] = '0;
+      expose_bcast_tag[t] = '0;
+      expose_idle_bank[t] = '0;
+    end
+    bank_granted = '0;
+    bank_broadcast = '0;
     credits = 0;
     proto_errs_sent = 0;
     dr_valid = '0;
@@ -449,6 +553,12 @@ module iq_ref_model (
       bc_valid[4 + n] = ldr_valid[n];
       bc_tag[4 + n] = ldr_tag[n];
     end
+    for (int b = 0; b < banks; b++) begin
+      if (stage_grant[b].valid) begin
+        bank_granted[b] = 1'b1;
+        bank_grant_tag[b] = stage_grant[b].dest;
+      end
+    end
 
     // select
     hr = h0[6:2];
@@ -513,6 +623,10 @@ module iq_ref_model (
     // dispatch register into the entries
     n_written = 0;
     dr_dropped = 0;
+    writer_lanes = '0;
+    blocked0 = '0;
+    blocked1 = '0;
+    table_cleared = '0;
     rt_next = ready_table;
     for (int k = 0; k < buses; k++) begin
       if (bc_valid[k]) begin
@@ -539,13 +653,21 @@ module iq_ref_model (
             if (dr_valid[o] && !dr_payload[o][30]) begin
               if (dr_dest[o] == dr_src0[l]) begin
                 rdy0 = 1'b0;
+                blocked0[l] = 1'b1;
                 stat_group_block++;
               end
               if (dr_dest[o] == dr_src1[l]) begin
                 rdy1 = 1'b0;
+                blocked1[l] = 1'b1;
                 stat_group_block++;
               end
             end
+          end
+          if (!dr_ready0[l] && !broadcast_hit(dr_src0[l]) && !blocked0[l]) begin
+            note_table_source(dr_src0[l]);
+          end
+          if (!dr_ready1[l] && !broadcast_hit(dr_src1[l]) && !blocked1[l]) begin
+            note_table_source(dr_src1[l]);
           end
           ent_valid[idx] = 1'b1;
           ent_issued[idx] = 1'b0;
@@ -561,13 +683,22 @@ module iq_ref_model (
               stat_clear_beats_bcast++;
             end
             rt_next[dr_dest[l]] = 1'b0;
+            table_cleared[dr_dest[l]] = 1'b1;
+            writer_lanes[l] = 1'b1;
           end
           n_written++;
           stat_written++;
         end
       end
     end
+    expose_table();
     ready_table = rt_next;
+    for (int b = 0; b < banks; b++) begin
+      if (bc_valid[b]) begin
+        bank_broadcast[b] = 1'b1;
+        bank_bcast_tag[b] = bc_tag[b];
+      end
+    end
     for (int k = 0; k < buses; k++) begin
       if (bc_valid[k]) begin
         last_bcast[bc_tag[k]] = edges;

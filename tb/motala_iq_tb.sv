@@ -253,6 +253,9 @@ module motala_iq_tb;
   bit          script_rdy0 [4];
   bit          script_rdy1 [4];
   int          script_seq  [4];
+  int          script_tag0 [4];
+  int          script_tag1 [4];
+  int          script_dest [4];
   int          script_cycle;
 
   // load-store unit
@@ -803,7 +806,7 @@ module motala_iq_tb;
       load = chance(p_load);
       nodest = !load && chance(p_nodest);
     end
-    if (!nodest && free_tags.size() == 0) begin
+    if (!nodest && free_tags.size() == 0 && !(scripted && script_dest[lane] >= 0)) begin
       load = 1'b0;
       nodest = 1'b1;
     end
@@ -821,6 +824,12 @@ module motala_iq_tb;
       end else if (script_src1[lane] >= 0) begin
         tag1 = rec_dest[rec_index(script_src1[lane])];
       end
+      if (script_tag0[lane] >= 0) begin
+        tag0 = 8'(script_tag0[lane]);
+      end
+      if (script_tag1[lane] >= 0) begin
+        tag1 = 8'(script_tag1[lane]);
+      end
       rdy0 = script_rdy0[lane];
       rdy1 = script_rdy1[lane];
       script_seq[lane] = seq;
@@ -828,7 +837,11 @@ module motala_iq_tb;
       pick_source(lane, tag0, rdy0);
       pick_source(lane, tag1, rdy1);
     end
-    dest = nodest ? 8'(rnd(256)) : free_tags.pop_front();
+    if (scripted && script_dest[lane] >= 0) begin
+      dest = 8'(script_dest[lane]);
+    end else begin
+      dest = nodest ? 8'(rnd(256)) : free_tags.pop_front();
+    end
     rec_load[r] = load;
     rec_writes[r] = !nodest;
     rec_dest[r] = dest;
@@ -1147,6 +1160,9 @@ module motala_iq_tb;
       script_kind[l] = 1;
       script_src0[l] = -1;
       script_src1[l] = -1;
+      script_tag0[l] = -1;
+      script_tag1[l] = -1;
+      script_dest[l] = -1;
       script_rdy0[l] = 1'b1;
       script_rdy1[l] = 1'b1;
     end
@@ -1253,6 +1269,18 @@ module motala_iq_tb;
     script_rdy0[lane] = rdy0;
     script_src1[lane] = src1;
     script_rdy1[lane] = rdy1;
+    script_tag0[lane] = -1;
+    script_tag1[lane] = -1;
+    script_dest[lane] = -1;
+  endtask
+
+  // a scripted lane with its tags given directly
+  task automatic script_tags(input int lane, input int kind, input int dest, input int tag0, input bit rdy0,
+                             input int tag1, input bit rdy1);
+    script_lane(lane, kind, -1, rdy0, -1, rdy1);
+    script_dest[lane] = dest;
+    script_tag0[lane] = tag0;
+    script_tag1[lane] = tag1;
   endtask
 
   function automatic int bank_of_seq(input int seq);
@@ -1490,6 +1518,139 @@ module motala_iq_tb;
       lsu_latency = 1 + phase % 5;
       rename_contiguous = phase % 2 == 1;
       wait_cycles(300);
+    end
+  endtask
+
+  // tag of lane b in slot j of a batch, turned by the round so that every tag passes through every bank
+  function automatic int table_tag(input int round, input int batch, input int slot, input int lane);
+    int index;
+    index = 16 * (((batch % 16) + 16) % 16) + 4 * slot + (lane + round) % 4;
+    return (index * 167 + 13) % 256;
+  endfunction
+
+  // a tag of the batch before, whose producers have all broadcast
+  function automatic int done_tag(input int batch);
+    return table_tag(0, batch - 1, rnd(4), rnd(4));
+  endfunction
+
+  task automatic send_table_group();
+    checks++;
+    if (((model.tail + 8'($countones(model.dr_valid))) & 8'd3) != 8'd0) begin
+      fail("bench: a ready-table group does not start in bank 0");
+    end
+    send_script(4'b1111);
+  endtask
+
+  // a batch holds 16 tags outstanding behind loads, each just broadcast by an older writer in the same bank,
+  // and sends consumers of them with rename's ready bit at 0 while the buses carry other tags or none; their
+  // other sources name the tags of the batch before, which only the table holds ready after writers on every lane
+  task automatic table_batch(input int round, input int batch);
+    int first;
+    int slot;
+    int place;
+    int tag;
+    int early [$];
+    int late [$];
+    first = (round + batch) % 2;
+    for (int step = 0; step <= 26; step++) begin
+      slot = step / 6;
+      place = step % 6;
+      if (step == 24) begin
+        for (int b = 0; b < 4; b++) begin
+          script_tags(b, 0, table_tag(0, batch + 1, 0, b), done_tag(batch), 1'b0, done_tag(batch), 1'b0);
+        end
+        send_table_group();
+      end else if (place == 0 && slot < 4) begin
+        for (int b = 0; b < 4; b++) begin
+          script_tags(b, 0, table_tag(round, batch, slot, b), done_tag(batch), chance(50), done_tag(batch), chance(50));
+        end
+        send_table_group();
+      end else if (place == 5 && slot == 3 && round >= 2) begin
+        // producers that wait on the loads of slot 2 instead of loads of their own
+        for (int b = 0; b < 4; b++) begin
+          script_tags(b, 0, table_tag(round, batch, slot, b), table_tag(round, batch, 2, b), 1'b0, done_tag(batch), 1'b0);
+        end
+        send_table_group();
+      end else if (place == 5 && slot < 4) begin
+        for (int b = 0; b < 4; b++) begin
+          script_tags(b, 1, table_tag(round, batch, slot, b), done_tag(batch), chance(50), done_tag(batch), chance(50));
+        end
+        send_table_group();
+        for (int b = 0; b < 4; b++) begin
+          rec_hold[rec_index(script_seq[b])] = 1'b1;
+          if (slot / 2 == first) begin
+            early.push_back(script_seq[b]);
+          end else begin
+            late.push_back(script_seq[b]);
+          end
+        end
+      end else if (place == 1 && slot >= 1) begin
+        for (int b = 0; b < 4; b++) begin
+          script_tags(b, 2, rnd(256), table_tag(round, batch, slot - 1, (b + 1) % 4), 1'b0, done_tag(batch), 1'b0);
+        end
+        send_table_group();
+      end else if (place == 2 && slot >= 1) begin
+        for (int b = 0; b < 4; b++) begin
+          script_tags(b, 2, rnd(256), done_tag(batch), 1'b0, table_tag(round, batch, slot - 1, (b + 2) % 4), 1'b0);
+        end
+        send_table_group();
+      end else begin
+        tick();
+      end
+    end
+    wait_cycles(3);
+
+    // stores whose unused destination names an outstanding tag, granted in every bank
+    for (int m = 0; m < 4; m++) begin
+      for (int b = 0; b < 4; b++) begin
+        script_tags(b, 2, table_tag(round, batch, m, (b + 1) % 4), done_tag(batch), 1'b0, done_tag(batch), 1'b0);
+      end
+      send_table_group();
+    end
+    wait_cycles(3);
+
+    // consumers of every outstanding tag after broadcasts on every bank
+    for (int m = 0; m < 4; m++) begin
+      for (int b = 0; b < 4; b++) begin
+        tag = table_tag(round, batch, m, b);
+        if ((m + b) % 2 == 0) begin
+          script_tags(b, 2, rnd(256), tag, 1'b0, done_tag(batch), 1'b0);
+        end else begin
+          script_tags(b, 2, rnd(256), done_tag(batch), 1'b0, tag, 1'b0);
+        end
+      end
+      send_table_group();
+    end
+
+    // half of the loads return on both load buses, then the other half gets consumers
+    for (int i = 0; i < early.size(); i++) begin
+      rec_hold[rec_index(early[i])] = 1'b0;
+    end
+    wait_cycles(8);
+    for (int m = 0; m < 2; m++) begin
+      slot = 2 * (1 - first) + m;
+      for (int b = 0; b < 4; b++) begin
+        script_tags(b, 2, rnd(256), table_tag(round, batch, slot, (b + 3) % 4), 1'b0, done_tag(batch), 1'b0);
+      end
+      send_table_group();
+    end
+    wait_cycles(2);
+    for (int i = 0; i < late.size(); i++) begin
+      rec_hold[rec_index(late[i])] = 1'b0;
+    end
+    drain_queue();
+  endtask
+
+  task automatic test_ready_table();
+    int rounds;
+    set_defaults();
+    lsu_latency = 2;
+    // a single round leaves banks untried, to show the purpose check firing
+    rounds = (break_mode == "table") ? 1 : 4;
+    for (int round = 0; round < rounds; round++) begin
+      for (int batch = 0; batch < 16; batch++) begin
+        table_batch(round, batch);
+      end
     end
   endtask
 
@@ -1850,6 +2011,29 @@ module motala_iq_tb;
     wait_cycles(300);
   endtask
 
+  task automatic print_table_coverage();
+    int set_pairs;
+    int clear_pairs;
+    int grant_pairs;
+    int bcast_pairs;
+    set_pairs = 0;
+    clear_pairs = 0;
+    grant_pairs = 0;
+    bcast_pairs = 0;
+    for (int t = 0; t < 256; t++) begin
+      set_pairs += $countones(model.seen_set_buses[t]);
+      clear_pairs += $countones(model.seen_clear_lanes[t]);
+      grant_pairs += $countones(model.seen_grant_tag[t]);
+      bcast_pairs += $countones(model.seen_bcast_tag[t]);
+    end
+    $display("SUMMARY ready table: sources written from the table alone %0d ready and %0d not ready",
+             model.stat_table_ready, model.stat_table_blocked);
+    $display("SUMMARY ready table: tag and bus pairs held across a broadcast %0d of 1536, tag and lane pairs ready after a writer %0d of 1024",
+             set_pairs, clear_pairs);
+    $display("SUMMARY ready table: tag and bank pairs held after an idle grant %0d of 1024, after a last broadcast %0d of 1024, banks idle over tag 00 %0d of 4",
+             grant_pairs, bcast_pairs, $countones(model.seen_idle_bank[0]));
+  endtask
+
   task automatic require(input bit condition, input string text);
     if (!condition) begin
       fail($sformatf("run did not reach its purpose: %s", text));
@@ -1975,6 +2159,7 @@ module motala_iq_tb;
       "mispredict": test_mispredict();
       "errors": test_errors();
       "saturate": test_saturate();
+      "ready_table": test_ready_table();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     drain_queue();
@@ -2013,8 +2198,18 @@ module motala_iq_tb;
       "reset": begin
         require(resets_done == 6, "fewer than six resets");
       end
+      "ready_table": begin
+        for (int t = 0; t < 256; t++) begin
+          require(model.seen_set_buses[t] == 6'h3f, $sformatf("tag %h not held outstanding across a broadcast on every bus", 8'(t)));
+          require(model.seen_clear_lanes[t] == 4'hf, $sformatf("tag %h not ready in the table alone after writers on every lane", 8'(t)));
+          require(model.seen_grant_tag[t] == 4'hf, $sformatf("tag %h not held outstanding after an idle grant of it in every bank", 8'(t)));
+          require(model.seen_bcast_tag[t] == 4'hf, $sformatf("tag %h not held outstanding while every bank last broadcast it", 8'(t)));
+        end
+        require(model.seen_idle_bank[0] == 4'hf, "tag 00 not held outstanding while every bank was idle");
+      end
       default: ;
     endcase
+    print_table_coverage();
     $display("SUMMARY sources written 0 to 5 cycles after their broadcast: %0d %0d %0d %0d %0d %0d, woken in the entry: %0d",
              model.stat_write_after_bcast[0], model.stat_write_after_bcast[1], model.stat_write_after_bcast[2],
              model.stat_write_after_bcast[3], model.stat_write_after_bcast[4], model.stat_write_after_bcast[5],

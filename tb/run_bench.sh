@@ -1,7 +1,8 @@
 #!/bin/sh
 # Builds the testbench once in Verilator and runs every run that design.json lists.
 # Each argument adds a run; one that starts with ! must fail, such as
-# '!+test=random +seed=1 +break=lsu', which shows a stimulus rule check firing.
+# '!+test=random +seed=1 +break=lsu', which shows a stimulus rule check firing, or
+# '!+test=ready_table +break=table', which shows a purpose check firing.
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
