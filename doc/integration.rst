@@ -1,7 +1,7 @@
 Motala-IQ integration notes
 ===========================
 
-Motala-IQ is integrated once in each core as a flat hardened block. Rename abuts its north edge, register read lies below its south edge, the load-store unit and the branch unit lie to the west, and the register bus of the core reaches it from the east. These notes give what the top level of the core must provide to the block and what the neighbouring units must keep. What is seen at the ports cycle by cycle is specified in *Motala-IQ interface*, and the plan of the block in *Motala-IQ specification*.
+Motala-IQ is integrated once in each core as a flat hardened block. Rename abuts its north edge, register read lies below its south edge, the load-store unit and the branch unit lie to the west, and the register bus of the core reaches it from the east. These notes give what the top level of the core must provide to the block and what the neighbouring units must keep. What is seen at the ports cycle by cycle is specified in *Motala-IQ interface*, and the design of the block in *Motala-IQ specification*. A measured figure names the run that gave it, as described in *Runs*.
 
 Reset
 -----
@@ -36,24 +36,25 @@ Clock
 
 The block has one clock pin, ``clk``, at the west end of the north edge on M5, fed from the clock spine tap at the north-west corner. The block runs at 1.25 ns in functional mode and at 10 ns for scan shift on the same root, and has no other clock.
 
-The port budgets below count from the mean arrival of ``clk`` at the registers inside the block, not from the pin. The clock tree of the core must therefore deliver ``clk`` to the pin early by the insertion delay of the block, which the Liberty timing model of each corner gives as the clock latency of ``clk``. The neighbouring registers are then clocked within the skew budget of the core about that mean. The spread of the block's registers about their mean (65 ps planned) is covered by the sign-off of the block, and the core does not add it.
+The port budgets below count from the mean arrival of ``clk`` at the registers inside the block, not from the pin. The constraints take as their reference the register whose arrival lies nearest that mean at each corner. The clock tree of the core must therefore deliver ``clk`` to the pin early by the mean arrival of the block, and the neighbouring registers are then clocked within the skew budget of the core about that mean. The spread of the block's registers about their mean is covered by the sign-off of the block, and the core does not add it. In run signoff-1 the registers that face the ports lay within 20.7 ps of the mean at SS and within 10.7 ps at FF.
 
-The latency from the ``clk`` pin to the mean register arrival is planned as follows.
+The latency of the routed block from the ``clk`` pin is given below. The clock report gives late arrivals with derates, driven as the constraints drive an input, from the first sink to the last (run backend-1, and the same on the rebuilt database of run signoff-1). The mean arrival is the one from which the port budgets count, midway between early and late arrival (run signoff-1). The timing models carry the insertion of the block as a minimum and a maximum clock-tree path on ``clk``. They are given here for a rising clock at an input transition of 0 ps, from the models written from the database of run signoff-1, and they grow with the transition at the pin. The models leave out the port driver that the clock report includes, and their minimum and maximum paths lie 55 ps apart at SS, against the report's spread of 40 ps.
 
-======== ============== ============== ================================================
-Corner   Minimum        Maximum        Source
-======== ============== ============== ================================================
-SS       320 ps         320 ps         the insertion budget of the plan, until measured
-FF       not planned    not planned    the FF timing model, after the first routed run
-======== ============== ============== ================================================
+======== ======================= ============== ================= =================
+Corner   Clock report            Mean arrival   Model, minimum    Model, maximum
+======== ======================= ============== ================= =================
+SS       256.5 to 296.6 ps       255.7 ps       215.7 ps          270.5 ps
+TT       not reported            190.9 ps       163.4 ps          202.9 ps
+FF       152.5 to 180.5 ps       155.4 ps       132.0 ps          166.5 ps
+======== ======================= ============== ================= =================
 
-The figures of the first routed run replace the planned ones, in this table and in the timing models, and the core balances its tree against the timing model of each corner.
+These measured figures replace the plan's 320 ps at SS. The core balances its tree against the timing model of each corner.
 
 The block signs off its inputs with a minimum input delay of 0 ps and its outputs with a minimum output delay of 0 ps, both from that mean, with 8 ps of hold uncertainty. The paths of the neighbours must carry the rest of the hold margin at FF. With S the skew budget of the core:
 
 - A register that launches into the block and is clocked up to S before the mean needs at least S of minimum delay from its clock to the pin.
 - A register that captures from the block and is clocked up to S after the mean needs at least S plus its hold time on its path from the pin.
-- Once the first routed run gives different minimum and maximum latencies, their difference adds to S on both sides.
+- The minimum and maximum latencies of the timing models differ by about 55 ps at SS and 35 ps at FF, and that difference adds to S on both sides.
 
 On the setup side the same skew comes out of the neighbours' share of each budget below.
 
@@ -86,6 +87,8 @@ The requirements give no bump map, so the IR check assumes one. The bumps of eac
 
 The 3% limit covers the whole on-die drop from the bumps down, and the check of the block uses all of it. Drops of the levels add, so if the grid of the core carries current between its bumps and the M9 straps of the block, the core must allot the 3% between its level and the block, and the block is checked again against its share. A bump map that differs from the assumed one likewise needs the check run again on the real sites.
 
+The IR check failed in run signoff-1, with a drop of 17.1% on VDD and 35.0% on VSS against the 3% limit.
+
 Hand-off views
 --------------
 
@@ -94,14 +97,16 @@ The Makefile builds the views from the routed database.
 ============================ ======================================================================= ======================
 View                         Contents                                                                Corners or modes
 ============================ ======================================================================= ======================
-GDS                          the layout of the block merged with the layouts of the macros
+GDS                          the layout of the block merged with the standard-cell layouts of
+                             the kit, without layouts for the macros
 netlist                      the final scan-inserted netlist
 LEF abstract                 outline, signal pins on their layers, M9 supply pins, obstructions on
                              M1 to M9 over the rest of the outline
-Liberty timing model         port arcs against ``clk``, with the clock latency of the block          SS, TT, FF
+Liberty timing model         port arcs against ``clk``, and the minimum and maximum clock-tree       SS, TT, FF
+                             paths of ``clk``
 SPEF                         parasitics extracted from the routed layout
 SDC                          constraints                                                             ``func``, ``shift``
-clock report                 insertion and skew by sink group                                        SS, FF
+clock report                 first and last arrival and skew by sink group                           SS, FF
 ============================ ======================================================================= ======================
 
-The clock report lists, for each sink group (free flops, gated flops and macro clock pins, apart), the minimum, mean and maximum insertion from the ``clk`` pin and the skew within the group and across the domain, at SS and FF. It is made after the clock tree is built and again after routing, and its routed figures replace the planned latency above.
+The kit has no layout for the payload macro, so the GDS holds none for the sixteen macros. The clock report lists the end of the trunk, each sink group (free flops, gated flops and macro clock pins) and all sinks together. For each it gives the number of sinks, the first and the last late arrival from the ``clk`` pin with derates, and the skew, at SS and FF. It is made after the clock tree on estimated wires and again after routing on extracted wires, and its routed figures stand in the latency table above.

@@ -1,63 +1,124 @@
 Motala-IQ specification
 =======================
 
-Motala-IQ is the integer issue queue of the server core, one instance per core beside rename. It holds up to ``ENTRIES`` uops (128 in this build, 96 to 128 allowed) in a circular array of four banks, wakes them when their source tags are broadcast, and issues up to four uops a cycle, the oldest ready uop of each bank. The block is hardened flat on ASAP7 at 800 MHz (1.25 ns), with about 48,000 standard cells and sixteen ``fakeregfile_32x46`` macros that hold the payload.
+Motala-IQ is the integer issue queue of the server core, one instance per core beside rename. It holds up to ``ENTRIES`` uops (128 in this build, 96 to 128 allowed) in a circular array of four banks, wakes them when their source tags are broadcast, and issues up to four uops a cycle, the oldest ready uop of each bank. The block is hardened flat on ASAP7 at 800 MHz (1.25 ns). It has 39,617 standard cells after synthesis and 50,606 after placement and routing (run signoff-1), and sixteen ``fakeregfile_32x46`` macros that hold the payload.
 
 The issue policy is the one described for the integer queue of the Alpha 21264 core that the EV7 reuses, which issues up to four instructions a cycle, oldest first (*High-performance computing architecture: the Alpha EV7 processor*, in Russian, section "Where servers begin"). That queue compacts its entries to close the holes left by issued instructions. Motala-IQ keeps its entries in place in a circular array instead, so that the payload can stay in SRAM, and it finds the oldest entry by its distance from the head.
 
-Everything that can be seen at the ports and registers, cycle by cycle, is specified in *Motala-IQ interface*. This document gives the implementation, the physical plan and the budgets. Its figures are the plan's estimates until the runs recorded in ``runs/`` measure them, and timing figures that pass through a macro stay estimates after that, because the macro has only a typical Liberty view.
+Everything that can be seen at the ports and registers, cycle by cycle, is specified in *Motala-IQ interface*. This document describes the implementation as built, its physical design and its budgets. A measured figure names the run that gave it, and each run is described in *Runs*. Figures that name no run are the plan's estimates. Timing and power figures that pass through a macro remain estimates, because the macro has only a typical Liberty view with placeholder power.
 
 Function and pipeline
 ---------------------
 
-Rename sends up to four lanes a cycle over the credit link. The dispatch register captures them at the north edge, and in the next cycle they are rotated by the tail into their banks (entry ``i`` in bank ``i mod 4``, row ``i / 4``), their ready bits are looked up, and their tags are written into the entry flops and their payloads into the bank's macros. Each bank then picks its oldest ready entry into its grant register. The grant drives the destination tag onto the bank's broadcast bus and the macro read address, and the read data is checked for parity and captured in the issue register that drives issue port ``b``. The two load buses from the load-store unit join the four grant buses, so six tags are compared against both sources of all entries each cycle. The latencies seen at the ports are given in *Motala-IQ interface*, sections "Dispatch and credits", "Broadcasts" and "Select and issue".
+Rename sends up to four lanes a cycle over the credit link, and the dispatch register captures them at the north edge. In the next cycle they are rotated by the tail into their banks (entry ``i`` in bank ``i mod 4``, row ``i / 4``) and their ready bits are looked up. At the end of that cycle their tags are written into the entry flops and their payloads into the bank's macros. Each bank picks its oldest ready entry into its grant register. In the following cycle the grant register drives the destination tag onto the bank's broadcast bus and the row onto the macro read address. The read data arrives in the read stage, where its parity is checked and it is captured in the issue register that drives issue port ``b``, together with the source tags from the entry flops and the entry identifier. The two load buses from the load-store unit join the four grant buses, and each cycle the six tags are compared against both sources of all entries and of the lanes being written. The latencies seen at the ports are given in *Motala-IQ interface*, sections "Dispatch and credits", "Broadcasts" and "Select and issue".
 
-========================= ==================== ========================================================= =====================================
-Register                  Unit                 Contents                                                  Placed
-========================= ==================== ========================================================= =====================================
-reset register            ``iq_control``       ``rst_n`` sampled once                                    north-west, by the pin
-dispatch register         ``iq_dispatch``      four lanes as sent                                        north band, under the dispatch pins
-ready table               ``iq_dispatch``      one ready bit for each of the 256 tags                    north band
-entry flops               ``iq_entry_array``   per entry: three tags, two ready bits, valid and issued   over the macros of its bank
-grant register            ``iq_bank_select``   per bank: granted entry and its tags                      top of each bank's macros
-load register             ``iq_control``       two load tags with their valid bits                       west edge
-mispredict register       ``iq_control``       branch identifier and the head of its first cycle         west edge
-head, tail and credits    ``iq_control``       pointers, occupancy, credit count of rename               centre west
-issue register            ``iq_payload_bank``  payload, source tags and entry of the issued uop          south band, under issue port ``b``
-register port             ``iq_regs``          request, throttles, status and error counts               east edge
-========================= ==================== ========================================================= =====================================
+The registers are listed below with their flop counts in the synthesized netlist and their places in the routed layout of run signoff-1, in die coordinates. The flow fixes only the macros, their channels and the pins, and timing-driven placement puts the registers where the table shows.
 
-Wakeup and select form a two-cycle loop. The four grant registers and the load register are the only sources of the six tag buses, and the ready flops of the entries and the ready table are their only destinations, so the loop is one register-to-register path in each direction.
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 40 8 22
 
-A lane's ready bits are the OR of rename's bit, the ready table and the broadcasts of the cycle in which it is written. The exception for a source that names the destination of an older lane in the same group uses the same qualifier as the table clear, namely a valid older lane that writes a register. A store or any other uop that writes no register therefore masks nothing, whatever its destination field holds.
+   * - Register
+     - Unit
+     - Contents
+     - Flops
+     - Placed in run signoff-1
+   * - reset register
+     - ``motala_iq``
+     - ``rst_n`` sampled once
+     - 1
+     - centre, near (69, 79) um
+   * - dispatch register
+     - ``iq_dispatch``
+     - four lanes as sent, a valid bit for each, and the squash bit of a mispredict
+     - 845
+     - north band, under the dispatch pins
+   * - ready table
+     - ``iq_dispatch``
+     - one ready bit for each of the 256 tags
+     - 256
+     - east edge, 65 to 87 um up
+   * - entry flops
+     - ``iq_entry_array``
+     - per entry, three tags with a broadcast bit and a wrap bit behind the entry's clock gate (26 flops), and a valid, an issued and two ready bits (4 flops)
+     - 3,840
+     - over the whole logic area, bank 3 to the east, bank 1 to the north and banks 0 and 2 between them
+   * - start mask and grant register
+     - ``iq_bank_select``
+     - per bank, the start rows of the next pick, and the valid bit, row, destination tag, broadcast bit and wrap bit of the grant
+     - 300
+     - centre, 56 to 114 um east
+   * - load register
+     - ``iq_control``
+     - two load tags with their valid bits
+     - 18
+     - west half, 52 to 73 um up
+   * - mispredict register
+     - ``iq_control``
+     - valid bit, branch identifier, the branch's distance from the head, passed flag and a younger mask of one bit per entry
+     - 146
+     - centre, near (76, 74) um
+   * - head, tail and credits
+     - ``iq_control``
+     - head, tail, occupancy, the credit model of rename, the credits returned and ``cr_count``
+     - 48
+     - centre
+   * - read stage and issue register
+     - ``iq_payload_bank``
+     - per bank, the valid bit, row and wrap bit of the read, then the payload, source tags, entry identifier, valid bit and parity error of the issued uop
+     - 868
+     - south band, under issue port ``b``
+   * - register port
+     - ``iq_regs``
+     - request, registers, phase counter, a grant-allow bit per bank and the read data
+     - 125
+     - east half, above the macro row
 
-Select in each bank is a circular priority pick over the bank's rows. The starting row depends on whether the bank lies below the head's bank, as given in *Motala-IQ interface*, section "Select and issue". The throttle enters the pick as a bank-wide enable from ``iq_regs``.
+Wakeup and select form a two-cycle loop. The four grant registers and the load register are the only sources of the six tag buses. The ready flops of the entries and the ready table are their only destinations, directly or through the ready logic of the lanes being written. The valid bit of a grant bus also passes through the cancel described under Mispredicts, which reads the entry's valid bit and the mispredict register. The loop is thus one register-to-register path in each direction.
+
+A lane's ready bits are the OR of rename's bit, the ready table and the broadcasts of the cycle in which it is written. A source is written as not ready when an older lane of the same group is valid, writes a register and has that destination tag. The ready table is cleared by the same kind of lane once it is accepted. The two qualifiers agree for any lane that is written, because credits drop the youngest lanes first and a mispredict drops the whole group. A store or any other uop that writes no register therefore masks nothing, whatever its destination field holds.
+
+Select in each bank is a circular priority pick over the bank's rows. The start row depends on whether the bank lies below the head's bank, as given in *Motala-IQ interface*, section "Select and issue". It is registered a cycle ahead as a mask of rows, computed from the head that the next cycle will have. The throttle enters the pick as a registered grant-allow bit per bank from ``iq_regs``, which compares the next phase with the next throttle value a cycle ahead and keeps that compare off the select path.
 
 Mispredicts
 ~~~~~~~~~~~
 
 As in other processors that execute past a predicted branch, the uops behind a mispredicted branch are discarded and execution resumes on the correct path (*Modern high-performance computers*, section "The Motorola MC88110 processor", on branch handling). The queue's part of that recovery is to invalidate the younger entries and to cancel younger grants that are already in flight. Register state is restored outside the block.
 
-Age is the distance of an entry identifier from the head, taken modulo 2 * ``ENTRIES`` and read as a signed number from -``ENTRIES`` to ``ENTRIES``-1. A negative distance means that the head has passed the entry. Counting cycles as *Motala-IQ interface* does, with the mispredict on the port in cycle 0, the mispredict register keeps the branch identifier and the head identifier of cycle 1 and holds both through cycle 2. The younger-than decisions of the mispredict, in the entry array, the grant registers and the issue registers, all compare signed distances from that held head, and raw identifiers are not compared for age. The test for a passed branch is made before the test against the tail, so a branch that the head has passed empties the queue instead of being taken as beyond the tail.
+Age is the distance of an entry identifier from the head, taken modulo 2 * ``ENTRIES``. Cycles are counted as in *Motala-IQ interface*, with the mispredict on the port in cycle 0. The branch's distance and the younger mask are computed in cycle 0, straight from the port, which keeps that arithmetic out of cycle 1. At the end of cycle 0 the mispredict register takes these values:
 
-The dispatch register drops the lanes sent in cycles 0 and 1 and returns the credits of those that held one. Rename's correct-path lanes therefore start in cycle 2, which also suits a rename that registers the mispredict before redirecting. The outcomes are those of *Motala-IQ interface*, section "Mispredicts", which also lists the rules that the branch unit and the load-store unit must keep.
+- the branch identifier and a valid bit;
+- the distance of the branch from the head that cycle 1 will have, that is, the head after the advance of cycle 0;
+- a passed flag, set when that distance is ``ENTRIES`` or more, which means that the head has passed the branch;
+- a younger mask with one bit per entry, set where the entry's index is greater than the branch's index and inverted when the branch's wrap bit is set.
+
+The register holds these values for cycle 1 only. In cycle 1 the mispredict acts when the passed flag is set, or else when the distance is below the occupancy. The passed test thus comes before the test against the tail, and a branch that the head has passed empties the queue instead of being taken as beyond the tail. An entry is younger than the branch when its mask bit differs from its stored wrap bit, which is exact for any entry in the queue. At the end of cycle 1 the younger entries (all entries, for a passed branch) become invalid, and the tail moves to the entry after the branch (to the head, for a passed branch). The head does not advance past the new tail.
+
+Grants in flight are cancelled at two points.
+
+- The grant register cancels its grant, with no broadcast and no macro read, when the granted entry was invalidated at the last edge or is younger than a mispredict in its cycle 1. This covers the grants of cycles 0 and 1.
+- The read stage does not load the issue register when a mispredict is in its cycle 1 and the uop being read is younger than the branch. This covers the grants of cycle -1, whose tags were broadcast in cycle 0. The test compares signed distances from the current head, each taken modulo 2 * ``ENTRIES`` and read from -``ENTRIES`` to ``ENTRIES``-1, because the head may already have passed the entry or the branch, which then has a negative distance.
+
+The lanes of cycle 0 sit in the dispatch register in cycle 1 and are not written. The lanes on the port in cycle 1 have their credits counted for return at once, and the squash bit blocks them when they reach the dispatch register in cycle 2. The credits of both groups return in cycle 2, with those of the invalidated entries. Rename's correct-path lanes therefore start in cycle 2, which also suits a rename that registers the mispredict before redirecting. A second mispredict in cycle 1 loads the register again and is tested in cycle 2 against the occupancy that the first one left. The outcomes are those of *Motala-IQ interface*, section "Mispredicts", which also lists the rules that the branch unit and the load-store unit must keep.
 
 Units and placement
 -------------------
 
-The data flows from north to south, from the dispatch pins through the entry array and the macros to the issue pins, and the units are placed along that flow.
+The data flows from north to south, from the dispatch pins through the entry array and the macros to the issue pins. In run signoff-1 the dispatch register lies along the north edge and each issue register in the south band under its bank, as planned. The placer gathered the select, control and mispredict registers near the centre and moved the ready table to the east edge, and the entries of the four banks overlap instead of each bank standing above its macros.
 
-===================================== ============================================================================== =============================================
-Unit                                  Contents                                                                       Placed
-===================================== ============================================================================== =============================================
-``iq_dispatch``                       dispatch register, rotation by the tail, ready table, dispatch-time compare    north band
-``iq_entry_array``                    entry flops and the six-bus wakeup compare                                     the entries of each bank over its macros
-``iq_bank_select`` (four)             circular oldest-first pick, grant register, tag multiplexers, throttle         top of each bank's macros
-``iq_payload_bank`` (four)            four macro wrappers, parity check, issue register                              at the channel mouths and below the macro row
-``iq_control``                        head, tail, occupancy, credits, mispredict range, load and broadcast registers centre west
-``iq_regs``                           register port, throttles, status, entry-state read                             east
-``iq_payload_ram``, ``iq_clock_gate`` wrappers for the macro and for the integrated clock gate                       with their users
-===================================== ============================================================================== =============================================
+===================================== ==============================================================================================
+Unit                                  Contents
+===================================== ==============================================================================================
+``motala_iq``                         ports, reset register, connections between the units
+``iq_dispatch``                       dispatch register, credit check, rotation by the tail, ready table, ready logic of the lanes
+``iq_entry_array``                    entry flops and their clock gates, six-bus wakeup compare, mispredict kill
+``iq_bank_select`` (four)             start mask, circular oldest-first pick, grant register, tag multiplexer, grant cancel
+``iq_payload_bank`` (four)            four macro wrappers, read stage and its cancel, parity check, issue register and its clock gates
+``iq_parity_check``                   eight even-parity groups of 22 payload bits, one in each payload bank
+``iq_control``                        head, tail, occupancy, credit model and ``cr_count``, mispredict register, load register
+``iq_regs``                           register port, throttles and grant-allow bits, phase counter, status, error counts, entry state
+``iq_payload_ram``, ``iq_clock_gate`` wrappers of the macro and of the ``ICGx2_ASAP7_75t_L`` clock gate
+===================================== ==============================================================================================
 
 Macros and payload
 ------------------
@@ -73,71 +134,101 @@ Macro  Payload bits      Fields
 3      ``[183:138]``     predicted target bits 47 to 26, destination, reorder-buffer index, parity
 ====== ================= ====================================================
 
-Writes come from the dispatch register in the cycle after a lane arrives, with the write mask tied high. Reads come from the grant register. Both macro clocks are ``clk``, ungated, because the read and write enables already stop unused accesses. The kit's behavioural model of the macro does not compile and ORs each write into the old word, so the project supplies a model of its own behind ``iq_payload_ram``.
+Writes come from the dispatch register in the cycle after a lane arrives, with the write mask tied high. Reads come from the grant register. Both macro clocks are ``clk``, ungated, because the read and write enables already stop unused accesses. The kit's behavioural model of the macro does not compile and ORs each write into the old word, so the project supplies a model of its own for simulation.
 
-The read data leaves the macro about 218 ps after its clock, from the typical view with a 10% derate. That leaves about 1,250 - 218 - 35 = 997 ps, less the issue register's setup, for the parity check (a tree of 22-bit groups) and the capture. The macro's inputs need 50 ps of hold at every corner. The write data comes from the north band with 50 ps or more of wire and rotation delay at FF and needs no delay cells. The read and write addresses and enables, about 190 inputs driven from the grant and dispatch logic close by, need about 80 ps, which is two to three ``HB*`` delay cells each. They sit in the full rows at the channel mouths, described under Floorplan. The platform's don't-use list holds the ``HB*`` delay cells, the ``SDF*`` scan flops and the ``ICG*`` clock gates, and the flow frees these three families.
+The read data leaves the macro 218 ps after its clock in the typical view, or 240 ps with the 10% late derate that the constraints give the macro's arcs. That leaves 1,250 - 240 - 35 = 975 ps, less the issue register's setup, for the parity check (a tree over 22-bit groups) and the capture. The macro's inputs need 50 ps of hold, and the typical view serves all three corners. The plan estimated about 80 ps of delay, two to three ``HB*`` cells, on each of the roughly 190 address and enable inputs. Hold repair instead adds delay cells where the extracted timing asks for them, and their total is given under Budgets. The channels carry routing only, so these cells and the buffers of the macro pins stand in the rows at the channel mouths, described under Floorplan.
+
+The kit's bar on the smallest cell sizes (``*x1p*`` and ``*xp*``) also covers the ``HB*`` delay cells. Synthesis frees them, while layout keeps them barred until hold repair after the clock tree, because port buffering and slew repair would otherwise take them as their smallest buffers. Synthesis maps the registers to ``DFFHQN`` flops with ``SDF*`` barred, and after the power grid the flow swaps each for the ``SDFH`` scan flop of the same drive. Layout bars the RVT and SLVT versions of both, so the flops stay LVT. The clock gates are instantiated in ``iq_clock_gate`` as ``ICGx2_ASAP7_75t_L`` and kept untouched by synthesis.
 
 Clocks
 ------
 
-There is one clock, ``clk``, at 1.25 ns in functional mode and at 10 ns for scan shift on the same root. It enters at the north-west corner from the core's clock spine tap. The latency that the core's top level must provide for it is given in *Motala-IQ integration notes*, section "Clock".
+There is one clock, ``clk``, at 1.25 ns in functional mode and at 10 ns for scan shift on the same root. It enters at the west end of the north edge on M5, fed from the core's clock spine tap at the north-west corner. The latency that the core's top level must provide for it is given in *Motala-IQ integration notes*, section "Clock".
 
-A trunk of clock buffers runs from the pin to the centre of the die on M6 and M7, with a non-default rule of double width and double spacing. That is about 76 um east and 51 um south, or 128 um of trunk. Below the centre a balanced tree feeds the north band, the four bank slices and the south band. The 32 macro clock pins (``rclk`` and ``wclk`` of each macro) hang on the same tree as the flops, at the same depth, so that macro read data and the flops around the macros are clocked together and their hold is closed by the tree rather than by delay cells.
+The tree starts with a trunk of four ``BUFx16f_ASAP7_75t_L`` buffers, spread over 123.5 um from just inside the core corner by the pin to the centre of the core. The trunk nets are routed on M6 and M7 under a non-default rule of double width and double spacing, and the trunk is held fixed while the rest of the tree is built. Below the trunk the tree builder grows the tree from the clock with LVT ``BUFx4``, ``BUFx8``, ``BUFx12f`` and ``BUFx16f`` buffers, a 40 ps skew target and a 60 ps slew limit. Clock nets route on M4 to M7, and the SLVT buffers held in reserve for the insertion were not needed.
 
-Integrated clock gates (``ICGx*``) are the last stage of the tree. Each gate drives its flops directly, so that gated and free leaves have the same depth, and the gated nets are all listed to the tree builder.
+The 192 clock gates are not the last stage of the tree. The builder takes the flops behind each gate as its sinks and balances them with the free flops, so that each gate stands about 95 ps above its flops with buffers below it. The plan made each gate the last stage, with its gated net listed to the builder, but the builder then balanced each gated branch on its own and the gated flops arrived about 80 ps after the free ones (*First clock tree and route*, section "Clock tree", run backend-1).
 
-====================================== ======= ====================
-Gated group                            Gates   Flops per gate
-====================================== ======= ====================
-tag flops of one entry                 128     24
-dispatch register, per lane            32      at most 27
-issue register, per bank               32      at most 27
-====================================== ======= ====================
+========================================== ======= ==========================
+Gated group                                Gates   Flops per gate
+========================================== ======= ==========================
+entry tags with broadcast and wrap bits    128     26
+dispatch register, per lane                32      27, and 21 in the last
+issue register, per bank                   32      26
+========================================== ======= ==========================
 
-A lane carries 211 bits and an issue register holds 209, so eight gates of at most 27 flops (216) cover each. A gate of that size can drive its flops within the 60 ps limit on clock-pin slew with no buffer below it. A single gate for a whole register (about 210 flops, 97 fF) reaches 88 ps even as ``ICGx8DC`` and would need another level.
+A lane's register holds 210 gated bits and an issue register 208, each cut over eight gates, and their valid bits run on the free clock. The gates hold 5,000 flops, and 1,447 flops are free.
 
-The budgets below are for SS. The trunk and the tree are given separate budgets because the trunk's length is fixed by the pin's corner and the tree's depth by the sink count.
+The 32 macro clock pins (``rclk`` and ``wclk`` of each macro) are taken off the clock while the tree is built, because the builder would otherwise give the macros a tree of their own, far from the flops in latency. Each macro then receives a separate buffer beside its clock pins, which drives both pins. It is fed from the net above one of the nearest leaf drivers of free flops, or from the net one level higher, with the feed and the size (``BUFx4`` to ``BUFx16f``) that bring its arrival nearest the mean of the flops. Gated nets do not feed a macro, since the macro clocks run free. In run signoff-1 the macro arrivals landed between 12.1 ps before and 11.2 ps after the flop mean on estimated wires. The tree is then evened out once more with the macro buffers on it.
 
-=============================================================== ============== ===========
-Item                                                            Plan           Limit
-=============================================================== ============== ===========
-trunk, pin to die centre                                        100 ps
-tree below the trunk, gate stage included                       220 ps
-insertion, pin to any flop or macro clock pin                   320 ps         350 ps
-skew among flops                                                50 ps
-macro clock pins about the flop mean                            within 15 ps
-skew across the domain, macros included                         65 ps          80 ps
-=============================================================== ============== ===========
+The routed clock report gives these late arrivals with derates, from the ``clk`` pin, for run backend-1. The rebuilt database of run signoff-1 reads the same.
 
-The insertion budget is 100 + 220 = 320 ps, 30 ps inside the limit. The flop mean lies inside the 50 ps spread of the flops, and each macro pin lies within 15 ps of that mean, so no macro pin can lie more than 15 ps outside the flop spread, and the skew across the domain is at most 50 + 15 = 65 ps, 15 ps inside the limit. Flops and clock buffers use LVT first, and SLVT clock buffers are the reserve if the insertion grows.
+======= ====================== ======= ============ =========== ===========
+Corner  Sinks                  Count   First (ps)   Last (ps)   Skew (ps)
+======= ====================== ======= ============ =========== ===========
+SS      end of the trunk       1       124.4        124.4
+SS      free flops             1,447   262.4        291.0       28.6
+SS      gated flops            5,000   256.5        296.6       40.1
+SS      macro clock pins       32      260.3        288.7       28.4
+SS      all sinks              6,479   256.5        296.6       40.1
+FF      end of the trunk       1       74.4         74.4
+FF      free flops             1,447   156.2        176.1       19.9
+FF      gated flops            5,000   152.5        180.5       28.0
+FF      macro clock pins       32      155.6        176.7       21.1
+FF      all sinks              6,479   152.5        180.5       28.0
+======= ====================== ======= ============ =========== ===========
+
+The budgets below are for SS. The trunk and the tree were given separate budgets because the trunk's length is fixed by the pin's corner and the tree's depth by the sink count. The measured figures are those of the routed clock report above.
+
+=============================================================== ============== =========== ==================================
+Item                                                            Plan           Limit       Measured, run backend-1
+=============================================================== ============== =========== ==================================
+trunk, pin to core centre                                       100 ps                     124.4 ps
+tree below the trunk, gate stage included                       220 ps                     172.2 ps at most
+insertion, pin to any flop or macro clock pin                   320 ps         350 ps      296.6 ps
+skew among flops                                                50 ps                      40.1 ps
+macro clock pins about the flop mean                            within 15 ps               inside the flop spread
+skew across the domain, macros included                         65 ps          80 ps       40.1 ps
+=============================================================== ============== =========== ==================================
+
+The trunk takes 124 ps against the plan's 100 ps, and the shallower tree below it makes up the difference, leaving the insertion 53 ps inside the limit. In run signoff-1 the sign-off command measured 39.3 ps of skew, a worst clock-pin slew of 41.6 ps at TT against 60 ps, and the registers that face the ports within 20.7 ps of the mean arrival at SS.
 
 Scan
 ----
 
-Scan replaces each flop with an ``SDFH`` scan flop and stitches eight chains of about equal length by location after global placement. The registers listed above hold about 5,900 flops at 128 entries, so a chain is about 740 flops long. The scan flop has only a QN output, so each stage of a chain inverts, as *Motala-IQ interface*, section "Scan", states for the ports. ``scan_en`` has its own buffer tree, with 40% of the 10 ns shift period at its port. The test enable of each clock gate is tied to ``scan_en``, so the gated flops shift with the others.
+Scan replaces each of the 6,447 flops with the ``SDFH`` scan flop of its drive after the power grid, and stitches eight chains by location after global placement. Chain ``k`` takes the ``k``-th band of flops counted from the south. It runs west along the south half of its band and back east along the north half, and thus starts and ends beside its pins on the east edge. In run signoff-1 chain 0 holds 805 flops and the other seven 806 each. The scan flop has only a QN output, so each stage of a chain inverts, as *Motala-IQ interface*, section "Scan", states for the ports. ``scan_en`` is buffered by design repair like other nets of high fanout, and has 40% of the 10 ns shift period at its port. The test enable of each clock gate is tied to ``scan_en``, which lets the gated flops shift with the others. The layout flow leaves ``scan_en`` without a case value, in order that repair sees the functional and the shift paths in one session and pads hold on both.
 
 Reset
 -----
 
-``rst_n`` is the core's synchronous reset, active low, and rename takes the same signal. The queue registers it once in the reset register, and the registered reset is distributed as an ordinary data signal with a full cycle to reach its flops. It is synchronous because no ASAP7 scan flop has a reset pin, and a synchronous reset lets each flop be scanned. It clears the valid bits of the entries and of the pipeline registers, the issued bits, the pointers, the credit count, the throttles, the phase counter and the status and error counts, and sets the ready table. The tags and the payload are not reset, because nothing reads them in an invalid entry. What is seen at the ports during and after reset is given in *Motala-IQ interface*, section "Reset".
+``rst_n`` is the core's synchronous reset, active low, and rename takes the same signal. The queue registers it once in the reset register at its top level, and the registered reset is distributed as an ordinary data signal with a full cycle to reach its flops. The credit register alone also takes ``rst_n`` straight from the port, so that ``cr_count`` falls to 0 a cycle ahead of the other outputs. The reset is synchronous because no ASAP7 scan flop has a reset pin, and a synchronous reset lets each flop be scanned. It clears the valid bits of the entries and of the pipeline registers, the issued bits, the pointers, the credit model, the throttles, the entry select register, the phase counter and the status and error counts. It sets the grant-allow bits and the ready table. The tags and the payload are not reset, because nothing reads them in an invalid entry. What is seen at the ports during and after reset is given in *Motala-IQ interface*, section "Reset".
 
 Floorplan
 ---------
 
-The outline is a rectangle of 1.5 to 1, wider than tall. Its core is the standard-cell area plus the macro area, both from the first synthesis, divided by the starting utilization of 0.47. The macro area is that of the LEF outlines (16 x 6.08 x 16.8 um = 1,634 um2), not the smaller Liberty area. At the estimated 5,700 um2 of cells the core is (5,700 + 1,634) / 0.47 = 15,605 um2, which at 1.5 to 1 gives a width of sqrt(1.5 x 15,605) = 153.0 um and a height of 102.0 um, rounded up to whole rows (0.27 um) and sites (0.054 um). The outline is frozen at RTL freeze.
+The outline is a rectangle of 1.5 to 1, wider than tall. The flow derives it in each run from the synthesized netlist. The core is the standard-cell area plus the macro area, divided by the starting utilization of 0.47. The macro area is that of the LEF outlines (16 x 6.08 x 16.8 um = 1,634 um2), not the smaller Liberty area. The core is rounded to whole rows (0.27 um) and sites (0.054 um), and the die adds a margin of 2.16 um on each side.
+
+============================================ ======================================
+Item                                         Run signoff-1
+============================================ ======================================
+standard-cell area after synthesis           5,700.5 um2
+core                                         152.928 x 102.06 um, 15,608 um2
+die                                          157.248 x 106.38 um
+utilization at the floorplan                 47%
+utilization after routing                    55.8% (cells, taps and macros)
+standard-cell area after routing             7,037 um2
+============================================ ======================================
 
 Macro row and channels
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The sixteen macros stand in one row across the south, bank 0 at the west and bank 3 at the east. The four macros of each bank form two mirrored pairs, the west macro of a pair in orientation FN and the east one in N, so that their pins (all on the macro's left edge, on M4) face a shared channel. The backs of neighbouring pairs abut. The macros take 16 x 6.08 = 97.3 um of the 153.0 um width, which leaves 55.7 um for eight channels of about 7.0 um each, and the slice of each bank is about 38 um wide.
+The sixteen macros stand in one row across the south, bank 0 at the west and bank 3 at the east. The four macros of each bank form two mirrored pairs, the west macro of a pair in orientation FN and the east one in N, so that their pins (all on the macro's left edge, on M4) face a shared channel. The backs of neighbouring pairs abut. The macros take 16 x 6.08 = 97.3 um of the 152.9 um width, which leaves 55.6 um for eight channels of 6.96 um each, and the slice of each bank is 38.2 um wide.
 
-A channel that narrow cannot hold rows with taps, so the channels carry routing only, under a placement blockage. A channel has about 193 M3, 145 M5 and 108 M7 tracks across its width, or about 440 vertical tracks. The two macros of a channel have 208 signal pins besides the write masks, plus four clock pins and two tie nets for the masks, so about half the tracks are used. The delay cells, tie cells and buffers of the macro pins sit in the full rows at the north and south mouth of each channel.
+A channel that narrow cannot hold rows with taps, so the channels carry routing only, under a placement blockage that reaches 1.08 um beyond the macros at both ends. A channel has about 193 M3, 145 M5 and 108 M7 tracks across its width, or about 440 vertical tracks. The two macros of a channel have 208 signal pins besides the write masks, plus four clock pins and two tie nets for the masks, so about half the tracks are used. The delay cells, tie cells and buffers of the macro pins stand in the full rows at the north and south mouth of each channel.
 
-The row sits 56 rows (15.1 um) above the south core edge, from 15.1 to 31.9 um. The band below it holds the issue register, parity check and output buffers of each bank in full rows with taps, between the macros of that bank and its issue port. The entries, wakeup compare and select of bank ``b`` fill the area above its macros. The dispatch register and the ready table line the north edge under their pins, the load and mispredict registers sit at the west edge, and the register port at the east edge.
+The row sits 56 rows (15.12 um) above the south core edge, from 15.12 to 31.92 um above it. The band below it holds the read stage, the parity check, the issue register and the output buffers of each bank in full rows with taps, between the macros of that bank and its issue port. The logic above the row is placed as described under Units and placement.
 
-Because the macro row and its channels block a strip of 153.0 x 16.8 = 2,570 um2, the cells have 13,035 um2 of rows, and the utilization of those rows is 5,700 / 13,035 = 44%.
-
-The six tag buses run east and west across all four bank slices. The write data runs north to south over the array and the macros on M5 and M7.
+The macro row and its channels block a strip of 152.9 x 16.8 = 2,569 um2, which leaves 13,039 um2 of rows. The plan's 5,700 um2 of cells would have filled 44% of those rows, and the 7,037 um2 of routed standard cells fill 54% (run signoff-1).
 
 Pins
 ~~~~
@@ -149,18 +240,18 @@ Edge    Interfaces                              Pins    Layer  Span             
 ======= ======================================= ======= ====== ============================ ============== ===============
 north   ``clk``, ``rst_n``                      2       M5     1.5 um at the west end
 north   dispatch, credits                       852     M5     151 um                       0.177 um       3.7
-south   one issue port                          209     M5     38.3 um, its bank slice      0.183 um       3.8
+south   one issue port                          209     M5     38.2 um, its bank slice      0.183 um       3.8
 west    load results, mispredict                27      M4     62 um                        2.3 um         48
 east    register port                           75      M4     62 um                        0.83 um        17
 east    scan                                    17      M6     102 um                       6.0 um         94
 ======= ======================================= ======= ====== ============================ ============== ===============
 
-The north and south edges are the tight ones. The dispatch lanes and credits have 151 / 0.048 = 3,146 M5 tracks for 852 pins, and an issue port has 38.3 / 0.048 = 797 tracks for 209 pins, so each pin has between three and four tracks, which leaves a free track between neighbouring pins for access. The 1,809 signal pins of the block, with their budgets, are listed in *Motala-IQ integration notes*, section "Pins and port budgets".
+The north and south edges are the tight ones. The dispatch lanes and credits have 151 / 0.048 = 3,146 M5 tracks for 852 pins, and an issue port has 38.2 / 0.048 = 796 tracks for 209 pins, so each pin has between three and four tracks, which leaves a free track between neighbouring pins for access. The 1,809 signal pins of the block, with their budgets, are listed in *Motala-IQ integration notes*, section "Pins and port budgets".
 
 Power grid and routing
 ----------------------
 
-Signals route on M1 to M7, and M8 and M9 carry power only. The grid has these layers:
+Signals route on M2 to M7, and M1 is left to the pin access of the cells. Clock nets route on M4 to M7, and M8 and M9 carry power only. Global routing keeps the platform's reserve of a quarter of the tracks on M2 and M3, which carry the pin access, and a reserve of 15% on M4 to M7, which reach no cell pin. With a quarter on every layer, global routing had left 53 gcell edges over capacity in run backend-1. The flow then pads the cells of crowded gcells and routes again, for up to four rounds. Global routing ended with one gcell edge on M4 one track over capacity in run backend-1, and with none in the rebuild for run signoff-1. Detailed routing finished with no violation in both. The grid has these layers:
 
 - M1 and M2 rails along the rows.
 - Straps on M5, M6 and M7, with M5 straps over each macro that join its M4 supply pins, and a denser mesh over the macro row than over the logic.
@@ -184,38 +275,51 @@ lumped resistance from a site to the farthest cell it feeds  21 mV / 11 mA = 1.9
 
 Bump feeds on a 50 um pitch would give 3 to 6% at this power density with a plain grid (finding R7 of *Motala-IQ design review*). The drop scales roughly with the area that each site feeds, and on a 40 um pitch that area is (40 / 50)^2 = 0.64 as large, which gives about 1.9 to 3.8%, still over the limit at the upper end. The M7 straps, the wide M8 and M9 straps and the denser mesh over the macro row are there to close that gap.
 
+The IR check failed in run signoff-1, with a drop of 17.1% on VDD and 35.0% on VSS against the 3% limit.
+
 Budgets
 -------
 
-The cell count is planned at 48,000. It is counted at the first synthesis, and ``ENTRIES`` is then set within 96 to 128 to come nearest to that figure. The measured column is filled from the runs in ``runs/``.
+The cell count was planned at 48,000, with ``ENTRIES`` to be set within 96 to 128 after the first synthesis to come nearest to that figure. Synthesis gives 39,617 cells at 128 entries (run signoff-1), the most that the architecture allows. ``ENTRIES`` therefore stays at 128, and the block comes in under the planned count without padding.
 
-=============================================== ======================================== ================================================ ================
+=============================================== ======================================== ================================================ ==================================
 Item                                            Plan                                     Limit                                            Measured
-=============================================== ======================================== ================================================ ================
-standard cells                                  48,000                                   96,000                                           not yet
-setup at SS, 5% OCV, 35 ps uncertainty          select and broadcast paths within        WNS 0 or better                                  not yet
+=============================================== ======================================== ================================================ ==================================
+standard cells                                  48,000                                   96,000                                           39,617 after synthesis, 50,606
+                                                                                                                                          placed, run signoff-1
+setup at SS, 5% OCV, 35 ps uncertainty          select and broadcast paths within        WNS 0 or better                                  +73.5 ps, run signoff-1
                                                 1.1 ns after placement
-hold at SS and FF, 8 ps uncertainty             hold cells about 5% of cell area         WNS 0 or better, hold cells at most 10%          not yet
-SLVT                                            LVT first for flops and clock buffers    at most 32% of cells                             not yet
-clock insertion at SS                           320 ps                                   350 ps                                           not yet
-clock skew, macros included                     65 ps                                    80 ps                                            not yet
-static IR drop at TT                            under 3% with the grid above             3% on VDD and on VSS                             not yet
-=============================================== ======================================== ================================================ ================
+hold at SS and FF, 8 ps uncertainty             hold cells about 5% of cell area         WNS 0 or better, hold cells at most 10%          +11.3 ps at FF, hold cells 3.1%,
+                                                                                                                                          run signoff-1
+SLVT                                            LVT first for flops and clock buffers    at most 32% of cells                             0.8% of cells, run signoff-1
+clock insertion at SS                           320 ps                                   350 ps                                           296.6 ps, run backend-1
+clock skew, macros included                     65 ps                                    80 ps                                            40.1 ps, run backend-1
+static IR drop at TT                            under 3% with the grid above             3% on VDD and on VSS                             failing, 17.1% on VDD and 35.0%
+                                                                                                                                          on VSS, run signoff-1
+power at TT                                     40 to 60 mW                              none given                                       114 mW on the workload, estimate,
+                                                                                                                                          run signoff-1
+=============================================== ======================================== ================================================ ==================================
 
-============================================ ==================
-Unit, at 128 entries                         Cells
-============================================ ==================
-entry array and wakeup                       21,000
-dispatch and ready table                     8,500
-select (four banks)                          5,500
-register port                                4,500
-payload path                                 2,000
-control                                      2,000
-buffers                                      4,500
-total                                        48,000
-============================================ ==================
+The slacks, the cell counts and the power come from the sign-off command in run signoff-1. The hold-cell and SLVT shares come from the project's checks on the database of that run, and the clock figures from the routed clock report of run backend-1, which reads the same on that database. Of the 114 mW, 95 mW is in the sixteen macros. The kit's placeholder Liberty view gives each macro 4.45 mW of clock-pin energy, charged on its two ungated clocks each cycle, and the sign-off command adds the specification's 1.5 mW, so each macro counts about 6 mW where the plan allowed 1.5 mW. The power and the IR drop built on it are therefore estimates.
 
-A cycle of 1,250 ps less 35 ps of setup uncertainty leaves 1,215 ps. Keeping the select and broadcast paths within 1.1 ns after placement leaves 115 ps for the routed wire and the clock tree, of which the 5% derate takes about 55 ps on a 1.1 ns path. The port budgets leave the following time inside the block, counted from the mean clock arrival at its registers.
+Cells by unit are counted from the instance paths of the synthesized netlist of run signoff-1. The cells at the top level are logic that synthesis moved across the borders of the units, more than half of it inverters.
+
+============================================ ========= ================================ =======
+Unit, at 128 entries                         Plan      Measured, run signoff-1          Flops
+============================================ ========= ================================ =======
+entry array and wakeup                       21,000    24,941                           3,840
+dispatch and ready table                     8,500     2,995                            1,101
+select (four banks)                          5,500     1,288                            300
+register port                                4,500     2,268                            125
+payload path                                 2,000     4,117                            868
+control                                      2,000     608                              212
+top level                                              3,400                            1
+total after synthesis                        43,500    39,617                           6,447
+buffers, clock tree and hold cells           4,500     10,989 added in layout
+total placed                                 48,000    50,606
+============================================ ========= ================================ =======
+
+A cycle of 1,250 ps less 35 ps of setup uncertainty leaves 1,215 ps. The plan kept the select and broadcast paths within 1.1 ns after placement, which leaves 115 ps for the routed wire and the clock tree, of which the 5% derate takes about 55 ps on a 1.1 ns path. After placement with ideal clocks the worst slack was +41.9 ps (run place-1). In run signoff-1 the worst setup path runs from ``mp_entry`` to the passed flag of the mispredict register, the distance compare of cycle 0, with +73.5 ps at SS. The port budgets leave the following time inside the block, counted from the mean clock arrival at its registers.
 
 ====================== ============== =====================
 Port                   Budget         Time inside
@@ -228,4 +332,4 @@ load results           690 ps         525 ps
 register port          440 ps         775 ps
 ====================== ============== =====================
 
-The hold-cell budget of 5% of 5,700 um2 is 285 um2, or about 4,900 ``HB1xp67`` cells of 0.058 um2. The macro inputs take about 190 x 2.5 = 480 cells (28 um2). Port hold is counted from the mean clock arrival, so an input needs delay cells only where its register is clocked after that mean, planned at no more than 25 ps (half the flop spread), plus the 8 ps uncertainty. That is about one cell for each of at most 900 inputs (52 um2). The rest, about 200 um2, is for the scan stitches between neighbouring flops on different leaves at FF. The limit of 10% leaves as much again in reserve.
+The plan's hold-cell budget was 5% of 5,700 um2, or 285 um2, about 4,900 ``HB1xp67`` cells of 0.058 um2. It allowed about 190 x 2.5 = 480 cells (28 um2) for the macro inputs, one cell for each of at most 900 port inputs (52 um2), and about 200 um2 for the scan stitches between neighbouring flops on different leaves at FF. Port hold is counted from the mean clock arrival, so an input needs delay cells only where its register is clocked after that mean. Hold repair pads to a margin of 15 ps in the clock-tree and global-route stages and of 10 ps after routing, because the block's hold reads some 5 ps worse in flat timing at the core's top level. On the database of run signoff-1 the project's hold-share check counts 3,194 hold cells of 219.8 um2, 3.1% of the 7,037 um2 of standard cells, against the limit of 10%.

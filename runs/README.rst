@@ -7,8 +7,8 @@ Each row is one run of the flow or of the sign-off command on the full design at
 Run                 Stage reached                  WNS          TNS    Hold    Overflow   DRC     Area     Record
 =================== ============================== ============ ====== ======= ========== ======= ======== ====================
 place-1             detailed placement, ideal clk  +41.9        0      +4.7    n/a        n/a     5,699    ``place_first.rst``
-backend-1           routed, own reports            +56.7        0      +14.8   1          0       8,765    ``backend_first.rst``
-signoff-1           whole sign-off                 +73.5        0      +11.3   1          117,797 7,037    ``signoff_first.rst``
+backend-1           routed, own reports            +56.7        0      +14.8   1          0       8,765 m  ``backend_first.rst``
+signoff-1           whole sign-off                 +73.5        0      +11.3   0          117,797 7,037    ``signoff_first.rst``
 =================== ============================== ============ ====== ======= ========== ======= ======== ====================
 
-The area of place-1 is that of the synthesized netlist. Those of the later runs are the placed standard cells less taps and fillers, as the flow and the sign-off command count them.
+The area of place-1 is that of the synthesized netlist, and that of signoff-1 the placed standard cells less taps and fillers, as the sign-off command counts them. The area of backend-1 (m) is the flow's design area, macros included. The DRC count of signoff-1 came from a GDS merged without the cell LEFs, and the rebuilt GDS passed drc and lvs. signoff-1 ran on the database of ``make final`` from the committed RTL, whose global route ended with no overflow.

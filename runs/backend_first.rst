@@ -33,7 +33,7 @@ Insertion is 297 ps at SS against 350 ps, and skew 40 ps against 80 ps. The trun
 Routing
 -------
 
-With the platform's 25% reserve on every layer, global route left 53 gcell edges over capacity. A 15% reserve on M4 to M7, which carry no cell pins, and up to four rounds of cell padding in the crowded gcells brought that to one edge on M4 near (80, 94) um, one track over. Detailed routing finished with no violation. The one edge is open (see the README).
+With the platform's 25% reserve on every layer, global route left 53 gcell edges over capacity. A 15% reserve on M4 to M7, which carry no cell pins, and up to four rounds of cell padding in the crowded gcells brought that to one edge on M4 near (80, 94) um, one track over. Detailed routing finished with no violation. The rebuild of this flow for signoff-1 ended global route with no edge over capacity.
 
 =============================== ============ ============ ============
 Stage                           Setup WNS    Hold SS      Hold FF
@@ -44,4 +44,4 @@ final, extracted, func          +56.7        +36.8        +14.8
 final, extracted, shift         +5,300       +34.6        +14.4
 =============================== ============ ============ ============
 
-Hold cells take 3.4% of the standard-cell area (3,508 cells), and SLVT cells 0.5% of the cells. Every own check passed on this run, and each was seen to fail on its bad input under ``tests/cases``.
+Hold cells took 3.4% of the standard-cell area (3,508 cells) and SLVT cells 0.5% of the cells in this run. On the database of signoff-1, rebuilt from the committed RTL, the project's checks read 3.12% and 0.80%. Every own check passed on this run, and each was seen to fail on its bad input under ``tests/cases``.

@@ -30,7 +30,7 @@ IR drop
     fail drop/VDD: 17.148 % (at most 3), 120 mV at u_bank1.u_ram3.u_macro (75.562, 25.824)
     fail drop/VSS: 34.982 % (at most 3), 245 mV at u_bank2.u_ram2.u_macro (100.78, 25.056)
 
-Of the 114 mW, 95 mW is in the sixteen macros. Each macro counts 4.45 mW from the clock-pin energy of the kit's Liberty view, charged on both ungated clocks every cycle, and the sign-off command adds the specification's 1.5 mW on top, so a macro draws 6 mW where the specification plans 1.5 mW. Standard cells alone drop 35 mV on VDD and 49 mV on VSS, worst in the south band around the macro row, and single macro pins drop up to 245 mV. The grid is being redesigned (see ``pdn_ir.rst``).
+Of the 114 mW, 95 mW is in the sixteen macros. Each macro counts 4.45 mW from the clock-pin energy of the kit's Liberty view, charged on both ungated clocks every cycle, and the sign-off command adds the specification's 1.5 mW on top, so a macro draws 6 mW where the specification plans 1.5 mW. Standard cells alone drop 35 mV on VDD and 49 mV on VSS, worst in the south band around the macro row, and single macro pins drop up to 245 mV. The grid was redesigned after this run.
 
 Record
 ------
