@@ -34,7 +34,7 @@ The plan of Motala-IQ was reviewed against the requirements before design work b
    * - R4
      - A younger uop granted in cycle 1 of a mispredict, while its entry was still valid, was broadcast and issued, and its macro row was read at the edge where a refill wrote it.
      - high
-     - The mispredict is held for cycles 1 and 2, and younger grants are cancelled in the grant register before broadcast, macro read and issue.
+     - In cycle 1 a grant in the grant register is cancelled when its entry is younger than the branch, by a per-entry mask computed in cycle 0, and the younger entries become invalid at its end. In cycle 2 a grant is cancelled when its entry is no longer valid, so the grants of cycle 1 never broadcast, read a macro or issue. The read stage cancels by signed distance from the head.
      - ``test=mispredict``, with the assertion that no macro row is read and written at the same edge
      - passed in run signoff-1, with the RTL assertion on
    * - R5
@@ -58,7 +58,7 @@ The plan of Motala-IQ was reviewed against the requirements before design work b
    * - S1
      - With a full queue that had wrapped, a mispredict naming an entry the head had passed matched both the passed rule and the beyond-the-tail rule, and a raw identifier compare in the grant stage took a younger refilled uop for older and let it issue.
      - high
-     - Fixed in the specification. Age is the distance from the head modulo 2 * ``ENTRIES``, in the grant and issue stages too, and a passed branch is tested before the tail.
+     - Fixed. The branch's distance from the head is taken modulo 2 * ``ENTRIES`` and a passed branch is tested before the tail. The grant stage compares no raw identifiers: it cancels by a per-entry younger mask built from that distance, and the read stage by signed distance from the head.
      - ``test=mispredict``
      - passed in run signoff-1
    * - S2
