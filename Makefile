@@ -10,7 +10,7 @@ include tools/tools.mk
 include tools/backend.mk
 include tools/views.mk
 
-.PHONY: all bench function early ci signoff signoff-timing views
+.PHONY: all bench function early ci signoff signoff-timing views ir-pictures
 
 all: final
 
@@ -37,3 +37,10 @@ signoff: final
 # timing and electrical checks alone, between layouts
 signoff-timing: final
 	signoff run $(SIGNOFF_CONFIG) --only slack,electrical,clocks --out build/signoff/timing
+
+# drop map of each rail from the last IR check
+IR_DIR ?= build/signoff/$(DESIGN)/ir
+ir-pictures:
+	mkdir -p doc/images
+	python3 scripts/drop_map.py $(IR_DIR)/VDD.voltage.csv doc/images/ir_drop_vdd.png --rail-volts 0.7
+	python3 scripts/drop_map.py $(IR_DIR)/VSS.voltage.csv doc/images/ir_drop_vss.png --rail-volts 0

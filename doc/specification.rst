@@ -254,8 +254,8 @@ Power grid and routing
 Signals route on M2 to M7, and M1 is left to the pin access of the cells. Clock nets route on M4 to M7, and M8 and M9 carry power only. Global routing keeps the platform's reserve of a quarter of the tracks on M2 and M3, which carry the pin access, and a reserve of 15% on M4 to M7, which reach no cell pin. With a quarter on every layer, global routing had left 53 gcell edges over capacity in run backend-1. The flow then pads the cells of crowded gcells and routes again, for up to four rounds. Global routing ended with one gcell edge on M4 one track over capacity in run backend-1, and with none in the rebuild for run signoff-1. Detailed routing finished with no violation in both. The grid has these layers:
 
 - M1 and M2 rails along the rows.
-- Straps on M5, M6 and M7, with M5 straps over each macro that join its M4 supply pins, and a denser mesh over the macro row than over the logic.
-- Wide straps on M8 (east to west) and M9 (north to south), which take the current from the bump sites.
+- Straps on M5, M6 and M7, with M5 straps over each macro that join its M4 supply pins, and M6 and M7 straps over each macro that lie closer than over the logic.
+- M8 (east to west) and M9 (north to south) filled with straps 0.48 um wide and 0.04 um apart, VDD and VSS alternating, which take the current from the bump sites.
 
 The M9 straps are the block's supply pins. The pitches of M5 to M7 are set against the IR check below.
 
@@ -273,9 +273,9 @@ current per VDD site, worst                                  86 / 8 = 11 mA
 lumped resistance from a site to the farthest cell it feeds  21 mV / 11 mA = 1.9 ohm
 ============================================================ ===========================
 
-Bump feeds on a 50 um pitch would give 3 to 6% at this power density with a plain grid (finding R7 of *Motala-IQ design review*). The drop scales roughly with the area that each site feeds, and on a 40 um pitch that area is (40 / 50)^2 = 0.64 as large, which gives about 1.9 to 3.8%, still over the limit at the upper end. The M7 straps, the wide M8 and M9 straps and the denser mesh over the macro row are there to close that gap.
+Bump feeds on a 50 um pitch would give 3 to 6% at this power density with a plain grid (finding R7 of *Motala-IQ design review*). The drop scales roughly with the area that each site feeds, and on a 40 um pitch that area is (40 / 50)^2 = 0.64 as large, which gives about 1.9 to 3.8%, still over the limit at the upper end. The filled M8 and M9 and the M6 and M7 straps over each macro are there to close that gap.
 
-The IR check failed in run signoff-1, with a drop of 17.1% on VDD and 35.0% on VSS against the 3% limit.
+The IR check failed in run signoff-1, with a drop of 17.1% on VDD and 35.0% on VSS against the 3% limit. With the grid above it passed in run pdn_ir, at 1.63% on VDD and 2.24% on VSS (*Power grid against the static IR check*), and global routing of that build ended with eight gcell edges on M2 and M4 one track over capacity.
 
 Budgets
 -------
