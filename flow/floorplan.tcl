@@ -20,13 +20,19 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set core_area [expr {($cell_area + $macro_area) / 0.47}]
+# The outline was frozen at RTL freeze, from the first synthesis at 47% and 1.5 to 1. The netlist's
+# own figure is printed beside it, so that a change of area shows.
 set row_height 0.270
 set site_width 0.054
-set core_height [expr {round(sqrt($core_area / 1.5) / $row_height) * $row_height}]
-set core_width [expr {round($core_area / $core_height / $site_width) * $site_width}]
-puts [format "floorplan: cells %.1f um2, macros %.1f um2 (%d), core %.2f x %.2f um" \
-          $cell_area $macro_area [llength $macros] $core_width $core_height]
+set core_width 152.928
+set core_height 102.06
+set sized_area [expr {($cell_area + $macro_area) / 0.47}]
+set sized_height [expr {round(sqrt($sized_area / 1.5) / $row_height) * $row_height}]
+set sized_width [expr {round($sized_area / $sized_height / $site_width) * $site_width}]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2 (%d), core %.3f x %.3f um, %.1f%% utilization" \
+          $cell_area $macro_area [llength $macros] $core_width $core_height \
+          [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+puts [format "floorplan: this netlist at 47%% would give %.3f x %.3f um" $sized_width $sized_height]
 
 # The margin is a multiple of the row height, the site and the M4 and M5 pitches.
 set margin 2.16
