@@ -18,19 +18,19 @@ The plan of Motala-IQ was reviewed against the requirements before design work b
      - high
      - A bank below the head's bank starts one row later, at row ``hr + 1`` modulo ``ENTRIES/4``.
      - ``test=full_wrap``
-     - passed in run signoff-1
+     - passed in runs signoff-1 and signoff-2
    * - R2
      - A consumer dispatched after its producer's broadcast, with rename's ready bit still 0, compared only with later broadcasts and did not wake, so the head stopped at it for good.
      - high
      - A 256-bit ready table in the dispatch stage, set by broadcasts and at reset, cleared by the dispatch of a writer, and ORed into the lane's ready bits with the same-group mask. Loads and uops without a destination do not broadcast at grant, and the planned wakeup output was dropped.
      - ``test=wakeup``
-     - passed in run signoff-1
+     - passed in runs signoff-1 and signoff-2
    * - R3
      - With a reset synchronizer inside the queue, rename left reset a cycle later and missed the single return of all credits. A reset of the queue alone left rename with more credits than entries.
      - high
      - ``rst_n`` is the synchronous reset of the core, shared with rename and registered once inside. All credits return in the first cycle after the internal reset, and a reset always takes rename with it.
      - ``test=reset``
-     - passed in run signoff-1
+     - passed in runs signoff-1 and signoff-2
    * - R4
      - A younger uop granted in cycle 1 of a mispredict, while its entry was still valid, was broadcast and issued, and its macro row was read at the edge where a refill wrote it.
      - high
@@ -54,13 +54,13 @@ The plan of Motala-IQ was reviewed against the requirements before design work b
      - medium
      - The check is fed at the assumed bump sites, each rail on a 40 um array as stated in the integration notes, and the grid gains M7 straps, wide M8 and M9 straps and a denser mesh over the macro row.
      - the ``ir`` check of ``signoff`` fed at the bump sites, with the drop map of each rail in the run record
-     - failed in run signoff-1 (17.1% on VDD, 35.0% on VSS), open
+     - failed in run signoff-1 (17.1% on VDD, 35.0% on VSS), passed in run signoff-2 after the grid of run pdn_ir (1.63% and 2.24%), drop maps in ``runs/pdn_ir.rst``
    * - S1
      - With a full queue that had wrapped, a mispredict naming an entry the head had passed matched both the passed rule and the beyond-the-tail rule, and a raw identifier compare in the grant stage took a younger refilled uop for older and let it issue.
      - high
      - Fixed. The branch's distance from the head is taken modulo 2 * ``ENTRIES`` and a passed branch is tested before the tail. The grant stage compares no raw identifiers: it cancels by a per-entry younger mask built from that distance, and the read stage by signed distance from the head.
      - ``test=mispredict``
-     - passed in run signoff-1
+     - passed in runs signoff-1 and signoff-2
    * - S2
      - A late mispredict of a branch that an earlier mispredict had squashed named an entry since refilled with correct-path uops, and invalidated them, so the core hung.
      - high
@@ -72,7 +72,7 @@ The plan of Motala-IQ was reviewed against the requirements before design work b
      - high
      - Fixed. The same-group rule applies only to a valid older lane that writes a register, as the ready-table clear does.
      - ``test=wakeup``, including a store with a filler destination tag
-     - passed in run signoff-1
+     - passed in runs signoff-1 and signoff-2
    * - S4
      - A squashed load returned its tag after rename had sent a new writer of that tag, and the broadcast woke the new writer's consumer early. The load bus carries only a tag, so the queue cannot tell the two apart.
      - high
@@ -84,7 +84,7 @@ The plan of Motala-IQ was reviewed against the requirements before design work b
      - high
      - Fixed. Lanes of cycles 0 and 1 are dropped with their credits returned, and rename sends correct-path lanes from cycle 2.
      - ``test=mispredict`` with lanes in cycles 0 and 1 dropped
-     - passed in run signoff-1
+     - passed in runs signoff-1 and signoff-2
    * - S6
      - Timed from the clock pin, the dispatch inputs lacked about 300 ps of hold each, some 7,600 delay cells. Timed against an assumed outside latency instead, the block signed off while a neighbour with a shorter tree could fail hold in silicon.
      - high
