@@ -7,7 +7,10 @@ read_sdc $::env(SDC_FILE)
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # global placement
-global_placement -timing_driven -density 0.60 -random_seed 1
+# Cells swell where the placer's routes reach 90% of capacity rather than 100%. The lane muxes of the
+# payload writes and the register port's select lines meet at the die centre, and their wires crossing
+# it left global routing over capacity there at 100%.
+global_placement -timing_driven -density 0.60 -routability_target_rc_metric 0.9 -random_seed 1
 estimate_parasitics -placement
 report_wns -digits 1 > $build/4_global_place.timing.rpt
 report_tns -digits 1 >> $build/4_global_place.timing.rpt
