@@ -251,7 +251,7 @@ The north and south edges are the tight ones. The dispatch lanes and credits hav
 Power grid and routing
 ----------------------
 
-Signals route on M2 to M7, and M1 is left to the pin access of the cells. Clock nets route on M4 to M7, and M8 and M9 carry power only. Global routing keeps the platform's reserve of a quarter of the tracks on M2 and M3, which carry the pin access, and a reserve of 15% on M4 to M7, which reach no cell pin. With a quarter on every layer, global routing had left 53 gcell edges over capacity in run backend-1. The flow then pads the cells of crowded gcells and routes again, for up to four rounds. Global routing ended with one gcell edge on M4 one track over capacity in run backend-1, and with none in the rebuild for run signoff-1. Detailed routing finished with no violation in both. The grid has these layers:
+Signals route on M2 to M7, and M1 is left to the pin access of the cells. Clock nets route on M4 to M7, and M8 and M9 carry power only. Global routing keeps the platform's reserve of a quarter of the tracks on M2 and M3, which carry the pin access, and a reserve of 15% on M4 to M7, which reach no cell pin. With a quarter on every layer, global routing had left 53 gcell edges over capacity in run backend-1. The flow then pads the cells of crowded gcells and routes again, for up to four rounds. Global routing ended with one gcell edge on M4 one track over capacity in run backend-1, and with none in the rebuild for run signoff-1. The denser grid of run pdn_ir took M4 tracks beside the M5 straps at the die centre, where the lane muxes of the payload writes and the register port's select lines cross, and left 8 edges over there (run signoff-2). Global placement therefore swells cells where its own route estimate passes 90% of capacity rather than 100%, and global routing then ends with none over (run gr_fix). Detailed routing finished with no violation in every run. The grid has these layers:
 
 - M1 and M2 rails along the rows.
 - Straps on M5, M6 and M7, with M5 straps over each macro that join its M4 supply pins, and M6 and M7 straps over each macro that lie closer than over the logic.

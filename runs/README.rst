@@ -12,6 +12,7 @@ signoff-1           whole sign-off                 +73.5        0      +11.3   0
 pdn_ir              power and IR on a new grid     +52.5        0      +13.4   8          0       n/a      ``pdn_ir.rst``
 signoff-2           whole sign-off, SIGNOFF PASS   +62.9        0      +7.5    8          0       7,080    ``signoff_second.rst``
 gr_fix              routed, own reports            +60.3        0      +12.9   0          0       8,738 m  ``route_overflow.rst``
+release-1           clean checkout, SIGNOFF PASS   +75.6        0      +4.9    0          0       7,059    ``release_first.rst``
 =================== ============================== ============ ====== ======= ========== ======= ======== ====================
 
 The area of place-1 is that of the synthesized netlist, and that of signoff-1 the placed standard cells less taps and fillers, as the sign-off command counts them. The area of backend-1 (m) is the flow's design area, macros included. The DRC count of signoff-1 came from a GDS merged without the cell LEFs, and the rebuilt GDS passed drc and lvs. signoff-1 ran on the database of ``make final`` from the committed RTL, whose global route ended with no overflow.
