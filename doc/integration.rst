@@ -36,16 +36,16 @@ Clock
 
 The block has one clock pin, ``clk``, at the west end of the north edge on M5, fed from the clock spine tap at the north-west corner. The block runs at 1.25 ns in functional mode and at 10 ns for scan shift on the same root, and has no other clock.
 
-The port budgets below count from the mean arrival of ``clk`` at the registers inside the block, not from the pin. The constraints take as their reference the register whose arrival lies nearest that mean at each corner. The clock tree of the core must therefore deliver ``clk`` to the pin early by the mean arrival of the block, and the neighbouring registers are then clocked within the skew budget of the core about that mean. The spread of the block's registers about their mean is covered by the sign-off of the block, and the core does not add it. In run signoff-1 the registers that face the ports lay within 20.7 ps of the mean at SS and within 10.7 ps at FF.
+The port budgets below count from the mean arrival of ``clk`` at the registers inside the block, not from the pin. The constraints take as their reference the register whose arrival lies nearest that mean at each corner. The clock tree of the core must therefore deliver ``clk`` to the pin early by the mean arrival of the block, and the neighbouring registers are then clocked within the skew budget of the core about that mean. The spread of the block's registers about their mean is covered by the sign-off of the block, and the core does not add it. In run release-1 the registers that face the ports lay within 21.7 ps of the mean at SS and within 10.0 ps at FF.
 
-The latency of the routed block from the ``clk`` pin is given below. The clock report gives late arrivals with derates, driven as the constraints drive an input, from the first sink to the last (run backend-1, and the same on the rebuilt database of run signoff-1). The mean arrival is the one from which the port budgets count, midway between early and late arrival (run signoff-1). The timing models carry the insertion of the block as a minimum and a maximum clock-tree path on ``clk``. They are given here for a rising clock at an input transition of 0 ps, from the models written from the database of run signoff-1, and they grow with the transition at the pin. The models leave out the port driver that the clock report includes, and their minimum and maximum paths lie 55 ps apart at SS, against the report's spread of 40 ps.
+The latency of the routed block from the ``clk`` pin is given below for run release-1. The clock report gives late arrivals with derates, driven as the constraints drive an input, from the first sink to the last. The mean arrival is the one from which the port budgets count, midway between early and late arrival. The timing models carry the insertion of the block as a minimum and a maximum clock-tree path on ``clk``. They are given here for a rising clock at an input transition of 0 ps, and they grow with the transition at the pin. The models leave out the port driver that the clock report includes, and their minimum and maximum paths lie 62 ps apart at SS, against the report's spread of 50 ps.
 
 ======== ======================= ============== ================= =================
 Corner   Clock report            Mean arrival   Model, minimum    Model, maximum
 ======== ======================= ============== ================= =================
-SS       256.5 to 296.6 ps       255.7 ps       215.7 ps          270.5 ps
-TT       not reported            190.9 ps       163.4 ps          202.9 ps
-FF       152.5 to 180.5 ps       155.4 ps       132.0 ps          166.5 ps
+SS       257.1 to 307.2 ps       261.9 ps       218.1 ps          280.4 ps
+TT       not reported            195.3 ps       164.4 ps          209.5 ps
+FF       156.4 to 185.2 ps       159.6 ps       135.1 ps          170.9 ps
 ======== ======================= ============== ================= =================
 
 These measured figures replace the plan's 320 ps at SS. The core balances its tree against the timing model of each corner.
@@ -54,7 +54,7 @@ The block signs off its inputs with a minimum input delay of 0 ps and its output
 
 - A register that launches into the block and is clocked up to S before the mean needs at least S of minimum delay from its clock to the pin.
 - A register that captures from the block and is clocked up to S after the mean needs at least S plus its hold time on its path from the pin.
-- The minimum and maximum latencies of the timing models differ by about 55 ps at SS and 35 ps at FF, and that difference adds to S on both sides.
+- The minimum and maximum latencies of the timing models differ by about 62 ps at SS and 36 ps at FF (run release-1), and that difference adds to S on both sides.
 
 On the setup side the same skew comes out of the neighbours' share of each budget below.
 
@@ -81,13 +81,13 @@ In shift mode all ports have 40% of the 10 ns period. ``scan_en`` is held at 0 i
 Power and the bump map
 ----------------------
 
-The supply pins are the M9 straps, VDD and VSS alternating, which run from north to south over M8 straps from east to west. At an estimated 40 to 60 mW the block draws 57 to 86 mA from each rail at TT (0.70 V), 24 mW of it in the macro row along the south.
+The supply pins are the M9 straps, VDD and VSS alternating, which run from north to south over M8 straps from east to west. At the plan's 40 to 60 mW the block draws 57 to 86 mA from each rail at TT (0.70 V), 24 mW of it in the macro row along the south. The sign-off command estimates 113.9 mW on the workload in run release-1, 95.2 mW of it in the macros, because each macro counts about 6 mW against the plan's 1.5 mW (*Motala-IQ specification*, section "Budgets").
 
 The requirements give no bump map, so the IR check assumes one. The bumps of each rail lie on a 40 um square array. The VSS array has a site at the centre of the core, and the VDD array is offset from it by 20 um east and 20 um north. Over the 153 by 102 um core this gives 9 VSS sites and 8 VDD sites. The check is fed at these sites and nowhere else.
 
 The 3% limit covers the whole on-die drop from the bumps down, and the check of the block uses all of it. Drops of the levels add, so if the grid of the core carries current between its bumps and the M9 straps of the block, the core must allot the 3% between its level and the block, and the block is checked again against its share. A bump map that differs from the assumed one likewise needs the check run again on the real sites.
 
-The IR check failed in run signoff-1, with a drop of 17.1% on VDD and 35.0% on VSS against the 3% limit.
+Against the whole 3%, the IR check passes at these sites with 1.63% on VDD and 2.24% on VSS in run release-1. These figures are estimates, because they rest on the macro power above. It had failed in run signoff-1 (17.1% and 35.0%), and the grid was redesigned in run pdn_ir (*Power grid against the static IR check*).
 
 Hand-off views
 --------------
