@@ -43,3 +43,8 @@ global-route overflow              8 edges        0
 ================================== ============== ==============
 
 Hold at FF is the thinnest margin, 4.9 ps in both modes. ``runs/signoff.csv`` now holds the figures of this run.
+
+The same build was then given ``signoff run signoff/motala_iq.toml --release``, which applies the release bars and allows nothing open. It ended in SIGNOFF PASS with 29 checks passed, the record check among them (17 of 17 figures within 2% of ``runs/signoff.csv``)::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS motala_iq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
