@@ -3,7 +3,7 @@
 kind = "block"
 kit = "asap7"
 
-# ceiling: twice the planned 48,000 standard cells
+# standard cells: twice the 48,000 estimated, since synthesis settings alone move the count by half
 cells = 96000
 
 # setup and hold at SS (0.63 V, 100 C), hold also at FF
@@ -111,3 +111,8 @@ min = 4.0
 [[goal]]
 figure = "bench_dispatch_per_cycle"
 min = 4.0
+
+# outline frozen at RTL freeze: 1.5 to 1, 47% utilization at the first synthesis
+[[goal]]
+figure = "die_area_um2"
+max = 16728.1
