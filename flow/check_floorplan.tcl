@@ -33,8 +33,17 @@ set core_ux [um [$core xMax]]
 set core_uy [um [$core yMax]]
 set core_width [expr {$core_ux - $core_lx}]
 set core_height [expr {$core_uy - $core_ly}]
-set aspect [expr {$core_width / $core_height}]
-result outline [expr {abs($aspect - 1.5) < 0.02}] [format "core %.2f x %.2f um, aspect %.3f" $core_width $core_height $aspect]
+set die [$block getDieArea]
+set die_width [expr {[$die xMax] - [$die xMin]}]
+set die_height [expr {[$die yMax] - [$die yMin]}]
+result outline [expr {2 * $die_width == 3 * $die_height}] \
+    [format "die %.3f x %.3f um, aspect %.4f (1.5 to 1 on the %g um grid)" [um $die_width] [um $die_height] \
+         [expr {double($die_width) / $die_height}] [um 1]]
+set inside [expr {[$core xMin] >= [$die xMin] && [$core yMin] >= [$die yMin]
+                  && [$core xMax] <= [$die xMax] && [$core yMax] <= [$die yMax]}]
+set rows_ok [expr {round($core_height * 1000) % 270 == 0 && round($core_width * 1000) % 54 == 0}]
+result core [expr {$inside && $rows_ok}] [format "core %.3f x %.3f um in whole rows and sites inside the die" \
+                                                 $core_width $core_height]
 
 set used 0.0
 set macros {}

@@ -20,28 +20,31 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-# The outline was frozen at RTL freeze, from the first synthesis at 47% and 1.5 to 1. The netlist's
-# own figure is printed beside it, so that a change of area shows.
+# The outline was frozen at RTL freeze at 47% and 16,728 um2. The die is 1.5 to 1 and the core
+# takes whole sites and rows inside it, with a margin of 2.16 um at the south and west edges, a
+# multiple of the row height, the site and the M4 and M5 pitches. The netlist's own figure is
+# printed beside it, so that a change of area shows.
 set row_height 0.270
 set site_width 0.054
-set core_width 152.928
-set core_height 102.06
+set die_width 158.4
+set die_height 105.6
+set margin 2.16
+set core_width [expr {floor(($die_width - 2 * $margin) / $site_width + 1e-6) * $site_width}]
+set core_height [expr {floor(($die_height - 2 * $margin) / $row_height + 1e-6) * $row_height}]
 set sized_area [expr {($cell_area + $macro_area) / 0.47}]
 set sized_height [expr {round(sqrt($sized_area / 1.5) / $row_height) * $row_height}]
 set sized_width [expr {round($sized_area / $sized_height / $site_width) * $site_width}]
-puts [format "floorplan: cells %.1f um2, macros %.1f um2 (%d), core %.3f x %.3f um, %.1f%% utilization" \
-          $cell_area $macro_area [llength $macros] $core_width $core_height \
+puts [format "floorplan: die %.3f x %.3f um, cells %.1f um2, macros %.1f um2 (%d), core %.3f x %.3f um, %.1f%% utilization" \
+          $die_width $die_height $cell_area $macro_area [llength $macros] $core_width $core_height \
           [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
-puts [format "floorplan: this netlist at 47%% would give %.3f x %.3f um" $sized_width $sized_height]
+puts [format "floorplan: this netlist at 47%% would give a core of %.3f x %.3f um" $sized_width $sized_height]
 
-# The margin is a multiple of the row height, the site and the M4 and M5 pitches.
-set margin 2.16
 set core_lx $margin
 set core_ly $margin
 set core_ux [expr {$margin + $core_width}]
 set core_uy [expr {$margin + $core_height}]
 initialize_floorplan -site asap7sc7p5t \
-    -die_area [list 0 0 [expr {$core_ux + $margin}] [expr {$core_uy + $margin}]] \
+    -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_lx $core_ly $core_ux $core_uy]
 source $platform/openRoad/make_tracks.tcl
 
