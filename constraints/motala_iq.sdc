@@ -37,6 +37,13 @@ if {!([info exists ::SCAN_ENABLE_FREE] && $::SCAN_ENABLE_FREE)} {
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
+# electrical limits
+# Data slews stay under 250 ps, below the 320 ps to which the cells are characterized at SS, so that
+# sign-off's extraction can add to a slew without reading the tables at their edge. A select line of
+# a bank's write mux or of the dispatch lanes drives up to 64 mux inputs, and a wider net is split.
+set_max_transition 250 [current_design]
+set_max_fanout 64 [current_design]
+
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
