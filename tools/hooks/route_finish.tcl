@@ -1,0 +1,2 @@
+# markers left by the router mended
+puts "route markers left: [finish_route]"
