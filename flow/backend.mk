@@ -4,13 +4,14 @@
 BACKEND_SETUP := flow/corners.tcl
 PYTHON_EXE ?= python3
 
-.PHONY: cts global-route route final backend routed-picture backend-checks check-cases \
+.PHONY: cts global-route route eco final final-timing backend routed-picture backend-checks check-cases \
         clock-report-tree clock-report-routed hold-share slvt-share scan-shift reset-x
 
 cts: $(BUILD_DIR)/5_cts.odb
 global-route: $(BUILD_DIR)/6_groute.odb
 route: $(BUILD_DIR)/7_route.odb
-final: $(BUILD_DIR)/final.gds
+eco: $(BUILD_DIR)/8_eco.odb
+final: $(BUILD_DIR)/final.gds final-timing
 backend: final routed-picture
 
 # clock tree, timing and hold repair
@@ -27,22 +28,40 @@ $(BUILD_DIR)/6_groute.stamp: $(BUILD_DIR)/5_cts.odb FORCE
 $(BUILD_DIR)/6_groute.odb: $(BUILD_DIR)/6_groute.stamp
 	$(call run_layout,flow/global_route.tcl,$(BUILD_DIR)/6_groute.log)
 
-# detailed route and repair on extracted wires
+# detailed route
 $(BUILD_DIR)/7_route.stamp: $(BUILD_DIR)/6_groute.odb FORCE
-	$(call stamp,$@,$(BUILD_DIR)/6_groute.stamp $(BACKEND_SETUP) $(SDC_FILE) flow/route.tcl tools/hooks/route_repair.tcl,$(LAYOUT_VERSION))
+	$(call stamp,$@,$(BUILD_DIR)/6_groute.stamp $(BACKEND_SETUP) $(SDC_FILE) flow/route.tcl tools/hooks/route_finish.tcl,$(LAYOUT_VERSION))
 
 $(BUILD_DIR)/7_route.odb: $(BUILD_DIR)/7_route.stamp
 	$(call run_layout,flow/route.tcl,$(BUILD_DIR)/7_route.log)
 
+# ECO on the routed database: repair on extracted wires, legal placement and routing of what changed
+$(BUILD_DIR)/8_eco.stamp: $(BUILD_DIR)/7_route.odb FORCE
+	$(call stamp,$@,$(BUILD_DIR)/7_route.stamp $(BACKEND_SETUP) $(SDC_FILE) flow/eco.tcl tools/hooks/eco_repair.tcl,$(LAYOUT_VERSION))
+
+$(BUILD_DIR)/8_eco.odb: $(BUILD_DIR)/8_eco.stamp
+	$(call run_layout,flow/eco.tcl,$(BUILD_DIR)/8_eco.log)
+
 # fillers, checks, final database, DEF, netlist, SPEF and the merged GDS
-$(BUILD_DIR)/final.stamp: $(BUILD_DIR)/7_route.odb FORCE
-	$(call stamp,$@,$(BUILD_DIR)/7_route.stamp $(BACKEND_SETUP) $(SDC_FILE) flow/finish.tcl tools/hooks/final_checks.tcl flow/merge_gds.py,$(LAYOUT_VERSION))
+$(BUILD_DIR)/final.stamp: $(BUILD_DIR)/8_eco.odb FORCE
+	$(call stamp,$@,$(BUILD_DIR)/8_eco.stamp $(BACKEND_SETUP) $(SDC_FILE) flow/finish.tcl tools/hooks/final_checks.tcl flow/merge_gds.py,$(LAYOUT_VERSION))
 
 $(BUILD_DIR)/final.def: $(BUILD_DIR)/final.stamp
 	$(call run_layout,flow/finish.tcl,$(BUILD_DIR)/8_final.log)
 
 $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.def
 	$(PYTHON_EXE) flow/merge_gds.py > $(BUILD_DIR)/8_gds.log 2>&1 || { tail -3 $(BUILD_DIR)/8_gds.log; exit 1; }
+
+# final timing, one session a corner as in sign-off, both modes
+final-timing: $(BUILD_DIR)/8_final.timing_SS.txt $(BUILD_DIR)/8_final.timing_FF.txt
+	@cat $^
+
+$(BUILD_DIR)/8_final.timing.stamp: $(BUILD_DIR)/final.def FORCE
+	$(call stamp,$@,$(BUILD_DIR)/final.stamp $(SDC_FILE) flow/final_timing.tcl,$(LAYOUT_VERSION))
+
+$(BUILD_DIR)/8_final.timing_%.txt: $(BUILD_DIR)/8_final.timing.stamp
+	TIMING_CORNER=$* $(call run_layout,flow/final_timing.tcl,$(BUILD_DIR)/8_final.timing_$*.log)
+	grep -E '^(SS|FF) (func|shift) ' $(BUILD_DIR)/8_final.timing_$*.log > $@
 
 # routed layout picture, drawn from a copy without the supply grid, which would cover the rest
 routed-picture: $(BUILD_DIR)/final.def
@@ -102,6 +121,9 @@ check-cases: $(BUILD_DIR)/sim/cells.v $(BUILD_DIR)/4_place.def equivalence-case
 	    > $(BUILD_DIR)/cases/scan_shut.out 2>&1; scripts/expect_fail.sh $(BUILD_DIR)/cases/scan_shut.out $$?
 	( $(call run_sim,$(BUILD_DIR)/sim/cells.v tests/cases/reset_x_unreset.sv scripts/reset_x_tb.sv,reset_x_tb,$(BUILD_DIR)/cases/reset_x_unreset.log) ) \
 	    > $(BUILD_DIR)/cases/reset_x_unreset.out 2>&1; scripts/expect_fail.sh $(BUILD_DIR)/cases/reset_x_unreset.out $$?
+	sed 's/^DIEAREA .*/DIEAREA ( 0 0 ) ( 157248 106380 ) ;/' $(BUILD_DIR)/4_place.def > $(BUILD_DIR)/cases/die_frozen_first.def
+	( $(call run_check,flow/check_floorplan.tcl,$(BUILD_DIR)/cases/die_frozen_first.def,$(BUILD_DIR)/cases/die_ratio.log) ) \
+	    > $(BUILD_DIR)/cases/die_ratio.out 2>&1; scripts/expect_fail.sh $(BUILD_DIR)/cases/die_ratio.out $$?
 	sed '/^ *- u_bank1.u_ram2.u_macro fakeregfile_32x46 /s/ FN ;/ N ;/' $(BUILD_DIR)/4_place.def > $(BUILD_DIR)/cases/macro_turned.def
 	( $(call run_check,flow/check_floorplan.tcl,$(BUILD_DIR)/cases/macro_turned.def,$(BUILD_DIR)/cases/floorplan.log) ) \
 	    > $(BUILD_DIR)/cases/floorplan.out 2>&1; scripts/expect_fail.sh $(BUILD_DIR)/cases/floorplan.out $$?

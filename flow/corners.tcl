@@ -20,3 +20,13 @@ foreach corner {SS FF} {
 set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASRHQN* DHL* DLL* SDFL*
                              DFFHQN*_ASAP7_75t_R DFFHQN*_ASAP7_75t_SL SDFH*_ASAP7_75t_R SDFH*_ASAP7_75t_SL}]
 unset_dont_use [get_lib_cells HB*]
+
+# every net priced exactly, with the platform's via resistances, which extraction would otherwise
+# take as zero
+proc extract_routed {} {
+  global platform
+  foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
+  extract_parasitics -exact -ext_model_file $platform/rcx_patterns.rules
+}

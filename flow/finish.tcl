@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] corners.tcl]
-read_db $build/7_route.odb
+read_db $build/8_eco.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
@@ -30,29 +30,7 @@ foreach master [lsort -unique [lmap inst [$block getInsts] {[$inst getMaster] ge
 write_verilog -remove_cells $physical $build/final.v
 write_sdc $build/final.sdc
 
-# timing on extracted wires
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+# parasitics of the final wires
+extract_routed
 write_spef $build/final.spef
-foreach corner {SS FF} {
-  read_spef -corner $corner $build/final.spef
-}
-foreach corner {SS FF} {
-  report_checks -scenes $corner -path_delay max -format end -group_path_count 20 > $build/8_final.setup_$corner.rpt
-  report_checks -scenes $corner -path_delay min -format end -group_path_count 20 > $build/8_final.hold_$corner.rpt
-}
-report_checks -path_delay max -group_path_count 5 -fields {slew capacitance} > $build/8_final.paths.rpt
-report_worst_slack -max -digits 1
-report_tns -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -min -digits 1
 report_design_area
-
-# shift mode, scan enable held high, clock at 100 MHz
-set ::SIGNOFF_MODE shift
-read_sdc $::env(SDC_FILE)
-foreach corner {SS FF} {
-  report_checks -scenes $corner -path_delay max -format end -group_path_count 20 > $build/8_final.shift_setup_$corner.rpt
-  report_checks -scenes $corner -path_delay min -format end -group_path_count 20 > $build/8_final.shift_hold_$corner.rpt
-}
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1

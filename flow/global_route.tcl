@@ -65,6 +65,11 @@ if {[dict size $padded]} {
   set_placement_padding -instances [get_cells [dict keys $padded]] -left 0 -right 0
 }
 estimate_parasitics -global_routing
+
+# constraints again on the routed estimate, so that the port budgets count from the register that
+# now sits at the mean clock arrival
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 

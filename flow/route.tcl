@@ -8,5 +8,5 @@ source $platform/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 detailed_route -output_drc $build/7_route.drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
-source $hooks/route_repair.tcl
+source $hooks/route_finish.tcl
 write_db $build/7_route.odb
