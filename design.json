@@ -10,7 +10,7 @@
             "seconds": 40,
             "plusargs": ["+test=directed", "+test=random +seed=1", "+test=random +seed=2", "+test=full_wrap",
                          "+test=wakeup", "+test=reset", "+test=mispredict", "+test=errors", "+test=workload",
-                         "+test=ready_table"]},
+                         "+test=ready_table", "+test=directed +verilator+rand+reset+2 +verilator+seed+3"]},
   "spec": "doc/interface.rst",
   "model": "tb/iq_ref_model.sv",
   "macros": ["fakeregfile_32x46"],

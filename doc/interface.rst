@@ -118,6 +118,8 @@ Broadcasts
 
 There are six tag broadcasts each cycle: one for each bank's grant and one for each load bus. A grant in cycle t broadcasts the uop's destination tag in cycle t+1, if the uop broadcasts at grant (it writes a register and is not a load) and the grant is not cancelled by a mispredict. A load result on ``ld<n>`` in cycle t broadcasts ``ld<n>_tag`` in cycle t+1. A uop granted in cycle t can therefore wake a dependent that is granted in cycle t+2.
 
+A bank that does not broadcast in a cycle still drives a tag on its broadcast bus, marked as no broadcast. That tag is the destination tag of the uop that the bank granted in the cycle before, whether the uop is a load, writes no register or was cancelled, and 0 if the bank granted none. In the first cycle after the internal reset ends it is undefined. A tag marked as no broadcast sets no ready bit, in the table or in an entry.
+
 Select and issue
 ----------------
 

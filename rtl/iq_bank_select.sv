@@ -120,9 +120,23 @@ module iq_bank_select
       read_row = read_row | (5'(row) & {5{grant_row_q[row]}});
   end
 
+`ifndef SYNTHESIS
+  // assertions wait for the first reset, because flops power up random
+  // (ASSERT_FROM_POWER_UP drops the wait, to see one fire)
+`ifdef ASSERT_FROM_POWER_UP
+  bit reset_seen = 1'b1;
+`else
+  bit reset_seen = 1'b0;
+`endif
+
+  always_ff @(posedge clk)
+    if (reset)
+      reset_seen <= 1'b1;
+
   always_ff @(posedge clk) begin
-    if (!reset)
+    if (reset_seen && !reset)
       assert ((grant & (grant - 1'b1)) == '0);
   end
+`endif
 
 endmodule

@@ -189,13 +189,27 @@ module iq_control
   assign credits_held = credits_q;
   assign cr_count = cr_count_q;
 
+`ifndef SYNTHESIS
+  // assertions wait for the first reset, because flops power up random
+  // (ASSERT_FROM_POWER_UP drops the wait, to see one fire)
+`ifdef ASSERT_FROM_POWER_UP
+  bit reset_seen = 1'b1;
+`else
+  bit reset_seen = 1'b0;
+`endif
+
+  always_ff @(posedge clk)
+    if (reset)
+      reset_seen <= 1'b1;
+
   // pointer invariants
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset_seen && !reset) begin
       assert (occupancy_q <= 8'(ENTRIES));
       assert (id_distance(tail_q, head_q, 8'(ENTRIES)) == occupancy_q);
       assert (credits_q <= 8'(ENTRIES));
     end
   end
+`endif
 
 endmodule

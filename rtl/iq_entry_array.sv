@@ -113,12 +113,6 @@ module iq_entry_array
         wrap_q <= write_wrap[bank];
       end
 
-      // a refill never lands on a live entry
-      always_ff @(posedge clk) begin
-        if (!reset && write)
-          assert (!valid_q);
-      end
-
       assign valid[bank][row] = valid_q;
       assign issued[bank][row] = issued_q;
       assign src0_ready[bank][row] = ready0_q;
@@ -131,5 +125,29 @@ module iq_entry_array
       assign younger[bank][row] = mispredict_valid && (mispredict_passed || after_branch);
     end
   end
+
+`ifndef SYNTHESIS
+  // assertions wait for the first reset, because flops power up random
+  // (ASSERT_FROM_POWER_UP drops the wait, to see one fire)
+`ifdef ASSERT_FROM_POWER_UP
+  bit reset_seen = 1'b1;
+`else
+  bit reset_seen = 1'b0;
+`endif
+
+  always_ff @(posedge clk)
+    if (reset)
+      reset_seen <= 1'b1;
+
+  // a refill never lands on a live entry
+  always_ff @(posedge clk) begin
+    if (reset_seen && !reset) begin
+      for (int bank = 0; bank < BANKS; bank++)
+        for (int row = 0; row < ROWS; row++)
+          if (write_valid[bank] && write_row[bank] == 5'(row))
+            assert (!valid[bank][row]);
+    end
+  end
+`endif
 
 endmodule

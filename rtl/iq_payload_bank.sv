@@ -144,10 +144,24 @@ module iq_payload_bank
     end
   end
 
+`ifndef SYNTHESIS
+  // assertions wait for the first reset, because flops power up random
+  // (ASSERT_FROM_POWER_UP drops the wait, to see one fire)
+`ifdef ASSERT_FROM_POWER_UP
+  bit reset_seen = 1'b1;
+`else
+  bit reset_seen = 1'b0;
+`endif
+
+  always_ff @(posedge clk)
+    if (reset)
+      reset_seen <= 1'b1;
+
   // a macro row is never read and written at the same edge
   always_ff @(posedge clk) begin
-    if (!reset)
+    if (reset_seen && !reset)
       assert (!(read_enable && write_enable && read_row == write_row));
   end
+`endif
 
 endmodule

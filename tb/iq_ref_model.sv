@@ -122,18 +122,12 @@ module iq_ref_model (
   // ready-table exposure: what a wrong table bit would have changed at a lane's write, by tag
   logic [5:0] expose_set_buses   [256];
   logic [3:0] expose_clear_lanes [256];
-  logic [3:0] expose_grant_tag   [256];
-  logic [3:0] expose_bcast_tag   [256];
-  logic [3:0] expose_idle_bank   [256];
+  logic [3:0] expose_idle_bus    [256];
   logic [5:0] seen_set_buses     [256];
   logic [3:0] seen_clear_lanes   [256];
-  logic [3:0] seen_grant_tag     [256];
-  logic [3:0] seen_bcast_tag     [256];
-  logic [3:0] seen_idle_bank     [256];
-  logic [3:0] bank_granted;
-  logic [3:0] bank_broadcast;
-  logic [3:0][7:0] bank_grant_tag;
-  logic [3:0][7:0] bank_bcast_tag;
+  logic [3:0] seen_idle_bus      [256];
+  logic       idle_known;
+  logic       idle_wakes;
   longint stat_table_ready;
   longint stat_table_blocked;
   logic   model_error;
@@ -190,8 +184,7 @@ module iq_ref_model (
   logic [3:0]   blocked1;
   logic [255:0] table_cleared;
   logic [5:0]   other_buses;
-  logic [3:0]   stale_grant;
-  logic [3:0]   stale_bcast;
+  logic [3:0]   idle_buses;
   int           tables;
 
   function automatic logic parity_bad(input logic [183:0] p);
@@ -268,39 +261,29 @@ module iq_ref_model (
       stat_table_ready++;
     end else begin
       seen_set_buses[tag] |= expose_set_buses[tag];
-      seen_grant_tag[tag] |= expose_grant_tag[tag];
-      seen_bcast_tag[tag] |= expose_bcast_tag[tag];
-      seen_idle_bank[tag] |= expose_idle_bank[tag];
+      seen_idle_bus[tag] |= expose_idle_bus[tag];
       stat_table_blocked++;
     end
   endtask
 
   // buses, lanes and banks of this cycle that a wrong set or clear could have turned into a wrong bit
   task automatic expose_table();
-    for (int b = 0; b < banks; b++) begin
-      stale_grant[b] = 1'b0;
-    end
     for (int t = 0; t < tables; t++) begin
       other_buses = '0;
       for (int k = 0; k < buses; k++) begin
         other_buses[k] = bc_valid[k] && bc_tag[k] != 8'(t);
       end
       for (int b = 0; b < banks; b++) begin
-        stale_grant[b] = !bc_valid[b] && bank_granted[b] && bank_grant_tag[b] == 8'(t);
-        stale_bcast[b] = !bc_valid[b] && bank_broadcast[b] && bank_bcast_tag[b] == 8'(t);
+        idle_buses[b] = idle_known && !bc_valid[b] && bc_tag[b] == 8'(t);
       end
       if (table_cleared[t]) begin
         expose_set_buses[t] = '0;
-        expose_grant_tag[t] = '0;
-        expose_bcast_tag[t] = '0;
-        expose_idle_bank[t] = '0;
+        expose_idle_bus[t] = '0;
         expose_clear_lanes[t] = '0;
       end else begin
         if (!ready_table[t]) begin
           expose_set_buses[t] |= other_buses;
-          expose_grant_tag[t] |= stale_grant;
-          expose_bcast_tag[t] |= stale_bcast;
-          expose_idle_bank[t] |= ~bc_valid[3:0];
+          expose_idle_bus[t] |= idle_buses;
         end
         if (broadcast_hit(8'(t))) begin
           expose_clear_lanes[t] = writer_lanes;
@@ -410,19 +393,14 @@ module iq_ref_model (
     for (int t = 0; t < 256; t++) begin
       expose_set_buses[t] = '0;
       expose_clear_lanes[t] = '0;
-      expose_grant_tag[t] = '0;
-      expose_bcast_tag[t] = '0;
-      expose_idle_bank[t] = '0;
+      expose_idle_bus[t] = '0;
       seen_set_buses[t] = '0;
       seen_clear_lanes[t] = '0;
-      seen_grant_tag[t] = '0;
-      seen_bcast_tag[t] = '0;
-      seen_idle_bank[t] = '0;
+      seen_idle_bus[t] = '0;
     end
-    bank_granted = '0;
-    bank_broadcast = '0;
-    bank_grant_tag = '0;
-    bank_bcast_tag = '0;
+    idle_known = 1'b0;
+    // +break=idle lets idle bank buses wake their tags, a wrong expectation that the bench must catch
+    idle_wakes = $test$plusargs("break=idle");
     stat_table_ready = 0;
     stat_table_blocked = 0;
     model_error = 1'b0;
@@ -441,12 +419,9 @@ module iq_ref_model (
     for (int t = 0; t < tables; t++) begin
       expose_set_buses[t] = '0;
       expose_clear_lanes[t] = '0;
-      expose_grant_tag[t] = '0;
-      expose_bcast_tag[t] = '0;
-      expose_idle_bank[t] = '0;
+      expose_idle_bus[t] = '0;
     end
-    bank_granted = '0;
-    bank_broadcast = '0;
+    idle_known = 1'b0;
     credits = 0;
     proto_errs_sent = 0;
     dr_valid = '0;
@@ -545,19 +520,17 @@ module iq_ref_model (
     end
 
     // broadcasts of this cycle
+    // a bank that does not broadcast carries the tag of its grant of the cycle before, or 0 without one
     for (int b = 0; b < banks; b++) begin
       bc_valid[b] = stage_grant[b].valid && !stage_grant[b].cancel && stage_grant[b].bcast;
-      bc_tag[b] = stage_grant[b].dest;
+      bc_tag[b] = stage_grant[b].valid ? stage_grant[b].dest : 8'h00;
+      if (idle_wakes) begin
+        bc_valid[b] = 1'b1;
+      end
     end
     for (int n = 0; n < loads; n++) begin
       bc_valid[4 + n] = ldr_valid[n];
       bc_tag[4 + n] = ldr_tag[n];
-    end
-    for (int b = 0; b < banks; b++) begin
-      if (stage_grant[b].valid) begin
-        bank_granted[b] = 1'b1;
-        bank_grant_tag[b] = stage_grant[b].dest;
-      end
     end
 
     // select
@@ -692,13 +665,8 @@ module iq_ref_model (
       end
     end
     expose_table();
+    idle_known = 1'b1;
     ready_table = rt_next;
-    for (int b = 0; b < banks; b++) begin
-      if (bc_valid[b]) begin
-        bank_broadcast[b] = 1'b1;
-        bank_bcast_tag[b] = bc_tag[b];
-      end
-    end
     for (int k = 0; k < buses; k++) begin
       if (bc_valid[k]) begin
         last_bcast[bc_tag[k]] = edges;

@@ -2014,24 +2014,20 @@ module motala_iq_tb;
   task automatic print_table_coverage();
     int set_pairs;
     int clear_pairs;
-    int grant_pairs;
-    int bcast_pairs;
+    int idle_pairs;
     set_pairs = 0;
     clear_pairs = 0;
-    grant_pairs = 0;
-    bcast_pairs = 0;
+    idle_pairs = 0;
     for (int t = 0; t < 256; t++) begin
       set_pairs += $countones(model.seen_set_buses[t]);
       clear_pairs += $countones(model.seen_clear_lanes[t]);
-      grant_pairs += $countones(model.seen_grant_tag[t]);
-      bcast_pairs += $countones(model.seen_bcast_tag[t]);
+      idle_pairs += $countones(model.seen_idle_bus[t]);
     end
     $display("SUMMARY ready table: sources written from the table alone %0d ready and %0d not ready",
              model.stat_table_ready, model.stat_table_blocked);
     $display("SUMMARY ready table: tag and bus pairs held across a broadcast %0d of 1536, tag and lane pairs ready after a writer %0d of 1024",
              set_pairs, clear_pairs);
-    $display("SUMMARY ready table: tag and bank pairs held after an idle grant %0d of 1024, after a last broadcast %0d of 1024, banks idle over tag 00 %0d of 4",
-             grant_pairs, bcast_pairs, $countones(model.seen_idle_bank[0]));
+    $display("SUMMARY ready table: tag and bank pairs held while the bank's idle bus carried the tag %0d of 1024", idle_pairs);
   endtask
 
   task automatic require(input bit condition, input string text);
@@ -2202,10 +2198,8 @@ module motala_iq_tb;
         for (int t = 0; t < 256; t++) begin
           require(model.seen_set_buses[t] == 6'h3f, $sformatf("tag %h not held outstanding across a broadcast on every bus", 8'(t)));
           require(model.seen_clear_lanes[t] == 4'hf, $sformatf("tag %h not ready in the table alone after writers on every lane", 8'(t)));
-          require(model.seen_grant_tag[t] == 4'hf, $sformatf("tag %h not held outstanding after an idle grant of it in every bank", 8'(t)));
-          require(model.seen_bcast_tag[t] == 4'hf, $sformatf("tag %h not held outstanding while every bank last broadcast it", 8'(t)));
+          require(model.seen_idle_bus[t] == 4'hf, $sformatf("tag %h not held outstanding while the idle bus of every bank carried it", 8'(t)));
         end
-        require(model.seen_idle_bank[0] == 4'hf, "tag 00 not held outstanding while every bank was idle");
       end
       default: ;
     endcase

@@ -1,8 +1,9 @@
 #!/bin/sh
 # Builds the testbench once in Verilator and runs every run that design.json lists.
 # Each argument adds a run; one that starts with ! must fail, such as
-# '!+test=random +seed=1 +break=lsu', which shows a stimulus rule check firing, or
-# '!+test=ready_table +break=table', which shows a purpose check firing.
+# '!+test=random +seed=1 +break=lsu', which shows a stimulus rule check firing,
+# '!+test=ready_table +break=table', which shows a purpose check firing, or
+# '!+test=ready_table +break=idle', which shows the check of the idle broadcast buses firing.
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
