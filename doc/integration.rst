@@ -92,21 +92,50 @@ Against the whole 3%, the IR check passes at these sites with 1.63% on VDD and 2
 Hand-off views
 --------------
 
-The Makefile builds the views from the routed database.
+``make views`` builds the views from the routed database into ``views/`` of the build folder.
 
-============================ ======================================================================= ======================
-View                         Contents                                                                Corners or modes
-============================ ======================================================================= ======================
-GDS                          the layout of the block merged with the standard-cell layouts of
-                             the kit, without layouts for the macros
-netlist                      the final scan-inserted netlist
-LEF abstract                 outline, signal pins on their layers, M9 supply pins, obstructions on
-                             M1 to M9 over the rest of the outline
-Liberty timing model         port arcs against ``clk``, and the minimum and maximum clock-tree       SS, TT, FF
-                             paths of ``clk``
-SPEF                         parasitics extracted from the routed layout
-SDC                          constraints                                                             ``func``, ``shift``
-clock report                 first and last arrival and skew by sink group                           SS, FF
-============================ ======================================================================= ======================
+============================ =========================== ======================================================= ==================
+View                         File                        Contents                                                Corners or modes
+============================ =========================== ======================================================= ==================
+GDS                          ``motala_iq.gds``           the layout of the block merged with the standard-cell
+                                                         layouts of the kit, without layouts for the macros
+netlist                      ``motala_iq.v``             the final scan-inserted netlist
+LEF abstract                 ``motala_iq.lef``           outline, signal pins on their layers, M9 supply pins,
+                                                         obstructions on M1 to M9 over the whole outline
+Liberty timing model         ``motala_iq_<corner>.lib``  port arcs against ``clk`` with the block's derates,     SS, TT, FF
+                                                         and the minimum and maximum clock-tree paths of
+                                                         ``clk``
+SPEF                         ``motala_iq.spef``          parasitics extracted from the routed layout
+SDC                          ``motala_iq_<mode>.sdc``    constraints                                             ``func``, ``shift``
+clock report                 ``motala_iq_clock.txt``     insertion from the ``clk`` pin, first and last          SS, FF
+                                                         arrival and skew by sink group
+============================ =========================== ======================================================= ==================
 
-The kit has no layout for the payload macro, so the GDS holds none for the sixteen macros. The clock report lists the end of the trunk, each sink group (free flops, gated flops and macro clock pins) and all sinks together. For each it gives the number of sinks, the first and the last late arrival from the ``clk`` pin with derates, and the skew, at SS and FF. It is made after the clock tree on estimated wires and again after routing on extracted wires, and its routed figures stand in the latency table above.
+The kit has no layout for the payload macro, so the GDS holds none for the sixteen macros. The clock report lists the end of the trunk, each sink group (free flops, gated flops and macro clock pins) and all sinks together. For each it gives the number of sinks, the first and the last late arrival from the ``clk`` pin with derates, and the skew, at SS and FF. It is made after the clock tree on estimated wires and again after routing on extracted wires, and its routed figures stand in the latency table above. The routed report in the views is made on the SPEF of the views.
+
+The timing model carries the on-chip variation of the block. The layout tool writes the setup and hold checks of the inputs with the derates of the constraints, the capture clock's early derate included, but leaves them out of the clock-to-output arcs, so the views scale those tables by the late derate (1.05) and the early derate (0.95) of the constraints. The top must give the model no derate of its own, for example with ``set_timing_derate`` of 1.0 on its library cell.
+
+The abstract obstructs every layer from M1 to M9 over the whole outline, so the top may not route over the block on any layer. Its wires reach the signal pins from outside the outline on the pin's own layer, which is M5 on the north and south edges, M4 on the west and east edges and M6 for the scan pins. The supply pins are the M9 straps.
+
+Both views are tried at a trial top. ``make trial-top-timing`` times a top that passes every port of the block to a port of its own, with the timing model in place of the block, and compares the worst setup and hold slack of each interface with flat timing of the routed block on its SPEF. Each corner runs in a session of its own, because with several corners loaded the fast model gets slow delays. The top reads the functional SDC of the views without its derates and without the reference register, which the model does not contain, so each port delay is shifted by the arrival of ``clk`` at that register as flat timing gives it. Flat timing also gives each output back the common path of the launching clock and the reference, which is at least the clock trunk (16.6 ps at SS and 9.5 ps at FF), so the top takes the trunk's share off its output delays. A top that leaves it out reads its outputs that much worse than the sign-off of the block. The check fails when an interface differs from flat timing by more than 5 ps, or when the two time a different number of ports.
+
+The table gives the model's slack less the flat slack on the routed layout of the 158.4 by 105.6 um outline, in ps. Before the views scaled the clock-to-output arcs, the outputs read 19 to 32 ps optimistic at SS and 11 to 17 ps at FF, on setup and on hold.
+
+=============== ========== ========= ========== =========
+Interface       Setup SS   Hold SS   Setup FF   Hold FF
+=============== ========== ========= ========== =========
+dispatch        +0.3       +0.2      +0.1       0.0
+credits         -0.1       -0.1      -0.1       -0.2
+issue 0         -0.1       +0.4      -0.1       +0.2
+issue 1         -0.6       +0.4      -0.1       +0.2
+issue 2         0.0        +0.4      -0.1       +0.2
+issue 3         -0.1       +0.4      -0.1       +0.1
+load results    +0.5       +0.1      +0.3       0.0
+mispredict      +0.5       +1.4      0.0        +0.9
+register port   -0.1       +0.1      -0.1       0.0
+reset           +0.5       +0.1      +0.3       0.0
+=============== ========== ========= ========== =========
+
+Single ports can differ more than their interface. ``mp_entry[3]`` drives 17 fF of wire with no input buffer, which the model lumps into the capacitance of its pin, and reads 4.9 ps optimistic on hold at SS. On the layout before the outline change the dispatch setup read 4.3 ps optimistic at SS, in the setup arcs of the ``dp<l>_valid`` inputs, for a reason that was not found. The scan ports are not compared.
+
+``make trial-top-abstract`` places the abstract in a die 51.84 um wider and taller, with the technology LEF and the cells of the kit, puts a buffer outside the outline across from each of the 1,809 signal pins, and routes every pin to its buffer on M2 to M7. It fails on a violation in the router's report, an open, or a pin that no wire reaches. On the same layout every pin was reached, with no violation and no open. ``make trial-top-case`` runs both trials once on a bad view and passes only if each is refused: a slow model without the setup arc of ``ld0_valid``, and an abstract whose ``clk`` pin lies inside the outline.

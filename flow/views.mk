@@ -6,7 +6,8 @@ VIEW_COPIES := gds v spef
 views: $(VIEWS_DIR)/$(DESIGN).lef \
        $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib) \
        $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(DESIGN)_$(mode).sdc) \
-       $(foreach kind,$(VIEW_COPIES),$(VIEWS_DIR)/$(DESIGN).$(kind))
+       $(foreach kind,$(VIEW_COPIES),$(VIEWS_DIR)/$(DESIGN).$(kind)) \
+       $(VIEWS_DIR)/$(DESIGN)_clock.txt
 
 # routed block, its parasitics and netlist, and what reads them
 $(BUILD_DIR)/views.stamp: $(BUILD_DIR)/final.gds FORCE
@@ -20,7 +21,52 @@ $(VIEWS_DIR)/$(DESIGN)_SS.lib $(VIEWS_DIR)/$(DESIGN).lef $(foreach mode,$(VIEW_M
 $(VIEWS_DIR)/$(DESIGN)_TT.lib $(VIEWS_DIR)/$(DESIGN)_FF.lib: $(VIEWS_DIR)/$(DESIGN)_%.lib: $(BUILD_DIR)/views.stamp
 	$(call run_views,$*,$(BUILD_DIR)/9_views_$*.log)
 
+# routed clock report at SS and FF, on the block's own parasitics
+# It is written under a temporary name, so that a report that fails its limits is not taken as made.
+$(VIEWS_DIR)/$(DESIGN)_clock.txt: $(BUILD_DIR)/views.stamp scripts/clock_report.tcl
+	mkdir -p $(VIEWS_DIR)
+	( CLOCK_DB=$(BUILD_DIR)/final.odb CLOCK_SPEF=$(BUILD_DIR)/final.spef CLOCK_STAGE=routed CLOCK_REPORT=$@.new \
+	    $(call run_layout_check,scripts/clock_report.tcl,$(BUILD_DIR)/9_views_clock.log) ) && mv $@.new $@
+
 # final layout, netlist and parasitics
 $(foreach kind,$(VIEW_COPIES),$(VIEWS_DIR)/$(DESIGN).$(kind)): $(VIEWS_DIR)/$(DESIGN).%: $(BUILD_DIR)/views.stamp
 	mkdir -p $(VIEWS_DIR)
 	cp $(BUILD_DIR)/final.$* $@
+
+# timing model and abstract at a trial top, against the routed block
+TRIAL_DIR := $(BUILD_DIR)/trial_top
+TRIAL_CORNERS := SS FF
+
+.PHONY: trial-top-timing trial-top-case trial-top-abstract
+
+# flat timing first, then the model at the top, one session each and a corner at a time
+trial-top-timing: $(foreach corner,$(TRIAL_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib) $(VIEWS_DIR)/$(DESIGN)_func.sdc
+	mkdir -p $(TRIAL_DIR)
+	status=0; for corner in $(TRIAL_CORNERS); do \
+	    ( $(call run_trial_timing,flat,$$corner,,$(TRIAL_DIR)) ) && \
+	    ( $(call run_trial_timing,top,$$corner,$(VIEWS_DIR)/$(DESIGN)_$$corner.lib,$(TRIAL_DIR)) ) || status=1; \
+	done; exit $$status
+
+# the abstract in a larger die, one pin of each interface routed from a buffer outside it
+trial-top-abstract: $(VIEWS_DIR)/$(DESIGN).lef
+	mkdir -p $(TRIAL_DIR)
+	$(call run_trial_abstract,$(VIEWS_DIR)/$(DESIGN).lef,$(TRIAL_DIR))
+
+# each trial once on a bad view, which it must refuse: a slow model without the setup arc of
+# ld0_valid, and an abstract whose clk pin lies inside the outline
+trial-top-case: $(VIEWS_DIR)/$(DESIGN)_SS.lib $(VIEWS_DIR)/$(DESIGN)_func.sdc $(VIEWS_DIR)/$(DESIGN).lef
+	mkdir -p $(TRIAL_DIR)/case
+	awk '/^    pin\("ld0_valid"\)/ { port = 1 } \
+	     port && /^      timing\(\) \{/ { group = $$0; depth = 1; next } \
+	     depth > 0 { group = group "\n" $$0; depth += gsub(/\{/, "{") - gsub(/\}/, "}"); \
+	                 if (depth == 0) { if (cut || group !~ /setup_rising/) print group; else cut = 1 } next } \
+	     port && /^    \}/ { port = 0 } \
+	     { print }' $(VIEWS_DIR)/$(DESIGN)_SS.lib > $(TRIAL_DIR)/case/$(DESIGN)_SS_cut.lib
+	( $(call run_trial_timing,flat,SS,,$(TRIAL_DIR)/case) )
+	( $(call run_trial_timing,top,SS,$(TRIAL_DIR)/case/$(DESIGN)_SS_cut.lib,$(TRIAL_DIR)/case) ) \
+	    > $(TRIAL_DIR)/case/top_SS.out 2>&1; scripts/expect_fail.sh $(TRIAL_DIR)/case/top_SS.out $$?
+	awk '/^  SIZE / { width = $$2; height = $$4 } /^  PIN clk$$/ { pin = 1 } /^  END clk$$/ { pin = 0 } \
+	     pin && /^ +RECT / { printf "        RECT  %.3f %.3f %.3f %.3f ;\n", width / 2, height / 2, width / 2 + 0.024, height / 2 + 0.084; next } \
+	     { print }' $(VIEWS_DIR)/$(DESIGN).lef > $(TRIAL_DIR)/case/$(DESIGN)_buried.lef
+	( $(call run_trial_abstract,$(TRIAL_DIR)/case/$(DESIGN)_buried.lef,$(TRIAL_DIR)/case) ) \
+	    > $(TRIAL_DIR)/case/abstract.out 2>&1; scripts/expect_fail.sh $(TRIAL_DIR)/case/abstract.out $$?

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] .. flow corners.tcl]
+set_thread_count 4
 set report $::env(CLOCK_REPORT)
 file delete $report
 read_db $::env(CLOCK_DB)
@@ -18,10 +19,16 @@ switch $::env(CLOCK_STAGE) {
     estimate_parasitics -placement
   }
   routed {
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $build/clock_report.spef
+    # the hand-off views take the block's own parasitics, the checks extract them here
+    if {[info exists ::env(CLOCK_SPEF)]} {
+      set spef $::env(CLOCK_SPEF)
+    } else {
+      extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+      set spef $build/clock_report.spef
+      write_spef $spef
+    }
     foreach corner {SS FF} {
-      read_spef -corner $corner $build/clock_report.spef
+      read_spef -corner $corner $spef
     }
   }
   default {
