@@ -5,7 +5,7 @@ BACKEND_SETUP := flow/corners.tcl
 PYTHON_EXE ?= python3
 
 .PHONY: cts global-route route eco final final-timing backend routed-picture backend-checks check-cases \
-        clock-report-tree clock-report-routed hold-share slvt-share scan-shift reset-x
+        clock-report-tree clock-report-routed hold-share slvt-share scan-shift reset-x random-start
 
 cts: $(BUILD_DIR)/5_cts.odb
 global-route: $(BUILD_DIR)/6_groute.odb
@@ -71,7 +71,7 @@ routed-picture: $(BUILD_DIR)/final.def
 	    openroad -no_init -no_splash -exit flow/routed_picture.tcl > $(BUILD_DIR)/routed_picture.log 2>&1
 
 # checks that signoff does not make
-backend-checks: clock-report-tree clock-report-routed hold-share slvt-share scan-shift reset-x
+backend-checks: clock-report-tree clock-report-routed hold-share slvt-share scan-shift reset-x random-start
 
 clock-report-tree: $(BUILD_DIR)/5_cts.odb
 	CLOCK_DB=$(BUILD_DIR)/5_cts.odb CLOCK_STAGE=tree CLOCK_REPORT=$(BUILD_DIR)/clock_tree.txt \
@@ -101,9 +101,22 @@ reset-x: $(BUILD_DIR)/sim/cells.v $(BUILD_DIR)/synth.v
 	$(call run_sim,$(BUILD_DIR)/sim/cells.v models/fakeregfile_32x46.v $(DESIGN_FILES) scripts/reset_x_tb.sv,reset_x_tb,$(BUILD_DIR)/sim/reset_x_rtl.log)
 	$(call run_sim,$(BUILD_DIR)/sim/cells.v models/fakeregfile_32x46.v $(BUILD_DIR)/synth.v scripts/reset_x_tb.sv,reset_x_tb,$(BUILD_DIR)/sim/reset_x_synth.log)
 
+# the testbench from a random power-up state; the RTL's assertions wait for the first reset
+build/bench/bench.f:
+	tb/run_bench.sh > build/bench_prepare.log 2>&1
+
+random-start: build/bench/bench.f
+	mkdir -p $(BUILD_DIR)/sim
+	$(call run_random_start,1,,$(BUILD_DIR)/sim/random_start.log)
+
 # each check once on an input that must fail it, and the scan check also on one that must pass
-check-cases: $(BUILD_DIR)/sim/cells.v $(BUILD_DIR)/4_place.def equivalence-case
+check-cases: $(BUILD_DIR)/sim/cells.v $(BUILD_DIR)/4_place.def equivalence-case build/bench/bench.f
 	mkdir -p $(BUILD_DIR)/cases
+	( $(call run_random_start,1,-D ASSERT_FROM_POWER_UP,$(BUILD_DIR)/cases/random_start.log) ) \
+	    > $(BUILD_DIR)/cases/random_start.out 2>&1; status=$$?; \
+	    if [ $$status -ne 0 ] && grep -q 'assertion failed' $(BUILD_DIR)/cases/random_start.log; then \
+	        echo "caught: $$(grep -m1 'assertion failed' $(BUILD_DIR)/cases/random_start.log)"; \
+	    else echo "not caught (exit $$status)"; exit 1; fi
 	python3 scripts/check_hold_share.py --def tests/cases/cell_shares_over.def --platform $(PLATFORM_DIR) \
 	    tests/cases/empty_hold_list.txt > $(BUILD_DIR)/cases/hold_share.out 2>&1; \
 	    scripts/expect_fail.sh $(BUILD_DIR)/cases/hold_share.out $$?
