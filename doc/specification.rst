@@ -206,14 +206,14 @@ Reset
 Floorplan
 ---------
 
-The outline is a rectangle of 1.5 to 1, wider than tall. It was derived from the first synthesized netlist and frozen at RTL freeze, and the flow now prints beside it the size that the current netlist alone would give. The core is the standard-cell area plus the macro area, divided by the starting utilization of 0.47. The macro area is that of the LEF outlines (16 x 6.08 x 16.8 um = 1,634 um2), not the smaller Liberty area. The core is rounded to whole rows (0.27 um) and sites (0.054 um), and the die adds a margin of 2.16 um on each side.
+The outline is the die, a rectangle of 1.5 to 1, wider than tall. Its area was derived from the first synthesized netlist and frozen at RTL freeze: the standard-cell area plus the macro area, divided by the starting utilization of 0.47, plus a margin of 2.16 um on each side, or at most 16,728.1 um2. The macro area is that of the LEF outlines (16 x 6.08 x 16.8 um = 1,634 um2), not the smaller Liberty area. The die is 158.4 x 105.6 um (16,727 um2), exactly 1.5 to 1 on the manufacturing grid of 0.001 um. The core starts 2.16 um from its south and west edges and takes as many whole sites (0.054 um) and rows (0.27 um) as fit inside the same margin at the north and east, which gives 154.062 x 101.25 um. The flow prints beside it the size that the current netlist alone would give.
 
 ============================================ ======================================
 Item                                         Run release-1
 ============================================ ======================================
 standard-cell area after synthesis           5,700.5 um2
-core                                         152.928 x 102.06 um, 15,608 um2
-die                                          157.248 x 106.38 um
+core                                         154.062 x 101.25 um, 15,599 um2
+die                                          158.4 x 105.6 um, 16,727 um2
 utilization at the floorplan                 47.0%
 utilization after routing                    56.0% (cells, taps and macros)
 standard-cell area after routing             7,059 um2
@@ -222,13 +222,13 @@ standard-cell area after routing             7,059 um2
 Macro row and channels
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The sixteen macros stand in one row across the south, bank 0 at the west and bank 3 at the east. The four macros of each bank form two mirrored pairs, the west macro of a pair in orientation FN and the east one in N, so that their pins (all on the macro's left edge, on M4) face a shared channel. The backs of neighbouring pairs abut. The macros take 16 x 6.08 = 97.3 um of the 152.9 um width, which leaves 55.6 um for eight channels of 6.96 um each, and the slice of each bank is 38.2 um wide.
+The sixteen macros stand in one row across the south, bank 0 at the west and bank 3 at the east. The four macros of each bank form two mirrored pairs, the west macro of a pair in orientation FN and the east one in N, so that their pins (all on the macro's left edge, on M4) face a shared channel. The backs of neighbouring pairs abut. The macros take 16 x 6.08 = 97.3 um of the 154.1 um width, which leaves 56.8 um for eight channels of 7.04 to 7.10 um, and the slice of each bank is 38.5 um wide.
 
 A channel that narrow cannot hold rows with taps, so the channels carry routing only, under a placement blockage that reaches 1.08 um beyond the macros at both ends. A channel has about 193 M3, 145 M5 and 108 M7 tracks across its width, or about 440 vertical tracks. The two macros of a channel have 208 signal pins besides the write masks, plus four clock pins and two tie nets for the masks, so about half the tracks are used. The delay cells, tie cells and buffers of the macro pins stand in the full rows at the north and south mouth of each channel.
 
 The row sits 56 rows (15.12 um) above the south core edge, from 15.12 to 31.92 um above it. The band below it holds the issue register and the output buffers of each bank in full rows with taps, between the macros of that bank and its issue port, and in run release-1 also 616 source-tag flops of the entries. The logic above the row is placed as described under Units and placement.
 
-The macro row and its channels block a strip of 152.9 x 16.8 = 2,569 um2, which leaves 13,039 um2 of rows. The plan's 5,700 um2 of cells would have filled 44% of those rows, and the 7,059 um2 of routed standard cells fill 54% (run release-1).
+The macro row and its channels block a strip of 154.1 x 16.8 = 2,588 um2, which leaves 13,011 um2 of rows. The plan's 5,700 um2 of cells would have filled 44% of those rows, and the 7,059 um2 of routed standard cells fill 54% (run release-1).
 
 Pins
 ~~~~
@@ -239,14 +239,14 @@ Pins are placed by script from the port names, lane by lane on the north edge an
 Edge    Interfaces                              Pins    Layer  Span                         Mean pitch     Tracks a pin
 ======= ======================================= ======= ====== ============================ ============== ===============
 north   ``clk``, ``rst_n``                      2       M5     1.5 um at the west end
-north   dispatch, credits                       852     M5     151 um                       0.177 um       3.7
-south   one issue port                          209     M5     38.2 um, its bank slice      0.183 um       3.8
+north   dispatch, credits                       852     M5     152 um                       0.178 um       3.7
+south   one issue port                          209     M5     38.5 um, its bank slice      0.184 um       3.8
 west    load results, mispredict                27      M4     62 um                        2.3 um         48
 east    register port                           75      M4     62 um                        0.83 um        17
 east    scan                                    17      M6     102 um                       6.0 um         94
 ======= ======================================= ======= ====== ============================ ============== ===============
 
-The north and south edges are the tight ones. The dispatch lanes and credits have 151 / 0.048 = 3,146 M5 tracks for 852 pins, and an issue port has 38.2 / 0.048 = 796 tracks for 209 pins, so each pin has between three and four tracks, which leaves a free track between neighbouring pins for access. The 1,809 signal pins of the block, with their budgets, are listed in *Motala-IQ integration notes*, section "Pins and port budgets".
+The north and south edges are the tight ones. The dispatch lanes and credits have 152 / 0.048 = 3,167 M5 tracks for 852 pins, and an issue port has 38.5 / 0.048 = 802 tracks for 209 pins, so each pin has between three and four tracks, which leaves a free track between neighbouring pins for access. The 1,809 signal pins of the block, with their budgets, are listed in *Motala-IQ integration notes*, section "Pins and port budgets".
 
 Power grid and routing
 ----------------------
@@ -300,6 +300,8 @@ static IR drop at TT                            under 3% with the grid above    
 power at TT                                     40 to 60 mW                              none given                                       113.9 mW on the workload, estimate,
                                                                                                                                           run release-1
 =============================================== ======================================== ================================================ ==================================
+
+Repair after the clock tree and at global route aims at 15 ps of hold over the bound, and the ECO stage on the routed database at 10 ps of hold and 5 ps of setup. The hold margin covers three things. The spread between placement seeds moved the worst hold by about 3 ps (+6.2 ps against +2.9 ps in shift mode, run gr_fix). The block's hold reads 4 to 6 ps worse in flat timing at the core's top level than alone. The flow's timing of hold agrees with sign-off's within 0.3 ps, so the margin reaches sign-off whole (run eco_timing). Setup needs less, because the flow reads the worst setup path at SS up to 12 ps slower than sign-off does.
 
 The slacks, the cell counts, the power and the IR drop come from the sign-off command in run release-1. The hold-cell and SLVT shares come from the project's checks on the database of that run, and the clock figures from its routed clock report. Of the 113.9 mW, 95.2 mW is in the sixteen macros. The kit's placeholder Liberty view gives each macro 4.45 mW of clock-pin energy, charged on its two ungated clocks each cycle, and the sign-off command adds the specification's 1.5 mW, so each macro counts about 6 mW where the plan allowed 1.5 mW. The power and the IR drop built on it are therefore estimates.
 

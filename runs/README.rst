@@ -13,6 +13,10 @@ pdn_ir              power and IR on a new grid     +52.5        0      +13.4   8
 signoff-2           whole sign-off, SIGNOFF PASS   +62.9        0      +7.5    8          0       7,080    ``signoff_second.rst``
 gr_fix              routed, own reports            +60.3        0      +12.9   0          0       8,738 m  ``route_overflow.rst``
 release-1           clean checkout, SIGNOFF PASS   +75.6        0      +4.9    0          0       7,059    ``release_first.rst``
+eco1                ECO stage, sign-off slack      +42.0        0      +12.9   1          0       n/a      ``eco_timing.rst``
+eco2                ECO stage, sign-off slack      +60.1        0      +14.3   1          0       n/a      ``eco_timing.rst``
 =================== ============================== ============ ====== ======= ========== ======= ======== ====================
 
 The area of place-1 is that of the synthesized netlist, and that of signoff-1 the placed standard cells less taps and fillers, as the sign-off command counts them. The area of backend-1 (m) is the flow's design area, macros included. The DRC count of signoff-1 came from a GDS merged without the cell LEFs, and the rebuilt GDS passed drc and lvs. signoff-1 ran on the database of ``make final`` from the committed RTL, whose global route ended with no overflow.
+
+From eco1 on, the die is 158.4 x 105.6 um. The slacks of eco1 and eco2 come from ``signoff run --only slack`` on the flow's layout, and the flow's own figures stand in ``eco_timing.rst``.
