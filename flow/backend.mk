@@ -4,7 +4,7 @@
 BACKEND_SETUP := flow/corners.tcl
 PYTHON_EXE ?= python3
 
-.PHONY: cts global-route route eco final final-timing backend routed-picture backend-checks check-cases \
+.PHONY: cts global-route route eco final final-timing backend routed-picture floorplan-picture backend-checks check-cases \
         clock-report-tree clock-report-routed hold-share slvt-share scan-shift reset-x random-start
 
 cts: $(BUILD_DIR)/5_cts.odb
@@ -69,6 +69,12 @@ routed-picture: $(BUILD_DIR)/final.def
 	python3 flow/picture_def.py $(BUILD_DIR)/final.def $(BUILD_DIR)/picture.def
 	DEF_FILE=$(BUILD_DIR)/picture.def IMAGE_FILE=doc/images/routed.png QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -no_splash -exit flow/routed_picture.tcl > $(BUILD_DIR)/routed_picture.log 2>&1
+
+# floorplan picture of the README, generated into doc/images/floorplan.png
+floorplan-picture: $(BUILD_DIR)/final.def
+	mkdir -p doc/images
+	$(PYTHON_EXE) flow/floorplan_picture.py $(BUILD_DIR)/final.def doc/images/floorplan.png \
+	    > $(BUILD_DIR)/floorplan_picture.log 2>&1 || { tail -3 $(BUILD_DIR)/floorplan_picture.log; exit 1; }
 
 # checks that signoff does not make
 backend-checks: clock-report-tree clock-report-routed hold-share slvt-share scan-shift reset-x random-start
