@@ -141,9 +141,18 @@ foreach bterm [$block getBTerms] {
 }
 set ports [lsort -dictionary $ports]
 set north_west [list clk rst_n]
+# Dispatch pins stand by field and bit, with the four lanes of a bit side by side. Each bank's write
+# mux takes a payload bit from all four lanes, and with the lanes' pins in four blocks the muxes of
+# every bank gathered at the die centre, where their wires overflowed global routing.
 set north [lsearch -all -inline $ports cr_count*]
+set dispatch {}
 foreach lane {0 1 2 3} {
-    lappend north {*}[lsearch -all -inline $ports dp${lane}_*]
+    foreach name [lsearch -all -inline $ports dp${lane}_*] {
+        lappend dispatch [list [string range $name 4 end] $lane $name]
+    }
+}
+foreach entry [lsort -dictionary -index 0 [lsort -integer -index 1 $dispatch]] {
+    lappend north [lindex $entry 2]
 }
 spread_pins $north_west north [expr {$core_lx - 1.0}] [expr {$core_lx + 0.5}] M5
 spread_pins $north north [expr {$core_lx + 1.0}] [expr {$core_ux - 1.0}] M5

@@ -56,6 +56,7 @@ for {set round 1} {$round <= 4} {incr round} {
     }
   }
   puts "cells spread: [dict size $padded]"
+  if {![dict size $padded]} break
   set_placement_padding -instances [get_cells [dict keys $padded]] -left 1 -right 1
   detailed_placement
   file delete $congestion
