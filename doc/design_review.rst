@@ -91,3 +91,23 @@ The plan of Motala-IQ was reviewed against the requirements before design work b
      - Settled in the integration notes. Port budgets count from the mean clock arrival at the block's registers, the core delivers ``clk`` early by the block's insertion delay, and the neighbours' paths carry the core's skew as hold margin.
      - the latency contract of the integration notes, and the port timing of ``signoff``
      - passed in run signoff-1 (port timing in both modes at SS and FF)
+
+Layout runs later found a fault in the plan's floorplan (L1). Its fix changes the plan's pin order, and it has had no review of its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 7 30 17 7
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - L1
+     - With the dispatch pins lane by lane, the four lane inputs of each payload bit lay 37 um apart, and the placer gathered the write muxes of all four banks at the die centre. Global routing ended with up to 5 gcell edges over capacity there, with some placement seeds and with none of the placement regions tried.
+     - medium
+     - The dispatch pins stand by field and bit, the four lanes of a bit side by side, as stated in the specification and the integration notes.
+     - global route of the flow with five placement seeds (run bank_place) and the flow's own run
+     - no edge over capacity with any seed in run bank_place
+

@@ -61,7 +61,7 @@ On the setup side the same skew comes out of the neighbours' share of each budge
 Pins and port budgets
 ---------------------
 
-North and south pins are on M5, the west and register-port pins on M4 and the scan pins on M6. The pins of each interface stand together on its edge, and each issue port lies under its bank. The pin pitches are derived in *Motala-IQ specification*, section "Pins". Each budget is the delay outside the block, counted from the mean clock arrival at its registers. Minimum delays are 0 ps, each input is driven as by ``BUFx4_ASAP7_75t_R``, and each output drives 4 fF.
+North and south pins are on M5, the west and register-port pins on M4 and the scan pins on M6. The pins of each interface stand together on its edge, and each issue port lies under its bank. The dispatch pins stand by field and bit, the four lanes of each bit side by side (``dp0_payload[0]``, ``dp1_payload[0]``, ``dp2_payload[0]``, ``dp3_payload[0]``, ``dp0_payload[1]`` and so on), so rename drives each payload bit of its four lanes from one spot. The pin pitches are derived in *Motala-IQ specification*, section "Pins". Each budget is the delay outside the block, counted from the mean clock arrival at its registers. Minimum delays are 0 ps, each input is driven as by ``BUFx4_ASAP7_75t_R``, and each output drives 4 fF.
 
 ====================== ================================================================== ======= ======= ======================== =====================
 Interface              Ports                                                              Edge    Layer   Budget                   Neighbour

@@ -233,7 +233,7 @@ The macro row and its channels block a strip of 154.1 x 16.8 = 2,588 um2, which 
 Pins
 ~~~~
 
-Pins are placed by script from the port names, lane by lane on the north edge and bank by bank on the south edge, and spread evenly over their span on the routing tracks. North and south pins use M5 and the west and register-port pins use M4, both with a track pitch of 0.048 um in the ASAP7 technology LEF. The scan pins use M6 (0.064 um), so that they share the east edge with the register port. The west and east pins stand above the macro row, between 4 um above it and 4 um below the north core edge, a span of about 62 um.
+Pins are placed by script from the port names and spread evenly over their span on the routing tracks. The north edge takes the credit pins and then the dispatch pins by field and bit, with the four lanes of each bit side by side (``dp0_payload[0]``, ``dp1_payload[0]``, ``dp2_payload[0]``, ``dp3_payload[0]``, ``dp0_payload[1]`` and so on). The south edge takes the issue ports bank by bank. The plan had the dispatch pins lane by lane, but each bank's write mux takes a payload bit from all four lanes, so the muxes of every bank gathered at the die centre between the lanes' pins and overflowed global routing there. With the lanes of a bit within 0.6 um of each other, no gcell edge was over capacity with five placement seeds (*Bank placement and the write crossbar*, run bank_place). North and south pins use M5 and the west and register-port pins use M4, both with a track pitch of 0.048 um in the ASAP7 technology LEF. The scan pins use M6 (0.064 um), so that they share the east edge with the register port. The west and east pins stand above the macro row, between 4 um above it and 4 um below the north core edge, a span of about 62 um.
 
 ======= ======================================= ======= ====== ============================ ============== ===============
 Edge    Interfaces                              Pins    Layer  Span                         Mean pitch     Tracks a pin
