@@ -10,7 +10,7 @@ include tools/tools.mk
 include tools/backend.mk
 include tools/views.mk
 
-.PHONY: all bench function early ci signoff signoff-timing views ir-pictures
+.PHONY: all bench function early ci signoff signoff-timing release views ir-pictures
 
 all: final
 
@@ -33,6 +33,13 @@ ci:
 # the whole sign-off, from a clean checkout to GDS
 signoff: final
 	signoff run $(SIGNOFF_CONFIG)
+
+# the release run: the whole sign-off with its figures recorded, the release bars on the same build,
+# the views and the project's own checks
+release: final
+	signoff run $(SIGNOFF_CONFIG) --record
+	signoff run $(SIGNOFF_CONFIG) --release --out build/signoff/release
+	$(MAKE) views backend-checks trial-top-timing trial-top-abstract
 
 # timing and electrical checks alone, between layouts
 signoff-timing: final

@@ -117,7 +117,7 @@ The timing model carries the on-chip variation of the block. The layout tool wri
 
 The abstract obstructs every layer from M1 to M9 over the whole outline, so the top may not route over the block on any layer. Its wires reach the signal pins from outside the outline on the pin's own layer, which is M5 on the north and south edges, M4 on the west and east edges and M6 for the scan pins. The supply pins are the M9 straps.
 
-Both views are tried at a trial top. ``make trial-top-timing`` times a top that passes every port of the block to a port of its own, with the timing model in place of the block, and compares the worst setup and hold slack of each interface with flat timing of the routed block on its SPEF. Each corner runs in a session of its own, because with several corners loaded the fast model gets slow delays. The top reads the functional SDC of the views without its derates and without the reference register, which the model does not contain, so each port delay is shifted by the arrival of ``clk`` at that register as flat timing gives it. Flat timing also gives each output back the common path of the launching clock and the reference, which is at least the clock trunk (16.6 ps at SS and 9.5 ps at FF), so the top takes the trunk's share off its output delays. A top that leaves it out reads its outputs that much worse than the sign-off of the block. The check fails when an interface differs from flat timing by more than 5 ps, or when the two time a different number of ports.
+Both views are tried at a trial top. ``make trial-top-timing`` times a top that passes every port of the block to a port of its own, with the timing model in place of the block, and compares the worst setup and hold slack of each interface with flat timing of the routed block on its SPEF. Each corner runs in a session of its own, because with several corners loaded the fast model gets slow delays. The top reads the functional SDC of the views without its derates and without the reference register, which the model does not contain, so each port delay is shifted by the arrival of ``clk`` at that register as flat timing gives it. Flat timing also gives each output back the common path of the launching clock and the reference, which is at least the clock trunk (16.6 ps at SS and 9.5 ps at FF), so the top takes the trunk's share off its output delays. A top that leaves it out reads its outputs that much worse than the sign-off of the block. Where the registers that launch an output share more of the tree with the reference register than the trunk, flat timing gives them that much more credit, which the model cannot carry, and the top reads those outputs worse by the difference. The check takes that difference off before it compares, and fails when an interface still differs from flat timing by more than 5 ps, or when the two time a different number of ports.
 
 The table gives the model's slack less the flat slack on the routed layout of the 158.4 by 105.6 um outline, in ps. Before the views scaled the clock-to-output arcs, the outputs read 19 to 32 ps optimistic at SS and 11 to 17 ps at FF, on setup and on hold.
 

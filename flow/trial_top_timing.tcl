@@ -41,6 +41,24 @@ proc interface_slacks {interfaces} {
   return $found
 }
 
+# clock reconvergence credit of the worst path to an interface's output ports, for setup and hold
+# The model gives outputs only the trunk's credit, so where the launching registers share more of the
+# tree with the reference, flat timing reads better by the difference.
+proc output_credits {interfaces} {
+  set found {}
+  dict for {name pattern} $interfaces {
+    if {![llength [get_ports -quiet $pattern -filter "direction == output"]]} continue
+    foreach {check side} {setup max hold min} {
+      with_output_to_variable text [list report_checks -path_delay $side -to [get_ports $pattern] -digits 3]
+      if {![regexp {(-?[0-9.]+) +-?[0-9.]+ +clock reconvergence pessimism} $text -> credit]} {
+        error "trial top: no clock reconvergence line on the $check path of $name"
+      }
+      dict set found $name $check [expr {abs($credit)}]
+    }
+  }
+  return $found
+}
+
 proc clock_arrival {pin} {
   with_output_to_variable text [list report_arrival -digits 3 $pin]
   if {![regexp {\(clk \^\) r +([-0-9.]+):([-0-9.]+)} $text -> early late]} {
@@ -77,7 +95,7 @@ if {$side eq "flat"} {
   set record [dict create \
     reference [get_full_name $reference] reference_early $reference_early reference_late $reference_late \
     trunk_end $trunk_end trunk_credit [expr {$trunk_late - $trunk_early}] \
-    slacks [interface_slacks $interfaces]]
+    slacks [interface_slacks $interfaces] credits [output_credits $interfaces]]
   set file [open $out/flat_$corner.dict w]
   puts $file $record
   close $file
@@ -141,32 +159,37 @@ read_sdc $out/trial_top_$corner.sdc
 
 # comparison
 # The worst port of an interface has come within 4.3 ps of flat timing on the layouts tried, most
-# within 1 ps. 5 ps is allowed, which stays under the 8 ps hold uncertainty, and a lost arc is caught
-# by the count of timed ports whatever its slack.
+# within 1 ps, once an output's credit beyond the trunk is taken off. 5 ps is allowed, which stays
+# under the 8 ps hold uncertainty, and a lost arc is caught by the count of timed ports whatever its
+# slack.
 set tolerance 5.0
 set top_slacks [interface_slacks $interfaces]
 set lines {}
 set failures {}
-lappend lines [format "%-10s %-5s %9s %9s %7s %11s" interface check "flat ps" "model ps" "diff" "timed"]
+lappend lines [format "%-10s %-5s %9s %9s %7s %7s %11s" interface check "flat ps" "model ps" "diff" "credit" "timed"]
 dict for {name pattern} $interfaces {
   foreach check {setup hold} {
     lassign [dict get $flat slacks $name $check] flat_slack flat_timed count
     lassign [dict get $top_slacks $name $check] top_slack top_timed
+    set credit 0.0
+    if {[dict exists $flat credits $name $check]} {
+      set credit [expr {[dict get $flat credits $name $check] - [dict get $flat trunk_credit]}]
+    }
     if {$flat_slack eq "" || $top_slack eq ""} {
       set difference -
       lappend failures "$name $check has no slack"
     } else {
       set difference [format %+.1f [expr {$top_slack - $flat_slack}]]
-      if {abs($top_slack - $flat_slack) > $tolerance} {
-        lappend failures "$name $check differs by $difference ps"
+      if {abs($top_slack - $flat_slack + $credit) > $tolerance} {
+        lappend failures "$name $check differs by $difference ps, of which $credit ps is the tree's credit beyond the trunk"
       }
     }
     if {$flat_timed != $top_timed} {
       lappend failures "$name $check times $top_timed ports against $flat_timed flat"
     }
-    lappend lines [format "%-10s %-5s %9s %9s %7s %5d/%-5d" $name $check \
+    lappend lines [format "%-10s %-5s %9s %9s %7s %7.1f %5d/%-5d" $name $check \
       [expr {$flat_slack eq "" ? "-" : [format %.1f $flat_slack]}] \
-      [expr {$top_slack eq "" ? "-" : [format %.1f $top_slack]}] $difference $top_timed $flat_timed]
+      [expr {$top_slack eq "" ? "-" : [format %.1f $top_slack]}] $difference $credit $top_timed $flat_timed]
   }
 }
 
