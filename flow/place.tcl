@@ -6,6 +6,11 @@ set ::SCAN_ENABLE_FREE 1
 read_sdc $::env(SDC_FILE)
 set_routing_layers -signal M2-M7 -clock M4-M7
 
+# The scan inputs share one tie net until the chains are stitched. Repair during timing-driven
+# placement buffered its 6,447 sinks down to the fanout limit, and the stitch then left those
+# buffers undriven, so the net is kept from repair.
+set_dont_touch [get_nets scan_tie_low]
+
 # global placement
 # Cells swell where the placer's routes reach 90% of capacity rather than 100%. The lane muxes of the
 # payload writes and the register port's select lines meet at the die centre, and their wires crossing
@@ -17,6 +22,7 @@ report_tns -digits 1 >> $build/4_global_place.timing.rpt
 report_checks -path_delay max -group_path_count 10 -fields {fanout cap slew} -digits 1 >> $build/4_global_place.timing.rpt
 
 # scan chains by location
+unset_dont_touch [get_nets scan_tie_low]
 source [file dirname [info script]]/scan_stitch.tcl
 
 # port buffers, design repair and legal places
