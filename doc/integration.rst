@@ -36,16 +36,16 @@ Clock
 
 The block has one clock pin, ``clk``, at the west end of the north edge on M5, fed from the clock spine tap at the north-west corner. The block runs at 1.25 ns in functional mode and at 10 ns for scan shift on the same root, and has no other clock.
 
-The port budgets below count from the mean arrival of ``clk`` at the registers inside the block, not from the pin. The constraints take as their reference the register whose arrival lies nearest that mean at each corner. The clock tree of the core must therefore deliver ``clk`` to the pin early by the mean arrival of the block, and the neighbouring registers are then clocked within the skew budget of the core about that mean. The spread of the block's registers about their mean is covered by the sign-off of the block, and the core does not add it. In run release-1 the registers that face the ports lay within 21.7 ps of the mean at SS and within 10.0 ps at FF.
+The port budgets below count from the mean arrival of ``clk`` at the registers inside the block, not from the pin. The constraints take as their reference the register whose arrival lies nearest that mean at each corner. The clock tree of the core must therefore deliver ``clk`` to the pin early by the mean arrival of the block, and the neighbouring registers are then clocked within the skew budget of the core about that mean. The spread of the block's registers about their mean is covered by the sign-off of the block, and the core does not add it. In run release-1.0 the registers that face the ports lay within 23.1 ps of the mean at SS and within 11.1 ps at FF.
 
-The latency of the routed block from the ``clk`` pin is given below for run release-1. The clock report gives late arrivals with derates, driven as the constraints drive an input, from the first sink to the last. The mean arrival is the one from which the port budgets count, midway between early and late arrival. The timing models carry the insertion of the block as a minimum and a maximum clock-tree path on ``clk``. They are given here for a rising clock at an input transition of 0 ps, and they grow with the transition at the pin. The models leave out the port driver that the clock report includes, and their minimum and maximum paths lie 62 ps apart at SS, against the report's spread of 50 ps.
+The latency of the routed block from the ``clk`` pin is given below for run release-1.0. The clock report gives late arrivals with derates, driven as the constraints drive an input, from the first sink to the last. The mean arrival is the one from which the port budgets count, midway between early and late arrival. The timing models carry the insertion of the block as a minimum and a maximum clock-tree path on ``clk``. They are given here for a rising clock at an input transition of 0 ps, and they grow with the transition at the pin. The models leave out the port driver that the clock report includes, and their minimum and maximum paths lie 59 ps apart at SS, against the report's spread of 44 ps.
 
 ======== ======================= ============== ================= =================
 Corner   Clock report            Mean arrival   Model, minimum    Model, maximum
 ======== ======================= ============== ================= =================
-SS       257.1 to 307.2 ps       261.9 ps       218.1 ps          280.4 ps
-TT       not reported            195.3 ps       164.4 ps          209.5 ps
-FF       156.4 to 185.2 ps       159.6 ps       135.1 ps          170.9 ps
+SS       268.5 to 312.9 ps       269.8 ps       226.9 ps          286.1 ps
+TT       not reported            200.9 ps       171.1 ps          213.6 ps
+FF       162.7 to 190.7 ps       163.1 ps       139.7 ps          176.2 ps
 ======== ======================= ============== ================= =================
 
 These measured figures replace the plan's 320 ps at SS. The core balances its tree against the timing model of each corner.
@@ -54,7 +54,7 @@ The block signs off its inputs with a minimum input delay of 0 ps and its output
 
 - A register that launches into the block and is clocked up to S before the mean needs at least S of minimum delay from its clock to the pin.
 - A register that captures from the block and is clocked up to S after the mean needs at least S plus its hold time on its path from the pin.
-- The minimum and maximum latencies of the timing models differ by about 62 ps at SS and 36 ps at FF (run release-1), and that difference adds to S on both sides.
+- The minimum and maximum latencies of the timing models differ by about 59 ps at SS and 36 ps at FF (run release-1.0), and that difference adds to S on both sides.
 
 On the setup side the same skew comes out of the neighbours' share of each budget below.
 
@@ -81,13 +81,13 @@ In shift mode all ports have 40% of the 10 ns period. ``scan_en`` is held at 0 i
 Power and the bump map
 ----------------------
 
-The supply pins are the M9 straps, VDD and VSS alternating, which run from north to south over M8 straps from east to west. At the plan's 40 to 60 mW the block draws 57 to 86 mA from each rail at TT (0.70 V), 24 mW of it in the macro row along the south. The sign-off command estimates 113.9 mW on the workload in run release-1, 95.2 mW of it in the macros, because each macro counts about 6 mW against the plan's 1.5 mW (*Motala-IQ specification*, section "Budgets").
+The supply pins are the M9 straps, VDD and VSS alternating, which run from north to south over M8 straps from east to west. At the plan's 40 to 60 mW the block draws 57 to 86 mA from each rail at TT (0.70 V), 24 mW of it in the macro row along the south. The sign-off command estimates 113.9 mW on the workload in run release-1.0, 95.2 mW of it in the macros, because each macro counts about 6 mW against the plan's 1.5 mW (*Motala-IQ specification*, section "Budgets").
 
-The requirements give no bump map, so the IR check assumes one. The bumps of each rail lie on a 40 um square array. The VSS array has a site at the centre of the core, and the VDD array is offset from it by 20 um east and 20 um north. Over the 153 by 102 um core this gives 9 VSS sites and 8 VDD sites. The check is fed at these sites and nowhere else.
+The requirements give no bump map, so the IR check assumes one. The bumps of each rail lie on a 40 um square array. The VSS array has a site at the centre of the core, and the VDD array is offset from it by 20 um east and 20 um north. Over the 154 by 101 um core this gives 9 VSS sites and 8 VDD sites. The check is fed at these sites and nowhere else, on each M9 strap of the rail that passes under the 16 um pad of a site, which gives 124 feed points on VDD and 138 on VSS in run release-1.0.
 
 The 3% limit covers the whole on-die drop from the bumps down, and the check of the block uses all of it. Drops of the levels add, so if the grid of the core carries current between its bumps and the M9 straps of the block, the core must allot the 3% between its level and the block, and the block is checked again against its share. A bump map that differs from the assumed one likewise needs the check run again on the real sites.
 
-Against the whole 3%, the IR check passes at these sites with 1.63% on VDD and 2.24% on VSS in run release-1. These figures are estimates, because they rest on the macro power above. It had failed in run signoff-1 (17.1% and 35.0%), and the grid was redesigned in run pdn_ir (*Power grid against the static IR check*).
+Against the whole 3%, the IR check passes at these sites with 1.63% on VDD and 2.30% on VSS in run release-1.0. These figures are estimates, because they rest on the macro power above. It had failed in run signoff-1 (17.1% and 35.0%), and the grid was redesigned in run pdn_ir (*Power grid against the static IR check*).
 
 Hand-off views
 --------------
@@ -117,25 +117,42 @@ The timing model carries the on-chip variation of the block. The layout tool wri
 
 The abstract obstructs every layer from M1 to M9 over the whole outline, so the top may not route over the block on any layer. Its wires reach the signal pins from outside the outline on the pin's own layer, which is M5 on the north and south edges, M4 on the west and east edges and M6 for the scan pins. The supply pins are the M9 straps.
 
-Both views are tried at a trial top. ``make trial-top-timing`` times a top that passes every port of the block to a port of its own, with the timing model in place of the block, and compares the worst setup and hold slack of each interface with flat timing of the routed block on its SPEF. Each corner runs in a session of its own, because with several corners loaded the fast model gets slow delays. The top reads the functional SDC of the views without its derates and without the reference register, which the model does not contain, so each port delay is shifted by the arrival of ``clk`` at that register as flat timing gives it. Flat timing also gives each output back the common path of the launching clock and the reference, which is at least the clock trunk (16.6 ps at SS and 9.5 ps at FF), so the top takes the trunk's share off its output delays. A top that leaves it out reads its outputs that much worse than the sign-off of the block. Where the registers that launch an output share more of the tree with the reference register than the trunk, flat timing gives them that much more credit, which the model cannot carry, and the top reads those outputs worse by the difference. The check takes that difference off before it compares, and fails when an interface still differs from flat timing by more than 5 ps, or when the two time a different number of ports.
+Both views are tried at a trial top. ``make trial-top-timing`` times a top that passes every port of the block to a port of its own, with the timing model in place of the block, and compares the worst setup and hold slack of each interface with flat timing of the routed block on its SPEF. Each corner runs in a session of its own, because with several corners loaded the fast model gets slow delays. The top reads the functional SDC of the views without its derates and without the reference register, which the model does not contain, so each port delay is shifted by the arrival of ``clk`` at that register as flat timing gives it. Flat timing also gives each output back the common path of the launching clock and the reference, which is at least the clock trunk (17.9 ps at SS and 10.1 ps at FF in run release-1.0), so the top takes the trunk's share off its output delays. A top that leaves it out reads its outputs that much worse than the sign-off of the block. Where the registers that launch an output share more of the tree with the reference register than the trunk, flat timing gives them that much more credit, which the model cannot carry, and the top reads those outputs worse by the difference. The check takes that difference off before it compares, and fails when an interface still differs from flat timing by more than 5 ps, or when the two time a different number of ports.
 
-The table gives the model's slack less the flat slack on the routed layout of the 158.4 by 105.6 um outline, in ps. Before the views scaled the clock-to-output arcs, the outputs read 19 to 32 ps optimistic at SS and 11 to 17 ps at FF, on setup and on hold.
+The table gives the model's slack less the flat slack, in ps, on the routed layout of run release-1.0 (158.4 by 105.6 um), before the check takes any credit off. The register port reads 11.1 ps worse through the model on setup at SS, because flat timing credits the tree path that its launching registers share with the reference register beyond the trunk, 11.0 ps at that corner. With that credit taken off, every interface lies within 0.5 ps of flat timing, and the credit beyond the trunk is under 0.1 ps for every other interface and check. Before the views scaled the clock-to-output arcs, the outputs read 19 to 32 ps optimistic at SS and 11 to 17 ps at FF, on setup and on hold.
 
 =============== ========== ========= ========== =========
 Interface       Setup SS   Hold SS   Setup FF   Hold FF
 =============== ========== ========= ========== =========
-dispatch        +0.3       +0.2      +0.1       0.0
-credits         -0.1       -0.1      -0.1       -0.2
-issue 0         -0.1       +0.4      -0.1       +0.2
-issue 1         -0.6       +0.4      -0.1       +0.2
-issue 2         0.0        +0.4      -0.1       +0.2
-issue 3         -0.1       +0.4      -0.1       +0.1
+dispatch        +0.5       +0.4      +0.3       +0.1
+credits         -0.1       -0.2      -0.1       -0.1
+issue 0         -0.1       +0.4      -0.1       +0.3
+issue 1         -0.1       +0.4      -0.1       +0.3
+issue 2         -0.1       +0.4      -0.1       +0.2
+issue 3         -0.1       +0.4      -0.1       +0.3
 load results    +0.5       +0.1      +0.3       0.0
-mispredict      +0.5       +1.4      0.0        +0.9
-register port   -0.1       +0.1      -0.1       0.0
+mispredict      +0.5       +0.1      +0.3       0.0
+register port   -11.1      +0.1      -0.1       0.0
 reset           +0.5       +0.1      +0.3       0.0
 =============== ========== ========= ========== =========
 
-Single ports can differ more than their interface. ``mp_entry[3]`` drives 17 fF of wire with no input buffer, which the model lumps into the capacitance of its pin, and reads 4.9 ps optimistic on hold at SS. On the layout before the outline change the dispatch setup read 4.3 ps optimistic at SS, in the setup arcs of the ``dp<l>_valid`` inputs, for a reason that was not found. The scan ports are not compared.
+Single ports can differ more than their interface. On the first layout of the 158.4 by 105.6 um outline, ``mp_entry[3]`` drove 17 fF of wire with no input buffer, which the model lumps into the capacitance of its pin, and read 4.9 ps optimistic on hold at SS. Single ports were not compared on the layout of release-1.0. On the layout before the outline change the dispatch setup read 4.3 ps optimistic at SS, in the setup arcs of the ``dp<l>_valid`` inputs, for a reason that was not found. The scan ports are not compared.
 
 ``make trial-top-abstract`` places the abstract in a die 51.84 um wider and taller, with the technology LEF and the cells of the kit, puts a buffer outside the outline across from each of the 1,809 signal pins, and routes every pin to its buffer on M2 to M7. It fails on a violation in the router's report, an open, or a pin that no wire reaches. On the same layout every pin was reached, with no violation and no open. ``make trial-top-case`` runs both trials once on a bad view and passes only if each is refused: a slow model without the setup arc of ``ld0_valid``, and an abstract whose ``clk`` pin lies inside the outline.
+
+Open items
+----------
+
+Release 1.0 passes the whole sign-off and its release bars (run release-1.0). These items stay open or unchecked, each with its reason.
+
+- DRC was run on 119 of the die's 176 windows, over the default draw of the sign-off command and five further seeds. The other 57 windows were not checked, because the deck samples 36 windows a run.
+- The power and the IR drop are estimates. The macros count about 6 mW each, the kit's placeholder clock-pin energy plus the 1.5 mW that the sign-off command adds, where the specification plans 1.5 mW in all, so the block reads 113.9 mW against the plan's 40 to 60 mW. The grid passes at the larger figure.
+- Timing through the macros rests on their typical view with a 10% derate, and is an estimate at SS and FF.
+- The timing model cannot carry the block's common clock path beyond the trunk, so a top reads some outputs worse through it than flat timing does, by up to 11.1 ps (the register port's setup at SS in release-1.0). The scan ports and the TT model were not compared at the trial top.
+- The abstract obstructs every layer over the block. It was routed at a trial top without a supply connection and without a DRC of the top's GDS.
+- The clock gates are not the last stage of the tree, as the plan asked (*Motala-IQ design review*, R6), and the tree resized some of them to SLVT.
+- The dispatch pin order changed from lane by lane to bit by bit (finding L1), and the change has had no review of its own. Rename must place its lanes to match.
+- The bump map is assumed, since the core gave none (section "Power and the bump map"). The IR check holds only for bumps at those sites.
+- No ATPG was run. Only the shift through the eight scan chains is simulated.
+- The cell count is 40,259 after synthesis at 128 entries, the most that the architecture allows, under the planned 48,000.
+

@@ -1,7 +1,7 @@
 Motala-IQ specification
 =======================
 
-Motala-IQ is the integer issue queue of the server core, one instance per core beside rename. It holds up to ``ENTRIES`` uops (128 in this build, 96 to 128 allowed) in a circular array of four banks, wakes them when their source tags are broadcast, and issues up to four uops a cycle, the oldest ready uop of each bank. The block is hardened flat on ASAP7 at 800 MHz (1.25 ns). It has 39,617 standard cells after synthesis and 51,110 after placement and routing (run release-1), and sixteen ``fakeregfile_32x46`` macros that hold the payload.
+Motala-IQ is the integer issue queue of the server core, one instance per core beside rename. It holds up to ``ENTRIES`` uops (128 in this build, 96 to 128 allowed) in a circular array of four banks, wakes them when their source tags are broadcast, and issues up to four uops a cycle, the oldest ready uop of each bank. The block is hardened flat on ASAP7 at 800 MHz (1.25 ns). It has 40,259 standard cells after synthesis and 52,800 after placement and routing (run release-1.0), and sixteen ``fakeregfile_32x46`` macros that hold the payload.
 
 The issue policy is the one described for the integer queue of the Alpha 21264 core that the EV7 reuses, which issues up to four instructions a cycle, oldest first (*High-performance computing architecture: the Alpha EV7 processor*, in Russian, section "Where servers begin"). That queue compacts its entries to close the holes left by issued instructions. Motala-IQ keeps its entries in place in a circular array instead, so that the payload can stay in SRAM, and it finds the oldest entry by its distance from the head.
 
@@ -12,7 +12,7 @@ Function and pipeline
 
 Rename sends up to four lanes a cycle over the credit link, and the dispatch register captures them at the north edge. In the next cycle they are rotated by the tail into their banks (entry ``i`` in bank ``i mod 4``, row ``i / 4``) and their ready bits are looked up. At the end of that cycle their tags are written into the entry flops and their payloads into the bank's macros. Each bank picks its oldest ready entry into its grant register. In the following cycle the grant register drives the destination tag onto the bank's broadcast bus and the row onto the macro read address. The read data arrives in the read stage, where its parity is checked and it is captured in the issue register that drives issue port ``b``, together with the source tags from the entry flops and the entry identifier. The two load buses from the load-store unit join the four grant buses, and each cycle the six tags are compared against both sources of all entries and of the lanes being written. The latencies seen at the ports are given in *Motala-IQ interface*, sections "Dispatch and credits", "Broadcasts" and "Select and issue".
 
-The registers are listed below with their flop counts in the synthesized netlist and their places in the routed layout of run release-1, in die coordinates. The flow fixes only the macros, their channels and the pins, and timing-driven placement puts the registers where the table shows.
+The registers are listed below with their flop counts in the synthesized netlist and their places in the routed layout of run release-1.0, in die coordinates. The flow fixes only the macros, their channels and the pins, and timing-driven placement puts the registers where the table shows.
 
 .. list-table::
    :header-rows: 1
@@ -22,57 +22,57 @@ The registers are listed below with their flop counts in the synthesized netlist
      - Unit
      - Contents
      - Flops
-     - Placed in run release-1
+     - Placed in run release-1.0
    * - reset register
      - ``motala_iq``
      - ``rst_n`` sampled once
      - 1
-     - centre, near (70, 79) um
+     - east of the centre, at (105, 52) um
    * - dispatch register
      - ``iq_dispatch``
      - four lanes as sent, a valid bit for each, and the squash bit of a mispredict
      - 845
-     - north band, under the dispatch pins
+     - north band, under the dispatch pins, except 174 payload flops lower down, as far as the south band, and the valid and squash bits near (131, 51) um
    * - ready table
      - ``iq_dispatch``
      - one ready bit for each of the 256 tags
      - 256
-     - east edge, 61 to 93 um up
+     - east edge, 43 to 74 um up
    * - entry flops
      - ``iq_entry_array``
      - per entry, three tags with a broadcast bit and a wrap bit behind the entry's clock gate (26 flops), and a valid, an issued and two ready bits (4 flops)
      - 3,840
-     - over the whole logic area, bank 3 to the east, bank 1 to the north-west, bank 2 to the west and bank 0 at the centre, with 616 source-tag flops of banks 0, 2 and 3 in the south band
+     - source tags of bank 0 along the west edge, of bank 1 to the north-west, of bank 3 north of the centre and of bank 2 to the north-east, and the other entry flops across the middle of the die and in the south band, with 771 entry flops below the macro row in all
    * - start mask and grant register
      - ``iq_bank_select``
      - per bank, the start rows of the next pick, and the valid bit, row, destination tag, broadcast bit and wrap bit of the grant
      - 300
-     - centre, 57 to 119 um east
+     - centre, 47 to 120 um east, except 10 flops in the south band
    * - load register
      - ``iq_control``
      - two load tags with their valid bits
      - 18
-     - west half, 51 to 75 um up, except one tag flop at 106 um east
+     - west third, 49 to 76 um up
    * - mispredict register
      - ``iq_control``
      - valid bit, branch identifier, the branch's distance from the head, passed flag and a younger mask of one bit per entry
      - 146
-     - centre, near (70, 69) um
+     - south of the centre, near (71, 40) um
    * - head, tail and credits
      - ``iq_control``
      - head, tail, occupancy, the credit model of rename, the credits returned and ``cr_count``
      - 48
-     - centre, 76 to 91 um east
+     - east of the centre, 85 to 128 um east
    * - read stage and issue register
      - ``iq_payload_bank``
      - per bank, the valid bit, row and wrap bit of the read, then the payload, source tags, entry identifier, valid bit and parity error of the issued uop
      - 868
-     - issue register in the south band under issue port ``b``, and 24 of the 28 read-stage flops above the macro row
+     - issue register in the south band under issue port ``b``, and 18 of the 28 read-stage flops above the macro row
    * - register port
      - ``iq_regs``
      - request, registers, phase counter, a grant-allow bit per bank and the read data
      - 125
-     - east half, above the macro row
+     - east edge, above the macro row, all but eight flops beyond 120 um east
 
 Wakeup and select form a two-cycle loop. The four grant registers and the load register are the only sources of the six tag buses. The ready flops of the entries and the ready table are their only destinations, directly or through the ready logic of the lanes being written. The valid bit of a grant bus also passes through the cancel described under Mispredicts, which reads the entry's valid bit and the mispredict register. The loop is thus one register-to-register path in each direction.
 
@@ -104,7 +104,7 @@ The lanes of cycle 0 sit in the dispatch register in cycle 1 and are not written
 Units and placement
 -------------------
 
-The data flows from north to south, from the dispatch pins through the entry array and the macros to the issue pins. In run release-1 the dispatch register lies along the north edge, lanes 0 to 3 from west to east, and each issue register in the south band under its bank, as planned. The placer gathered the select, control and mispredict registers and most of the read stage near the centre, and moved the ready table to the east edge. The entries of the four banks overlap instead of each bank standing above its macros, and 616 of their source-tag flops went below the macro row.
+The data flows from north to south, from the dispatch pins through the entry array and the macros to the issue pins. In run release-1.0 most of the dispatch register lies along the north edge under its pins, the four lanes side by side as the pins are, and each issue register in the south band under its bank, as planned. The placer gathered the select and mispredict registers near the centre and put the head, tail and credit registers east of it. The read stage of banks 2 and 3 stands above the macro row east of the centre, and most of that of banks 0 and 1 in the south band. The ready table and the register port went to the east edge. The entries of the four banks do not stand above their own macros. Their source tags lie in the north half and along the west edge, bank by bank, and their other flops across the middle of the die and in the south band. In all, 771 entry flops went below the macro row.
 
 ===================================== ==============================================================================================
 Unit                                  Contents
@@ -145,7 +145,7 @@ Clocks
 
 There is one clock, ``clk``, at 1.25 ns in functional mode and at 10 ns for scan shift on the same root. It enters at the west end of the north edge on M5, fed from the core's clock spine tap at the north-west corner. The latency that the core's top level must provide for it is given in *Motala-IQ integration notes*, section "Clock".
 
-The tree starts with a trunk of four ``BUFx16f_ASAP7_75t_L`` buffers, spread over 123.5 um from just inside the core corner by the pin to the centre of the core. The trunk nets are routed on M6 and M7 under a non-default rule of double width and double spacing, and the trunk is held fixed while the rest of the tree is built. Below the trunk the tree builder grows the tree from the clock with LVT ``BUFx4``, ``BUFx8``, ``BUFx12f`` and ``BUFx16f`` buffers, a 40 ps skew target and a 60 ps slew limit. Clock nets route on M4 to M7, and the SLVT buffers held in reserve for the insertion were not needed.
+The tree starts with a trunk of four ``BUFx16f_ASAP7_75t_L`` buffers, spread over 123.7 um from just inside the core corner by the pin to the centre of the core. The trunk nets are routed on M6 and M7 under a non-default rule of double width and double spacing, and the trunk is held fixed while the rest of the tree is built. Below the trunk the tree builder grows the tree from the clock with LVT ``BUFx4``, ``BUFx8``, ``BUFx12f`` and ``BUFx16f`` buffers, a 40 ps skew target and a 60 ps slew limit. Clock nets route on M4 to M7, and the SLVT buffers held in reserve for the insertion were not needed. Timing repair did resize clock gates, and in run release-1.0 92 of the 192 gates are SLVT, 36 RVT and 64 LVT.
 
 The 192 clock gates are not the last stage of the tree. The builder takes the flops behind each gate as its sinks and balances them with the free flops, so that each gate stands about 95 ps above its flops with buffers below it. The plan made each gate the last stage, with its gated net listed to the builder, but the builder then balanced each gated branch on its own and the gated flops arrived about 80 ps after the free ones (*First clock tree and route*, section "Clock tree", run backend-1).
 
@@ -159,44 +159,44 @@ issue register, per bank                   32      26
 
 A lane's register holds 210 gated bits and an issue register 208, each cut over eight gates, and their valid bits run on the free clock. The gates hold 5,000 flops, and 1,447 flops are free.
 
-The 32 macro clock pins (``rclk`` and ``wclk`` of each macro) are taken off the clock while the tree is built, because the builder would otherwise give the macros a tree of their own, far from the flops in latency. Each macro then receives a separate buffer beside its clock pins, which drives both pins. It is fed from the net above one of the nearest leaf drivers of free flops, or from the net one level higher, with the feed and the size (``BUFx4`` to ``BUFx16f``) that bring its arrival nearest the mean of the flops. Gated nets do not feed a macro, since the macro clocks run free. In run release-1 the macro arrivals landed within 2.5 ps of the flop mean on estimated wires. The tree is then evened out once more with the macro buffers on it.
+The 32 macro clock pins (``rclk`` and ``wclk`` of each macro) are taken off the clock while the tree is built, because the builder would otherwise give the macros a tree of their own, far from the flops in latency. Each macro then receives a separate buffer beside its clock pins, which drives both pins. It is fed from the net above one of the nearest leaf drivers of free flops, or from the net one level higher, with the feed and the size (``BUFx4`` to ``BUFx16f``) that bring its arrival nearest the mean of the flops. Gated nets do not feed a macro, since the macro clocks run free. In run release-1.0 the macro arrivals landed between 0.3 ps before and 8.4 ps after the flop mean on estimated wires. The tree is then evened out once more with the macro buffers on it.
 
-The routed clock report of run release-1 gives these late arrivals with derates, from the ``clk`` pin.
+The routed clock report of run release-1.0 gives these late arrivals with derates, from the ``clk`` pin.
 
 ======= ====================== ======= ============ =========== ===========
 Corner  Sinks                  Count   First (ps)   Last (ps)   Skew (ps)
 ======= ====================== ======= ============ =========== ===========
-SS      end of the trunk       1       131.3        131.3
-SS      free flops             1,447   268.5        298.8       30.3
-SS      gated flops            5,000   257.1        307.2       50.1
-SS      macro clock pins       32      281.1        288.8       7.7
-SS      all sinks              6,479   257.1        307.2       50.1
-FF      end of the trunk       1       77.1         77.1
-FF      free flops             1,447   160.8        181.0       20.3
-FF      gated flops            5,000   156.4        185.2       28.8
-FF      macro clock pins       32      168.1        174.6       6.5
-FF      all sinks              6,479   156.4        185.2       28.8
+SS      end of the trunk       1       130.0        130.0
+SS      free flops             1,447   289.7        307.4       17.7
+SS      gated flops            5,000   268.5        312.9       44.4
+SS      macro clock pins       32      294.0        304.1       10.2
+SS      all sinks              6,479   268.5        312.9       44.4
+FF      end of the trunk       1       77.4         77.4
+FF      free flops             1,447   171.4        188.8       17.4
+FF      gated flops            5,000   162.7        190.7       27.9
+FF      macro clock pins       32      173.0        187.1       14.2
+FF      all sinks              6,479   162.7        190.7       27.9
 ======= ====================== ======= ============ =========== ===========
 
 The budgets below are for SS. The trunk and the tree were given separate budgets because the trunk's length is fixed by the pin's corner and the tree's depth by the sink count. The measured figures are those of the routed clock report above.
 
 =============================================================== ============== =========== ==================================
-Item                                                            Plan           Limit       Measured, run release-1
+Item                                                            Plan           Limit       Measured, run release-1.0
 =============================================================== ============== =========== ==================================
-trunk, pin to core centre                                       100 ps                     131.3 ps
-tree below the trunk, gate stage included                       220 ps                     175.9 ps at most
-insertion, pin to any flop or macro clock pin                   320 ps         350 ps      307.2 ps
-skew among flops                                                50 ps                      50.1 ps
+trunk, pin to core centre                                       100 ps                     130.0 ps
+tree below the trunk, gate stage included                       220 ps                     182.9 ps at most
+insertion, pin to any flop or macro clock pin                   320 ps         350 ps      312.9 ps
+skew among flops                                                50 ps                      44.4 ps
 macro clock pins about the flop mean                            within 15 ps               inside the flop spread
-skew across the domain, macros included                         65 ps          80 ps       50.1 ps
+skew across the domain, macros included                         65 ps          80 ps       44.4 ps
 =============================================================== ============== =========== ==================================
 
-The trunk takes 131 ps against the plan's 100 ps, and the shallower tree below it makes up the difference, leaving the insertion 43 ps inside the limit. The skew among flops is 0.1 ps over the plan's 50 ps, and the gated flops set both ends of it. In run release-1 the sign-off command measured 47.0 ps of skew, a worst clock-pin slew of 41.4 ps at TT against 60 ps, and the registers that face the ports within 21.7 ps of the mean arrival at SS.
+The trunk takes 130 ps against the plan's 100 ps, and the shallower tree below it makes up the difference, leaving the insertion 37 ps inside the limit. The skew among flops is 44.4 ps, inside the plan's 50 ps, and the gated flops set both ends of it. In run release-1.0 the sign-off command measured 44.1 ps of skew, a worst clock-pin slew of 41.2 ps at TT against 60 ps, and the registers that face the ports within 23.1 ps of the mean arrival at SS.
 
 Scan
 ----
 
-Scan replaces each of the 6,447 flops with the ``SDFH`` scan flop of its drive after the power grid, and stitches eight chains by location after global placement. Chain ``k`` takes the ``k``-th band of flops counted from the south. It runs west along the south half of its band and back east along the north half, and thus starts and ends beside its pins on the east edge. In run release-1 chain 0 holds 805 flops and the other seven 806 each. The scan flop has only a QN output, so each stage of a chain inverts, as *Motala-IQ interface*, section "Scan", states for the ports. ``scan_en`` is buffered by design repair like other nets of high fanout, and has 40% of the 10 ns shift period at its port. The test enable of each clock gate is tied to ``scan_en``, which lets the gated flops shift with the others. The layout flow leaves ``scan_en`` without a case value, in order that repair sees the functional and the shift paths in one session and pads hold on both.
+Scan replaces each of the 6,447 flops with the ``SDFH`` scan flop of its drive after the power grid, and stitches eight chains by location after global placement. Chain ``k`` takes the ``k``-th band of flops counted from the south. It runs west along the south half of its band and back east along the north half, and thus starts and ends beside its pins on the east edge. In run release-1.0 chain 0 holds 805 flops and the other seven 806 each. The scan flop has only a QN output, so each stage of a chain inverts, as *Motala-IQ interface*, section "Scan", states for the ports. ``scan_en`` is buffered by design repair like other nets of high fanout, and has 40% of the 10 ns shift period at its port. The test enable of each clock gate is tied to ``scan_en``, which lets the gated flops shift with the others. The layout flow leaves ``scan_en`` without a case value, in order that repair sees the functional and the shift paths in one session and pads hold on both.
 
 Reset
 -----
@@ -209,14 +209,14 @@ Floorplan
 The outline is the die, a rectangle of 1.5 to 1, wider than tall. Its area was derived from the first synthesized netlist and frozen at RTL freeze: the standard-cell area plus the macro area, divided by the starting utilization of 0.47, plus a margin of 2.16 um on each side, or at most 16,728.1 um2. The macro area is that of the LEF outlines (16 x 6.08 x 16.8 um = 1,634 um2), not the smaller Liberty area. The die is 158.4 x 105.6 um (16,727 um2), exactly 1.5 to 1 on the manufacturing grid of 0.001 um. The core starts 2.16 um from its south and west edges and takes as many whole sites (0.054 um) and rows (0.27 um) as fit inside the same margin at the north and east, which gives 154.062 x 101.25 um. The flow prints beside it the size that the current netlist alone would give.
 
 ============================================ ======================================
-Item                                         Run release-1
+Item                                         Run release-1.0
 ============================================ ======================================
-standard-cell area after synthesis           5,700.5 um2
+standard-cell area after synthesis           5,720.8 um2
 core                                         154.062 x 101.25 um, 15,599 um2
 die                                          158.4 x 105.6 um, 16,727 um2
-utilization at the floorplan                 47.0%
-utilization after routing                    56.0% (cells, taps and macros)
-standard-cell area after routing             7,059 um2
+utilization at the floorplan                 47.2%
+utilization after routing                    57.4% (cells, taps and macros)
+standard-cell area after routing             7,268 um2
 ============================================ ======================================
 
 Macro row and channels
@@ -226,9 +226,9 @@ The sixteen macros stand in one row across the south, bank 0 at the west and ban
 
 A channel that narrow cannot hold rows with taps, so the channels carry routing only, under a placement blockage that reaches 1.08 um beyond the macros at both ends. A channel has about 193 M3, 145 M5 and 108 M7 tracks across its width, or about 440 vertical tracks. The two macros of a channel have 208 signal pins besides the write masks, plus four clock pins and two tie nets for the masks, so about half the tracks are used. The delay cells, tie cells and buffers of the macro pins stand in the full rows at the north and south mouth of each channel.
 
-The row sits 56 rows (15.12 um) above the south core edge, from 15.12 to 31.92 um above it. The band below it holds the issue register and the output buffers of each bank in full rows with taps, between the macros of that bank and its issue port, and in run release-1 also 616 source-tag flops of the entries. The logic above the row is placed as described under Units and placement.
+The row sits 56 rows (15.12 um) above the south core edge, from 15.12 to 31.92 um above it. The band below it holds the issue register and the output buffers of each bank in full rows with taps, between the macros of that bank and its issue port, and in run release-1.0 also 771 entry flops. The logic above the row is placed as described under Units and placement.
 
-The macro row and its channels block a strip of 154.1 x 16.8 = 2,588 um2, which leaves 13,011 um2 of rows. The plan's 5,700 um2 of cells would have filled 44% of those rows, and the 7,059 um2 of routed standard cells fill 54% (run release-1).
+The macro row and its channels block a strip of 154.1 x 16.8 = 2,588 um2, which leaves 13,011 um2 of rows. The plan's 5,700 um2 of cells would have filled 44% of those rows, and the 7,268 um2 of routed standard cells fill 56% (run release-1.0).
 
 Pins
 ~~~~
@@ -251,7 +251,7 @@ The north and south edges are the tight ones. The dispatch lanes and credits hav
 Power grid and routing
 ----------------------
 
-Signals route on M2 to M7, and M1 is left to the pin access of the cells. Clock nets route on M4 to M7, and M8 and M9 carry power only. Global routing keeps the platform's reserve of a quarter of the tracks on M2 and M3, which carry the pin access, and a reserve of 15% on M4 to M7, which reach no cell pin. With a quarter on every layer, global routing had left 53 gcell edges over capacity in run backend-1. The flow then pads the cells of crowded gcells and routes again, for up to four rounds. The denser grid of run pdn_ir took M4 tracks beside the M5 straps at the die centre, where the lane muxes of the payload writes and the register port's select lines cross, and left 8 edges over there (run signoff-2). Global placement therefore swells cells where its own route estimate passes 90% of capacity rather than 100% (*Global route overflow at the die centre*, run gr_fix). In run release-1 global routing ended with no edge over capacity, and detailed routing with no violation. The grid has these layers:
+Signals route on M2 to M7, and M1 is left to the pin access of the cells. Clock nets route on M4 to M7, and M8 and M9 carry power only. Global routing keeps the platform's reserve of a quarter of the tracks on M2 and M3, which carry the pin access, and a reserve of 15% on M4 to M7, which reach no cell pin. With a quarter on every layer, global routing had left 53 gcell edges over capacity in run backend-1. The flow then pads the cells of crowded gcells and routes again, for up to four rounds. The denser grid of run pdn_ir took M4 tracks beside the M5 straps at the die centre, where the lane muxes of the payload writes and the register port's select lines cross, and left 8 edges over there (run signoff-2). Global placement therefore swells cells where its own route estimate passes 90% of capacity rather than 100% (*Global route overflow at the die centre*, run gr_fix). In run release-1.0 global routing ended with no edge over capacity, and detailed routing with no violation. The grid has these layers:
 
 - M1 and M2 rails along the rows.
 - Straps on M5, M6 and M7, with M5 straps over each macro that join its M4 supply pins, and M6 and M7 straps over each macro that lie closer than over the logic.
@@ -275,54 +275,54 @@ lumped resistance from a site to the farthest cell it feeds  21 mV / 11 mA = 1.9
 
 Bump feeds on a 50 um pitch would give 3 to 6% at this power density with a plain grid (finding R7 of *Motala-IQ design review*). The drop scales roughly with the area that each site feeds, and on a 40 um pitch that area is (40 / 50)^2 = 0.64 as large, which gives about 1.9 to 3.8%, still over the limit at the upper end. The filled M8 and M9 and the M6 and M7 straps over each macro are there to close that gap.
 
-With the grid above, the IR check passes at 1.63% on VDD and 2.24% on VSS in run release-1. The figures are estimates, because they rest on the macro power given under Budgets. The earlier grid had failed in run signoff-1 with 17.1% on VDD and 35.0% on VSS, and was redesigned in run pdn_ir (*Power grid against the static IR check*).
+With the grid above, the IR check passes at 1.63% on VDD and 2.30% on VSS in run release-1.0. The figures are estimates, because they rest on the macro power given under Budgets. The earlier grid had failed in run signoff-1 with 17.1% on VDD and 35.0% on VSS, and was redesigned in run pdn_ir (*Power grid against the static IR check*).
 
 Budgets
 -------
 
-The cell count was planned at 48,000, with ``ENTRIES`` to be set within 96 to 128 after the first synthesis to come nearest to that figure. Synthesis gives 39,617 cells at 128 entries (run release-1), the most that the architecture allows. ``ENTRIES`` therefore stays at 128, and the block comes in under the planned count without padding.
+The cell count was planned at 48,000, with ``ENTRIES`` to be set within 96 to 128 after the first synthesis to come nearest to that figure. Synthesis gives 40,259 cells at 128 entries (run release-1.0), the most that the architecture allows. ``ENTRIES`` therefore stays at 128, and the block comes in under the planned count without padding.
 
 =============================================== ======================================== ================================================ ==================================
 Item                                            Plan                                     Limit                                            Measured
 =============================================== ======================================== ================================================ ==================================
-standard cells                                  48,000                                   96,000                                           39,617 after synthesis, 51,110
-                                                                                                                                          placed, run release-1
-setup at SS, 5% OCV, 35 ps uncertainty          select and broadcast paths within        WNS 0 or better                                  +75.6 ps, run release-1
+standard cells                                  48,000                                   96,000                                           40,259 after synthesis, 52,800
+                                                                                                                                          placed, run release-1.0
+setup at SS, 5% OCV, 35 ps uncertainty          select and broadcast paths within        WNS 0 or better                                  +39.7 ps, run release-1.0
                                                 1.1 ns after placement
-hold at SS and FF, 8 ps uncertainty             hold cells about 5% of cell area         WNS 0 or better, hold cells at most 10%          +23.6 ps at SS, +4.9 ps at FF,
-                                                                                                                                          hold cells 3.41%, run release-1
-SLVT                                            LVT first for flops and clock buffers    at most 32% of cells                             1.36% of cells, run release-1
-clock insertion at SS                           320 ps                                   350 ps                                           307.2 ps, run release-1
-clock skew, macros included                     65 ps                                    80 ps                                            50.1 ps at SS, 28.8 ps at FF,
-                                                                                                                                          run release-1
-static IR drop at TT                            under 3% with the grid above             3% on VDD and on VSS                             1.63% on VDD, 2.24% on VSS,
-                                                                                                                                          estimate, run release-1
+hold at SS and FF, 8 ps uncertainty             hold cells about 5% of cell area         WNS 0 or better, hold cells at most 10%          +30.0 ps at SS, +13.8 ps at FF,
+                                                                                                                                          hold cells 4.25%, run release-1.0
+SLVT                                            LVT first for flops and clock buffers    at most 32% of cells                             0.94% of cells, run release-1.0
+clock insertion at SS                           320 ps                                   350 ps                                           312.9 ps, run release-1.0
+clock skew, macros included                     65 ps                                    80 ps                                            44.4 ps at SS, 27.9 ps at FF,
+                                                                                                                                          run release-1.0
+static IR drop at TT                            under 3% with the grid above             3% on VDD and on VSS                             1.63% on VDD, 2.30% on VSS,
+                                                                                                                                          estimate, run release-1.0
 power at TT                                     40 to 60 mW                              none given                                       113.9 mW on the workload, estimate,
-                                                                                                                                          run release-1
+                                                                                                                                          run release-1.0
 =============================================== ======================================== ================================================ ==================================
 
 Repair after the clock tree and at global route aims at 15 ps of hold over the bound, and the ECO stage on the routed database at 10 ps of hold and 5 ps of setup. The hold margin covers three things. The spread between placement seeds moved the worst hold by about 3 ps (+6.2 ps against +2.9 ps in shift mode, run gr_fix). The block's hold reads 4 to 6 ps worse in flat timing at the core's top level than alone. The flow's timing of hold agrees with sign-off's within 0.3 ps, so the margin reaches sign-off whole (run eco_timing). Setup needs less, because the flow reads the worst setup path at SS up to 12 ps slower than sign-off does.
 
-The slacks, the cell counts, the power and the IR drop come from the sign-off command in run release-1. The hold-cell and SLVT shares come from the project's checks on the database of that run, and the clock figures from its routed clock report. Of the 113.9 mW, 95.2 mW is in the sixteen macros. The kit's placeholder Liberty view gives each macro 4.45 mW of clock-pin energy, charged on its two ungated clocks each cycle, and the sign-off command adds the specification's 1.5 mW, so each macro counts about 6 mW where the plan allowed 1.5 mW. The power and the IR drop built on it are therefore estimates.
+The slacks, the cell counts, the power and the IR drop come from the sign-off command in run release-1.0. Its size check counts 40,081 of the synthesized cells, leaving buffers and ties aside. The hold-cell and SLVT shares come from the project's checks on the database of that run, and the clock figures from its routed clock report. Of the 113.9 mW, 95.2 mW is in the sixteen macros. The kit's placeholder Liberty view gives each macro 4.45 mW of clock-pin energy, charged on its two ungated clocks each cycle, and the sign-off command adds the specification's 1.5 mW, so each macro counts about 6 mW where the plan allowed 1.5 mW. The power and the IR drop built on it are therefore estimates.
 
-Cells by unit are counted from the instance paths of the synthesized netlist of run release-1. The cells at the top level are logic that synthesis moved across the borders of the units, more than half of it inverters.
+Cells by unit are counted from the instance paths of the synthesized netlist of run release-1.0, without the sixteen macros. The cells at the top level are logic that synthesis moved across the borders of the units, more than half of it inverters.
 
 ============================================ ========= ================================ =======
-Unit, at 128 entries                         Plan      Measured, run release-1          Flops
+Unit, at 128 entries                         Plan      Measured, run release-1.0        Flops
 ============================================ ========= ================================ =======
-entry array and wakeup                       21,000    24,941                           3,840
-dispatch and ready table                     8,500     2,995                            1,101
-select (four banks)                          5,500     1,288                            300
-register port                                4,500     2,268                            125
-payload path                                 2,000     4,117                            868
-control                                      2,000     608                              212
-top level                                              3,400                            1
-total after synthesis                        43,500    39,617                           6,447
-buffers, clock tree and hold cells           4,500     11,493 added in layout
-total placed                                 48,000    51,110
+entry array and wakeup                       21,000    25,371                           3,840
+dispatch and ready table                     8,500     3,011                            1,101
+select (four banks)                          5,500     1,294                            300
+register port                                4,500     2,327                            125
+payload path                                 2,000     4,168                            868
+control                                      2,000     606                              212
+top level                                              3,482                            1
+total after synthesis                        43,500    40,259                           6,447
+buffers, clock tree and hold cells           4,500     12,541 added in layout
+total placed                                 48,000    52,800
 ============================================ ========= ================================ =======
 
-A cycle of 1,250 ps less 35 ps of setup uncertainty leaves 1,215 ps. The plan kept the select and broadcast paths within 1.1 ns after placement, which leaves 115 ps for the routed wire and the clock tree, of which the 5% derate takes about 55 ps on a 1.1 ns path. After placement with ideal clocks the worst slack was +75.0 ps in run release-1, on the credit count from the dispatch valid inputs. After routing the worst setup path runs from ``mp_entry`` to the passed flag of the mispredict register, the distance compare of cycle 0, with +75.6 ps at SS (run release-1). The port budgets leave the following time inside the block, counted from the mean clock arrival at its registers.
+A cycle of 1,250 ps less 35 ps of setup uncertainty leaves 1,215 ps. The plan kept the select and broadcast paths within 1.1 ns after placement, which leaves 115 ps for the routed wire and the clock tree, of which the 5% derate takes about 55 ps on a 1.1 ns path. After placement with ideal clocks the worst slack was -23.6 ps in run release-1.0, on the wakeup from a tag of the load register to the ready bits of bank 0's entries, and the repair after the clock tree closed it. After routing the worst setup path runs from ``dp3_valid`` to the credit count, with +39.7 ps at SS (run release-1.0). The port budgets leave the following time inside the block, counted from the mean clock arrival at its registers.
 
 ====================== ============== =====================
 Port                   Budget         Time inside
@@ -335,4 +335,4 @@ load results           690 ps         525 ps
 register port          440 ps         775 ps
 ====================== ============== =====================
 
-The plan's hold-cell budget was 5% of 5,700 um2, or 285 um2, about 4,900 ``HB1xp67`` cells of 0.058 um2. It allowed about 190 x 2.5 = 480 cells (28 um2) for the macro inputs, one cell for each of at most 900 port inputs (52 um2), and about 200 um2 for the scan stitches between neighbouring flops on different leaves at FF. Port hold is counted from the mean clock arrival, so an input needs delay cells only where its register is clocked after that mean. Hold repair pads to a margin of 15 ps in the clock-tree and global-route stages and of 10 ps after routing, because the block's hold reads some 5 ps worse in flat timing at the core's top level. On the database of run release-1 the project's hold-share check counts 3,464 hold cells of 240.5 um2, 3.41% of the 7,058.5 um2 of standard cells, against the limit of 10%. In that run the flow's final report read +12.9 ps of hold, and the sign-off command +4.9 ps at FF on the path from ``dp1_dest_tag[5]`` into the dispatch register, the thinnest margin of the block.
+The plan's hold-cell budget was 5% of 5,700 um2, or 285 um2, about 4,900 ``HB1xp67`` cells of 0.058 um2. It allowed about 190 x 2.5 = 480 cells (28 um2) for the macro inputs, one cell for each of at most 900 port inputs (52 um2), and about 200 um2 for the scan stitches between neighbouring flops on different leaves at FF. Port hold is counted from the mean clock arrival, so an input needs delay cells only where its register is clocked after that mean. Hold repair pads to a margin of 15 ps in the clock-tree and global-route stages and of 10 ps after routing, because the block's hold reads some 5 ps worse in flat timing at the core's top level. On the database of run release-1.0 the project's hold-share check counts 4,676 hold cells of 308.6 um2, 4.25% of the 7,267.8 um2 of standard cells, against the limit of 10%. In that run the flow's final timing read +14.2 ps of hold at FF, and the sign-off command +13.8 ps at FF on a scan stitch between two flops of the issue register of bank 0, the thinnest margin of the block.

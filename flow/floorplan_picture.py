@@ -170,7 +170,7 @@ for bank in range(4):
     centre = (bank + 0.5) * width / 4
     label(f"bank {bank}", centre, row_top + 4, plate=True)
     label(f"issue {bank}", centre, -5.2, colours["issue"])
-    label(f"dispatch {bank}", centre, height + 5.2, colours["dispatch"])
+label("dispatch, four lanes by bit, and credits", width / 2, height + 5.2, colours["dispatch"])
 label("load results", -5.4, 54, colours["load"], rotate=True)
 label("mispredict", -5.4, 91.5, colours["mispredict"], rotate=True)
 label("register port", width + 7.0, 68, colours["register"], rotate=True)

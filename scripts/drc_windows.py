@@ -1,0 +1,36 @@
+"""Counts the distinct DRC windows that sign-off runs checked, from the window clips each run leaves.
+
+Each argument is the output folder of one run (its drc/window*.gds). The die is cut into windows of
+about 10 um, as many as fit each way. A clip holds every shape that touches its window, so it is placed
+by the centre of the widest layer that still lies within 15 um each way.
+"""
+
+import glob
+import math
+import sys
+
+import klayout.db as db
+
+runs = {}
+for folder in sys.argv[1:]:
+    clips = sorted(glob.glob(folder + "/drc/window*.gds"))
+    if not clips:
+        sys.exit(f"FAIL drc windows: no window clips in {folder}/drc")
+    windows = set()
+    for path in clips:
+        layout = db.Layout()
+        layout.read(path)
+        top = layout.top_cell()
+        die = top.dbbox()
+        columns = math.ceil(die.width() / 10.0 - 1e-6)
+        rows = math.ceil(die.height() / 10.0 - 1e-6)
+        boxes = [top.dbbox_per_layer(index) for index in layout.layer_indexes()]
+        boxes = [box for box in boxes if not box.empty() and box.width() <= 15 and box.height() <= 15]
+        if not boxes:
+            sys.exit(f"FAIL drc windows: no layer of {path} lies within a window")
+        centre = max(boxes, key=lambda box: box.area()).center()
+        windows.add((int(centre.x // (die.width() / columns)), int(centre.y // (die.height() / rows))))
+    runs[folder] = windows
+    print(f"{folder}: {len(windows)} windows")
+union = set().union(*runs.values())
+print(f"distinct windows {len(union)} of {columns * rows}")
