@@ -92,7 +92,7 @@ The plan of Motala-IQ was reviewed against the requirements before design work b
      - the latency contract of the integration notes, and the port timing of ``signoff``
      - passed in run signoff-1 (port timing in both modes at SS and FF)
 
-Layout runs later found a fault in the plan's floorplan (L1). Its fix changes the plan's pin order, and it has had no review of its own.
+Layout runs later found a fault in the plan's floorplan (L1). Its fix changes the plan's pin order, and it was then reviewed on its own by a reviewer who had no part in it, given the requirements, the plan and the change alone. The cases worked were the pin pitch (3.7 M5 tracks a pin), the write crossbar (horizontal wire into and out of the muxes from about 139,000 um to 32,300 um), the lane valid inputs against their 500 ps budget, the spread of each lane's gated flops (18.6 um against 4.6 um), the ready lookup, hold into the macros, the scan chains and the credit pins, and showed no fault. One fault remained at the boundary with rename (L1-1).
 
 .. list-table::
    :header-rows: 1
@@ -110,4 +110,10 @@ Layout runs later found a fault in the plan's floorplan (L1). Its fix changes th
      - The dispatch pins stand by field and bit, the four lanes of a bit side by side, as stated in the specification and the integration notes.
      - global route of the flow with five placement seeds (run bank_place) and the flow's own run
      - no edge over capacity with any seed in run bank_place
+   * - L1-1
+     - Rename abuts the north edge, and the abstract obstructs M1 to M9 over the whole block, so every dispatch pin of rename must stand on the M5 track of the queue's pin. The integration notes gave the new order only by example, without the fields after the payload or the place of the credit pins. A rename placed lane by lane, as the plan stated, would move each of the 844 nets by up to 112 um (44 um on average), with 420 nets crossing the cut at x = 77 um, where two abutted blocks leave no routing space.
+     - medium
+     - The integration notes state the whole north-edge order, name the pin positions of the LEF abstract as binding, and give the cost of a lane-by-lane rename.
+     - a trial top that abuts a rename stand-in with pins from the same list, not yet written
+     - fixed in the integration notes, not tested
 

@@ -61,7 +61,7 @@ On the setup side the same skew comes out of the neighbours' share of each budge
 Pins and port budgets
 ---------------------
 
-North and south pins are on M5, the west and register-port pins on M4 and the scan pins on M6. The pins of each interface stand together on its edge, and each issue port lies under its bank. The dispatch pins stand by field and bit, the four lanes of each bit side by side (``dp0_payload[0]``, ``dp1_payload[0]``, ``dp2_payload[0]``, ``dp3_payload[0]``, ``dp0_payload[1]`` and so on), so rename drives each payload bit of its four lanes from one spot. The pin pitches are derived in *Motala-IQ specification*, section "Pins". Each budget is the delay outside the block, counted from the mean clock arrival at its registers. Minimum delays are 0 ps, each input is driven as by ``BUFx4_ASAP7_75t_R``, and each output drives 4 fF.
+North and south pins are on M5, the west and register-port pins on M4 and the scan pins on M6. The pins of each interface stand together on its edge, and each issue port lies under its bank. The north edge takes its pins from west to east in this order: ``clk`` and ``rst_n`` within 1.5 um of the west core edge, then ``cr_count[0]`` to ``cr_count[7]``, then the dispatch fields ``dest_tag[0]`` to ``[7]``, ``payload[0]`` to ``[183]``, ``src0_ready``, ``src0_tag[0]`` to ``[7]``, ``src1_ready``, ``src1_tag[0]`` to ``[7]`` and ``valid``, each bit with its four lanes side by side in lane order (``dp0_dest_tag[0]``, ``dp1_dest_tag[0]``, ``dp2_dest_tag[0]``, ``dp3_dest_tag[0]``, ``dp0_dest_tag[1]`` and so on). Rename abuts that edge, and the abstract obstructs every layer over the block, so each pin of rename must stand on the M5 track of its partner. The pin positions of the LEF abstract in the views are binding. A rename that keeps each lane's logic together must transpose the lanes inside itself: placed lane by lane against this edge, its 844 dispatch nets would each move by up to 112 um (44 um on average), with 420 of them crossing one cut. The pin pitches are derived in *Motala-IQ specification*, section "Pins". Each budget is the delay outside the block, counted from the mean clock arrival at its registers. Minimum delays are 0 ps, each input is driven as by ``BUFx4_ASAP7_75t_R``, and each output drives 4 fF.
 
 ====================== ================================================================== ======= ======= ======================== =====================
 Interface              Ports                                                              Edge    Layer   Budget                   Neighbour
@@ -151,7 +151,7 @@ Release 1.0 passes the whole sign-off and its release bars (run release-1.0). Th
 - The timing model cannot carry the block's common clock path beyond the trunk, so a top reads some outputs worse through it than flat timing does, by up to 11.1 ps (the register port's setup at SS in release-1.0). The scan ports and the TT model were not compared at the trial top.
 - The abstract obstructs every layer over the block. It was routed at a trial top without a supply connection and without a DRC of the top's GDS.
 - The clock gates are not the last stage of the tree, as the plan asked (*Motala-IQ design review*, R6), and the tree resized some of them to SLVT.
-- The dispatch pin order changed from lane by lane to bit by bit (finding L1), and the change has had no review of its own. Rename must place its lanes to match.
+- The dispatch pin order changed from lane by lane to bit by bit (finding L1). Rename must match the pin positions of the abstract, and no trial top has yet abutted a rename stand-in to check them (finding L1-1).
 - The bump map is assumed, since the core gave none (section "Power and the bump map"). The IR check holds only for bumps at those sites.
 - No ATPG was run. Only the shift through the eight scan chains is simulated.
 - The cell count is 40,259 after synthesis at 128 entries, the most that the architecture allows, under the planned 48,000.
