@@ -114,6 +114,6 @@ Layout runs later found a fault in the plan's floorplan (L1). Its fix changes th
      - Rename abuts the north edge, and the abstract obstructs M1 to M9 over the whole block, so every dispatch pin of rename must stand on the M5 track of the queue's pin. The integration notes gave the new order only by example, without the fields after the payload or the place of the credit pins. A rename placed lane by lane, as the plan stated, would move each of the 844 nets by up to 112 um (44 um on average), with 420 nets crossing the cut at x = 77 um, where two abutted blocks leave no routing space.
      - medium
      - The integration notes state the whole north-edge order, name the pin positions of the LEF abstract as binding, and give the cost of a lane-by-lane rename.
-     - a trial top that abuts a rename stand-in with pins from the same list, not yet written
-     - fixed in the integration notes, not tested
+     - the floorplan check's ``north_order`` item, which holds the placed pins to that order and fails on two swapped lanes (``make check-cases``); no trial top abuts a rename stand-in
+     - fixed, the order checked in CI
 

@@ -151,7 +151,7 @@ Release 1.0 passes the whole sign-off and its release bars (run release-1.0). Th
 - The timing model cannot carry the block's common clock path beyond the trunk, so a top reads some outputs worse through it than flat timing does, by up to 11.1 ps (the register port's setup at SS in release-1.0). The scan ports and the TT model were not compared at the trial top.
 - The abstract obstructs every layer over the block. It was routed at a trial top without a supply connection and without a DRC of the top's GDS.
 - The clock gates are not the last stage of the tree, as the plan asked (*Motala-IQ design review*, R6), and the tree resized some of them to SLVT.
-- The dispatch pin order changed from lane by lane to bit by bit (finding L1). Rename must match the pin positions of the abstract, and no trial top has yet abutted a rename stand-in to check them (finding L1-1).
+- The dispatch pin order changed from lane by lane to bit by bit (finding L1). Rename must match the pin positions of the abstract. The floorplan check holds the block's pins to the stated order, but no trial top has abutted a rename stand-in (finding L1-1).
 - The bump map is assumed, since the core gave none (section "Power and the bump map"). The IR check holds only for bumps at those sites.
 - No ATPG was run. Only the shift through the eight scan chains is simulated.
 - The cell count is 40,259 after synthesis at 128 entries, the most that the architecture allows, under the planned 48,000.

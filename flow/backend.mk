@@ -140,6 +140,11 @@ check-cases: $(BUILD_DIR)/sim/cells.v $(BUILD_DIR)/4_place.def equivalence-case 
 	    > $(BUILD_DIR)/cases/scan_shut.out 2>&1; scripts/expect_fail.sh $(BUILD_DIR)/cases/scan_shut.out $$?
 	( $(call run_sim,$(BUILD_DIR)/sim/cells.v tests/cases/reset_x_unreset.sv scripts/reset_x_tb.sv,reset_x_tb,$(BUILD_DIR)/cases/reset_x_unreset.log) ) \
 	    > $(BUILD_DIR)/cases/reset_x_unreset.out 2>&1; scripts/expect_fail.sh $(BUILD_DIR)/cases/reset_x_unreset.out $$?
+	sed -e 's/^    - dp0_payload\[0\] + NET dp0_payload\[0\] /    - SWAP + NET SWAP /' \
+	    -e 's/^    - dp1_payload\[0\] + NET dp1_payload\[0\] /    - dp0_payload[0] + NET dp0_payload[0] /' \
+	    -e 's/^    - SWAP + NET SWAP /    - dp1_payload[0] + NET dp1_payload[0] /' $(BUILD_DIR)/4_place.def > $(BUILD_DIR)/cases/lanes_swapped.def
+	( $(call run_check,flow/check_floorplan.tcl,$(BUILD_DIR)/cases/lanes_swapped.def,$(BUILD_DIR)/cases/north_order.log) ) \
+	    > $(BUILD_DIR)/cases/north_order.out 2>&1; scripts/expect_fail.sh $(BUILD_DIR)/cases/north_order.out $$?
 	sed 's/^DIEAREA .*/DIEAREA ( 0 0 ) ( 157248 106380 ) ;/' $(BUILD_DIR)/4_place.def > $(BUILD_DIR)/cases/die_frozen_first.def
 	( $(call run_check,flow/check_floorplan.tcl,$(BUILD_DIR)/cases/die_frozen_first.def,$(BUILD_DIR)/cases/die_ratio.log) ) \
 	    > $(BUILD_DIR)/cases/die_ratio.out 2>&1; scripts/expect_fail.sh $(BUILD_DIR)/cases/die_ratio.out $$?

@@ -195,6 +195,27 @@ foreach bterm [$block getBTerms] {
 }
 result pin_sides $side_ok "every port on the side of its interface, issue port b under bank b, on M7 or below"
 
+# north edge in the order that rename matches: clk, rst_n, the credits, then each dispatch field and
+# bit with the four lanes side by side
+set north {}
+foreach bterm [$block getBTerms] {
+    set box [$bterm getBBox]
+    if {[$bterm getSigType] ni {POWER GROUND} && [$box yMax] >= [$die yMax] - 100} {
+        lappend north [list [$box xMin] [$bterm getName]]
+    }
+}
+set found [lmap entry [lsort -integer -index 0 $north] {lindex $entry 1}]
+set dispatch {}
+foreach name $found {
+    if {[regexp {^dp(\d)_(.*)$} $name -> lane field]} {
+        lappend dispatch [list $field $lane $name]
+    }
+}
+set wanted [concat [list clk rst_n] [lsort -dictionary [lsearch -all -inline $found cr_count*]] \
+                [lmap entry [lsort -dictionary -index 0 [lsort -integer -index 1 $dispatch]] {lindex $entry 2}]]
+set first_off [lsearch -exact [lmap a $found b $wanted {expr {$a eq $b}}] 0]
+result north_order [expr {$found eq $wanted}] [expr {$first_off < 0 ? "[llength $found] pins, clk, rst_n, credits, then dispatch by field and bit with lanes side by side" : "pin [expr {$first_off + 1}] is [lindex $found $first_off], wants [lindex $wanted $first_off]"}]
+
 # scan chains, traced through buffers from scan_in[k] to scan_out[k]
 proc scan_sinks {net} {
     set found {}
