@@ -145,7 +145,7 @@ Open items
 
 Release 1.0 passes the whole sign-off and its release bars (run release-1.0). These items stay open or unchecked, each with its reason.
 
-- DRC was run on 119 of the die's 176 windows, over the default draw of the sign-off command and five further seeds. The other 57 windows were not checked, because the deck samples 36 windows a run.
+- DRC was run on 144 of the die's 176 windows, over the default draw of the sign-off command and ten further seeds. The other 32 windows were not checked, because the deck samples 36 windows a run.
 - The power and the IR drop are estimates. The macros count about 6 mW each, the kit's placeholder clock-pin energy plus the 1.5 mW that the sign-off command adds, where the specification plans 1.5 mW in all, so the block reads 113.9 mW against the plan's 40 to 60 mW. The grid passes at the larger figure.
 - Timing through the macros rests on their typical view with a 10% derate, and is an estimate at SS and FF.
 - The timing model cannot carry the block's common clock path beyond the trunk, so a top reads some outputs worse through it than flat timing does, by up to 11.1 ps (the register port's setup at SS in release-1.0). The scan ports and the TT model were not compared at the trial top.

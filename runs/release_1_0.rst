@@ -113,8 +113,9 @@ DRC beyond the sampled windows
 ------------------------------
 
 The sign-off command's DRC deck checks 36 of the die's 176 windows of 10 um in a run. The same layout
-(the DEF equal to the release build's, the GDS equal but for its time stamps) was given five further
-draws, ``signoff run signoff/motala_iq.toml --only drc --seed N -j 3 --out build/signoff/drc_N``:
+(the DEF equal to the release build's, the GDS equal but for its time stamps) was given ten further
+draws, ``signoff run signoff/motala_iq.toml --only drc --seed N -j 3 --out build/signoff/drc_N``,
+seeds 1 to 5 as asked and seeds 6 to 10 after them:
 
 ====== ======== ============================== =====================
 Seed   Verdict  Markers in stock-block rules   Time
@@ -125,8 +126,14 @@ none   PASS     42,263                         484 s (whole run)
 3      PASS     40,347                         733 s
 4      PASS     40,814                         755 s
 5      PASS     41,889                         575 s
+6      PASS     42,407                         532 s
+7      PASS     37,410                         552 s
+8      PASS     42,742                         580 s
+9      PASS     40,731                         563 s
+10     PASS     41,199                         622 s
 ====== ======== ============================== =====================
 
-No draw found a marker in a rule that stock blocks keep. Together the six draws covered 119 distinct
-windows of the 176 (``scripts/drc_windows.py`` on the window clips of each run), so 57 windows were
-never checked. No full-die DRC was run, and none is claimed.
+No draw found a marker in a rule that stock blocks keep. The default draw and seeds 1 to 5 covered
+119 distinct windows of the 176, and with seeds 6 to 10 the eleven draws covered 144
+(``scripts/drc_windows.py`` on the window clips of each run), so 32 windows were never checked. No
+full-die DRC was run, and none is claimed.
