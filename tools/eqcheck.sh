@@ -1,13 +1,16 @@
 #!/usr/bin/env bash
-# eqcheck.sh NETLIST: proves a layout netlist of motala_iq equal to the RTL in functional mode
+# eqcheck.sh NETLIST [DESIGN_JSON [WORK]]: proves a layout netlist of motala_iq equal to the RTL that
+# the design file names (design.json by default) in functional mode
 set -euo pipefail
 netlist=$(readlink -f "$1")
+design=${2:-design.json}
 root=$(pwd)
-work=$(readlink -f build/motala_iq)/eqcheck
+mkdir -p "${3:-build/motala_iq/eqcheck}"
+work=$(readlink -f "${3:-build/motala_iq/eqcheck}")
 rm -rf "$work"
 mkdir -p "$work/in"
 lib_dir=$PLATFORM_DIR/lib/NLDM
-sources=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+sources=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design")
 
 # run-time copies of the slow libraries
 libs=()
