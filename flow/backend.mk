@@ -5,7 +5,8 @@ BACKEND_SETUP := flow/corners.tcl
 PYTHON_EXE ?= python3
 
 .PHONY: cts global-route route eco final final-timing backend routed-picture floorplan-picture backend-checks check-cases \
-        clock-report-tree clock-report-routed hold-share slvt-share scan-shift reset-x random-start
+        clock-report-tree clock-report-routed hold-share slvt-share scan-shift reset-x random-start register-table \
+        floorplan-routed
 
 cts: $(BUILD_DIR)/5_cts.odb
 global-route: $(BUILD_DIR)/6_groute.odb
@@ -77,7 +78,11 @@ floorplan-picture: $(BUILD_DIR)/final.def
 	    > $(BUILD_DIR)/floorplan_picture.log 2>&1 || { tail -3 $(BUILD_DIR)/floorplan_picture.log; exit 1; }
 
 # checks that signoff does not make
-backend-checks: clock-report-tree clock-report-routed hold-share slvt-share scan-shift reset-x random-start
+backend-checks: clock-report-tree clock-report-routed hold-share slvt-share scan-shift reset-x random-start floorplan-routed
+
+# floorplan and scan targets on the routed layout
+floorplan-routed: $(BUILD_DIR)/final.def
+	$(call run_check,flow/check_floorplan.tcl,$(BUILD_DIR)/final.def,$(BUILD_DIR)/check_floorplan_routed.log)
 
 clock-report-tree: $(BUILD_DIR)/5_cts.odb
 	CLOCK_DB=$(BUILD_DIR)/5_cts.odb CLOCK_STAGE=tree CLOCK_REPORT=$(BUILD_DIR)/clock_tree.txt \
@@ -115,8 +120,12 @@ random-start: build/bench/bench.f
 	mkdir -p $(BUILD_DIR)/sim
 	$(call run_random_start,1,,$(BUILD_DIR)/sim/random_start.log)
 
+# register table of the interface document, five columns with every cell filled
+register-table:
+	python3 scripts/check_register_table.py doc/interface.rst
+
 # each check once on an input that must fail it, and the scan check also on one that must pass
-check-cases: $(BUILD_DIR)/sim/cells.v $(BUILD_DIR)/4_place.def equivalence-case build/bench/bench.f
+check-cases: $(BUILD_DIR)/sim/cells.v $(BUILD_DIR)/4_place.def $(BUILD_DIR)/final.def equivalence-case build/bench/bench.f
 	mkdir -p $(BUILD_DIR)/cases
 	( $(call run_random_start,1,-D ASSERT_FROM_POWER_UP,$(BUILD_DIR)/cases/random_start.log) ) \
 	    > $(BUILD_DIR)/cases/random_start.out 2>&1; status=$$?; \
@@ -151,3 +160,10 @@ check-cases: $(BUILD_DIR)/sim/cells.v $(BUILD_DIR)/4_place.def equivalence-case 
 	sed '/^ *- u_bank1.u_ram2.u_macro fakeregfile_32x46 /s/ FN ;/ N ;/' $(BUILD_DIR)/4_place.def > $(BUILD_DIR)/cases/macro_turned.def
 	( $(call run_check,flow/check_floorplan.tcl,$(BUILD_DIR)/cases/macro_turned.def,$(BUILD_DIR)/cases/floorplan.log) ) \
 	    > $(BUILD_DIR)/cases/floorplan.out 2>&1; scripts/expect_fail.sh $(BUILD_DIR)/cases/floorplan.out $$?
+	python3 scripts/check_register_table.py tests/cases/register_table_shifted.rst \
+	    > $(BUILD_DIR)/cases/register_table.out 2>&1; scripts/expect_fail.sh $(BUILD_DIR)/cases/register_table.out $$?
+	CASE_DB=$(BUILD_DIR)/final.odb CASE_DIR=$(BUILD_DIR)/cases $(call run_layout,tests/cases/make_routed_cases.tcl,$(BUILD_DIR)/cases/routed_cases.log)
+	( $(call run_check,flow/check_floorplan.tcl,$(BUILD_DIR)/cases/scan_inverted.def,$(BUILD_DIR)/cases/scan_inverted.log) ) \
+	    > $(BUILD_DIR)/cases/scan_inverted.out 2>&1; scripts/expect_fail.sh $(BUILD_DIR)/cases/scan_inverted.out $$?
+	( $(call run_check,flow/check_floorplan.tcl,$(BUILD_DIR)/cases/signal_on_m8.def,$(BUILD_DIR)/cases/signal_on_m8.log) ) \
+	    > $(BUILD_DIR)/cases/signal_on_m8.out 2>&1; scripts/expect_fail.sh $(BUILD_DIR)/cases/signal_on_m8.out $$?

@@ -216,12 +216,13 @@ set wanted [concat [list clk rst_n] [lsort -dictionary [lsearch -all -inline $fo
 set first_off [lsearch -exact [lmap a $found b $wanted {expr {$a eq $b}}] 0]
 result north_order [expr {$found eq $wanted}] [expr {$first_off < 0 ? "[llength $found] pins, clk, rst_n, credits, then dispatch by field and bit with lanes side by side" : "pin [expr {$first_off + 1}] is [lindex $found $first_off], wants [lindex $wanted $first_off]"}]
 
-# scan chains, traced through buffers from scan_in[k] to scan_out[k]
-proc scan_sinks {net} {
+# scan chains, traced from scan_in[k] to scan_out[k] through buffers, the delay cells of hold repair
+# and the inverter pairs that timing repair shares with functional loads
+proc scan_sinks {net {inverted 0}} {
     set found {}
     foreach bterm [$net getBTerms] {
         if {[$bterm getIoType] eq "OUTPUT"} {
-            lappend found [list port [$bterm getName]]
+            lappend found [list [expr {$inverted ? "inverted" : "port"}] [$bterm getName]]
         }
     }
     foreach iterm [$net getITerms] {
@@ -231,11 +232,11 @@ proc scan_sinks {net} {
         set inst [$iterm getInst]
         set master [[$inst getMaster] getName]
         if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
-            lappend found [list flop $inst]
-        } elseif {[regexp {^BUF} $master]} {
+            lappend found [list [expr {$inverted ? "inverted" : "flop"}] $inst]
+        } elseif {[regexp {^(BUF|HB|INV)} $master]} {
             set out [[$inst findITerm Y] getNet]
             if {$out ne "NULL"} {
-                lappend found {*}[scan_sinks $out]
+                lappend found {*}[scan_sinks $out [expr {$inverted ^ [string match INV* $master]}]]
             }
         }
     }
@@ -302,14 +303,17 @@ foreach script [glob [file dirname [info script]]/*.tcl] {
     }
     close $file
 }
+set decoder [odb::dbWireDecoder]
 foreach net [$block getNets] {
     if {[$net isSpecial]} {
         continue
     }
     set wire [$net getWire]
     if {$wire ne "NULL"} {
-        foreach shape [$wire getShapes] {
-            if {[[$shape getTechLayer] getRoutingLevel] > 7} {
+        $decoder begin $wire
+        while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+            set layer [$decoder getLayer]
+            if {$layer ne "NULL" && [$layer getRoutingLevel] > 7} {
                 set layer_ok 0
             }
         }
