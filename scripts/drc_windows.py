@@ -1,7 +1,8 @@
 """Counts the distinct DRC windows that sign-off runs checked, from the window clips each run leaves.
 
 Each argument is the output folder of one run (its drc/window*.gds). The die is cut into windows of
-about 10 um, as many as fit each way. A clip holds every shape that touches its window, so it is placed
+about 10 um, as many as fit each way. With --need FILE (a column and a row a line), each window that
+the file names must have been checked, or the script fails. A clip holds every shape that touches its window, so it is placed
 by the centre of the widest layer that still lies within 15 um each way.
 """
 
@@ -11,8 +12,18 @@ import sys
 
 import klayout.db as db
 
+arguments = sys.argv[1:]
+needed = None
+if arguments[:1] == ["--need"]:
+    with open(arguments[1]) as listing:
+        needed = {tuple(int(word) for word in line.split()) for line in listing if line.strip()}
+    if not needed:
+        sys.exit(f"FAIL drc windows: {arguments[1]} names no window")
+    arguments = arguments[2:]
+if not arguments:
+    sys.exit("FAIL drc windows: no run folder given")
 runs = {}
-for folder in sys.argv[1:]:
+for folder in arguments:
     clips = sorted(glob.glob(folder + "/drc/window*.gds"))
     if not clips:
         sys.exit(f"FAIL drc windows: no window clips in {folder}/drc")
@@ -34,3 +45,9 @@ for folder in sys.argv[1:]:
     print(f"{folder}: {len(windows)} windows")
 union = set().union(*runs.values())
 print(f"distinct windows {len(union)} of {columns * rows}")
+if needed is not None:
+    missing = sorted(needed - union)
+    print(f"needed windows checked {len(needed) - len(missing)} of {len(needed)}")
+    if missing:
+        sys.exit("FAIL drc windows: never checked " + ", ".join(f"{column} {row}" for column, row in missing))
+    print("PASS drc windows")

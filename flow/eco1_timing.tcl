@@ -1,0 +1,47 @@
+set platform $::env(PLATFORM_DIR)
+set corner $::env(TIMING_CORNER)
+set nldm $platform/lib/NLDM
+set_thread_count 4
+
+# libraries of one corner, as sign-off reads them
+foreach vt {LVT SLVT RVT} {
+  foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz SIMPLE_%s_%s_nldm_211120.lib.gz SEQ_%s_%s_nldm_220123.lib} {
+    read_liberty $nldm/asap7sc7p5t_[format $group $vt $corner]
+  }
+}
+read_liberty $nldm/fakeregfile_32x46.lib
+read_db $::env(TIMING_DB)
+read_spef $::env(TIMING_SPEF)
+set block [ord::get_db_block]
+
+# worst slack at each changed register input and through each touched net that the layout has
+set file [open $::env(TOUCHED)]
+set touched [split [string trim [read $file]] \n]
+close $file
+set ::clock_tree_built 1
+foreach mode {func shift} {
+  set ::SIGNOFF_MODE $mode
+  read_sdc $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
+  foreach line $touched {
+    lassign $line kind name
+    if {$kind eq "pin"} {
+      set pin [get_pins -quiet [string map {\\ ""} $name]]
+    } else {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        puts [format "%s %-5s %-40s %9s %9s" $corner $mode $name - -]
+        continue
+      }
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }
+      }
+      set pin [get_pins -quiet [string map {\\ ""} $driver]]
+    }
+    if {[llength $pin] != 1} { error "no pin for $line" }
+    set setup [expr {[get_property $pin slack_max]}]
+    set hold [expr {[get_property $pin slack_min]}]
+    puts [format "%s %-5s %-40s %9.1f %9.1f" $corner $mode [string map {\\ ""} $name] $setup $hold]
+  }
+}
