@@ -117,3 +117,52 @@ Layout runs later found a fault in the plan's floorplan (L1). Its fix changes th
      - the floorplan check's ``north_order`` item, which holds the placed pins to that order and fails on two swapped lanes (``make check-cases``); no trial top abuts a rename stand-in
      - fixed, the order checked in CI
 
+
+The review of release 1.0 before ECO 1 found three faults in the project's own checks and records (H1 to H3). ECO 1 changes the throttle rule, so the change was then reviewed on its own by a reviewer who had no part in it, given the requirements, the plan, the interface, the change and its gate-level script. The cases worked were the grant count of every throttle from 0 to 15 in every 16 cycles, windows that wrap past phase 15, a throttle of 0 beside others, a throttle written in mid-window, reset in mid-window, an ``ID`` read in the first cycle after reset, a write to ``ID``, and the routed netlist's next state of ``allow_q`` over every phase, throttle and write value and of ``rp_rdata`` over random states, and showed no fault in the logic. Three faults remained in what the documents claim (E1 to E3).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 7 30 17 7
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - H1
+     - ``make signoff`` ran the sign-off command alone, while the requirements put the project's own checks in the same run.
+     - medium
+     - ``make signoff`` builds release 1.0 and ECO 1, runs the sign-off command on both configurations with the release bars, then the own checks on both layouts (``make backend-checks check-floorplan eco1-checks``).
+     - ``make signoff`` from a clean checkout (run release-1.1)
+     - fixed
+   * - H2
+     - The register table of *Motala-IQ interface* rendered Address and Register in one column, gave Reset no column, and ran the ``ENTRY_STATE`` row across columns, so the register map that verification reads was wrong.
+     - medium
+     - The table has five columns, Address, Register, Type, Fields and Reset.
+     - ``make register-table`` in CI, which fails on a copy of the old table (``make check-cases``)
+     - fixed
+   * - H3
+     - The sign-off DRC deck checks 36 of the die's 176 windows a draw, and release 1.0's eleven draws left 32 windows never checked.
+     - medium
+     - Further seeds were drawn on the release-1.0 layout until every window had been checked once, and the windows that hold ECO 1 were drawn on its layout.
+     - ``scripts/drc_windows.py`` over the draws (``runs/eco1.rst``)
+     - see ``runs/eco1.rst``
+   * - E1
+     - Staggered windows spread the steps only where the banks' closing phases differ. With ``THROTTLE`` = 0x6AE2 every bank closes at phase 2 under revision 0x02, and a write of 0x1111 over throttles of 0 that takes effect at phase 2 stops all four banks in one cycle.
+     - low
+     - The integration notes state that the spread holds when the phases ``(4*b + n_b) mod 16`` differ, which equal throttles always give, and that a ``THROTTLE`` write changes the four banks in the same cycle.
+     - the integration notes, section "ECO 1"
+     - fixed
+   * - E2
+     - The integration notes said that with equal throttles the banks no longer grant in the same phases. With equal throttles of 5 or more the windows overlap, and at 13 to 15 all four banks may grant together in 4 to 12 phases of 16.
+     - low
+     - The notes say that the banks no longer open and close their windows in the same cycles. With equal throttles the number of banks allowed changes by at most one from one cycle to the next.
+     - the integration notes, section "ECO 1"
+     - fixed
+   * - E3
+     - The ECO's run record had no sign-off result, and one sentence on the touched paths disagreed with its own table.
+     - low
+     - The record gives the sign-off lines of both configurations, the equivalence verdicts and the corrected figures.
+     - ``runs/eco1.rst``
+     - fixed

@@ -140,6 +140,16 @@ Single ports can differ more than their interface. On the first layout of the 15
 
 ``make trial-top-abstract`` places the abstract in a die 51.84 um wider and taller, with the technology LEF and the cells of the kit, puts a buffer outside the outline across from each of the 1,809 signal pins, and routes every pin to its buffer on M2 to M7. It fails on a violation in the router's report, an open, or a pin that no wire reaches. On the same layout every pin was reached, with no violation and no open. ``make trial-top-case`` runs both trials once on a bad view and passes only if each is refused: a slow model without the setup arc of ``ld0_valid``, and an abstract whose ``clk`` pin lies inside the outline.
 
+ECO 1
+-----
+
+Release 1.1 is release 1.0 with ECO 1, made on the routed database of release 1.0 without new synthesis or layout (*Motala-IQ specification*, section "ECO 1"). Rename and the rest of the core see two changes:
+
+- The throttle windows of the four banks are staggered by 4 cycles. With equal throttles in release 1.0 the four banks opened and closed their windows in the same cycles, so the issue current of the block stepped by four banks at once. In release 1.1 the window of bank ``b`` with throttle ``n_b`` opens at phase ``4*b`` and closes at phase ``(4*b + n_b) mod 16``, so with equal throttles the number of banks allowed to grant changes by at most one from one cycle to the next. Unequal throttles whose closing phases coincide still stop those banks together (all four with ``THROTTLE`` = 0x6AE2), and a ``THROTTLE`` write changes the four banks in the same cycle. A throttle of ``n`` still allows ``n`` grant cycles in every 16.
+- The revision field of ``ID`` reads 0x02, where release 1.0 reads 0x01, so ``ID`` reads 0x4D510280 at 128 entries.
+
+Software that sets the throttles can tell the releases apart by that field, and the rule of each revision is given in *Motala-IQ interface*, section "Throttles". Ports, pins, pin positions and pin order, the outline and the clock tree are those of release 1.0, and the sign-off configuration of ECO 1 holds them to the routed database of release 1.0. Every other rule in these notes and in *Motala-IQ interface* holds for both releases. That configuration is ``signoff/motala_iq_eco1.toml``, and the run of ECO 1 is recorded in ``runs/eco1.rst``. The measured figures in these notes are those of run release-1.0.
+
 Open items
 ----------
 

@@ -336,3 +336,17 @@ register port          440 ps         775 ps
 ====================== ============== =====================
 
 The plan's hold-cell budget was 5% of 5,700 um2, or 285 um2, about 4,900 ``HB1xp67`` cells of 0.058 um2. It allowed about 190 x 2.5 = 480 cells (28 um2) for the macro inputs, one cell for each of at most 900 port inputs (52 um2), and about 200 um2 for the scan stitches between neighbouring flops on different leaves at FF. Port hold is counted from the mean clock arrival, so an input needs delay cells only where its register is clocked after that mean. Hold repair pads to a margin of 15 ps in the clock-tree and global-route stages and of 10 ps after routing, because the block's hold reads some 5 ps worse in flat timing at the core's top level. On the database of run release-1.0 the project's hold-share check counts 4,676 hold cells of 308.6 um2, 4.25% of the 7,267.8 um2 of standard cells, against the limit of 10%. In that run the flow's final timing read +14.2 ps of hold at FF, and the sign-off command +13.8 ps at FF on a scan stitch between two flops of the issue register of bank 0, the thinnest margin of the block.
+
+ECO 1
+-----
+
+Release 1.1 is release 1.0 with ECO 1, a functional change made on the routed database of release 1.0. It changes two things, both in ``iq_regs``:
+
+- The throttle windows are staggered by bank. Bank ``b`` compares the next phase less ``4*b``, modulo 16, with its next throttle value, where release 1.0 compared the next phase itself. A throttle of ``n`` still allows ``n`` grant cycles in every 16, and with equal throttles the windows of the banks start 4 cycles apart. The rule of each revision is given in *Motala-IQ interface*, section "Throttles".
+- The revision field of ``ID`` reads 0x02, where release 1.0 reads 0x01.
+
+With equal throttles in release 1.0, every bank's window opens at phase 0, so the four banks grant in the same phases and stop together, and the issue current of the block steps by four banks at once. Staggered windows spread those steps over the 16 cycles. Reset, the timing of a throttle write and every other rule of the ports and registers stay as in release 1.0.
+
+The release sources, constraints and flow scripts stay as released, so that the build still makes the database of release 1.0. The change to the sources is a patch under ``eco/``, which the build applies to a copy of them, and the testbench runs on that copy. No new synthesis or layout is made for the database. A script, ``flow/eco1.tcl``, changes the logic cell by cell on the routed database of release 1.0, and the patched RTL is synthesized only as the reference of the equivalence checks. Ports, pins, pin order, outline and clock tree are those of release 1.0.
+
+ECO 1 has its own sign-off configuration, ``signoff/motala_iq_eco1.toml``, with the locked limits of release 1.0. Its frozen table holds the ports, pins, pin order, outline, clock tree and placement to the routed database of release 1.0, and its goal allows no cell of that database to move. The run is recorded in ``runs/eco1.rst``. The other figures in this document are those of run release-1.0.

@@ -308,9 +308,9 @@ for {set bank 1} {$bank < 4} {incr bank} {
 }
 
 # revision 0x02
-# A read of address 0 that is performed loads the ID into rp_rdata. Bit 8 (1 in revision 0x01) is
-# cleared and bit 9 set at the flops' data inputs in that case, which leaves every other read and
-# the hold of rp_rdata between reads as they are.
+# A performed request to address 0, a read or a write, loads ID into rp_rdata. Bit 8 (1 in revision
+# 0x01) is cleared and bit 9 set at the flops' data inputs in that case, which leaves every other
+# request and the hold of rp_rdata between requests as they are.
 set addr_qn [qn_nets {u_regs.addr_qBIT*} 8]
 set addr_registers [lmap net $addr_qn { [[net_driver $net] getInst] getName }]
 set request_qn [lmap pattern {u_regs.req_q* u_regs.ack_q* u_regs.ack_done_q*} { [[find_register $pattern] findITerm QN] getNet }]

@@ -14,3 +14,18 @@ motala_iq,setup_slack_ns,0.039735
 motala_iq,synth_cells,40259
 motala_iq,timed_endpoints,29774
 motala_iq,wire_length_um,539271
+motala_iq_eco1,bench_cycles,2000
+motala_iq_eco1,bench_dispatch_per_cycle,4
+motala_iq_eco1,bench_issue_per_cycle,4
+motala_iq_eco1,cell_area_um2,7268.58
+motala_iq_eco1,core_area_um2,15598.8
+motala_iq_eco1,die_area_um2,16727
+motala_iq_eco1,excepted_endpoints,0
+motala_iq_eco1,exceptions,2
+motala_iq_eco1,hold_slack_ns,0.013826
+motala_iq_eco1,period_ns,1.25
+motala_iq_eco1,power_mw,113.88
+motala_iq_eco1,setup_slack_ns,0.039769
+motala_iq_eco1,synth_cells,40301
+motala_iq_eco1,timed_endpoints,29774
+motala_iq_eco1,wire_length_um,539288
