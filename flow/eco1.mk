@@ -55,7 +55,8 @@ eco1-bench-case: $(ECO1_DIR)/design.json
 	    json.dump(d, open(sys.argv[1], "w"), indent=2)' $(ECO1_CASE)/design.json
 	$(ECO1_CASE)/tb/run_bench.sh
 
-# the layout change on the routed release database, then its GDS
+# the layout change on the routed release database, its GDS, and the patched sources and their
+# synthesis, which the ECO's sign-off reads
 # The release's folder is named apart from BUILD_DIR, so that the views and checks of the ECO can
 # run as the release's with BUILD_DIR pointed at it.
 RELEASE_DIR := build/$(DESIGN)
@@ -63,7 +64,7 @@ ECO1_LAYOUT := $(ECO1_DIR)/final.def $(ECO1_DIR)/final.gds
 
 .PHONY: eco1 eco1-timing eco1-checks eco1-views eco1-trial-top eco1-drc-windows eco1-plan
 
-eco1: $(ECO1_DIR)/final.gds eco1-timing
+eco1: $(ECO1_DIR)/final.gds $(ECO1_DIR)/synth.v eco1-timing
 
 ifneq ($(BUILD_DIR),$(ECO1_DIR))
 $(ECO1_DIR)/final.stamp: $(RELEASE_DIR)/final.def FORCE
@@ -90,6 +91,9 @@ eco1-timing: $(ECO1_DIR)/final.def
 	done
 	paste -d ' ' $(ECO1_DIR)/timing_release_SS.txt $(ECO1_DIR)/timing_eco1_SS.txt | awk '$$2 == "func" {printf "%-40s SS setup %9s -> %9s  hold %9s -> %9s\n", $$3, $$4, $$9, $$5, $$10}'
 	paste -d ' ' $(ECO1_DIR)/timing_release_FF.txt $(ECO1_DIR)/timing_eco1_FF.txt | awk '$$2 == "func" {printf "%-40s FF setup %9s -> %9s  hold %9s -> %9s\n", $$3, $$4, $$9, $$5, $$10}'
+	@# the stage writes no repair, so a touched path that fails stops the build here
+	@cat $(ECO1_DIR)/timing_eco1_SS.txt $(ECO1_DIR)/timing_eco1_FF.txt | \
+	    awk '$$4 == "-" || $$4 < 0 || $$5 < 0 {bad = bad " " $$1 "/" $$2 "/" $$3} END {if (bad) {print "FAIL touched paths:" bad; exit 1} print "PASS touched paths: no negative slack at SS or FF in either mode"}'
 
 # the project's own checks on the ECO layout: clock report, hold and SLVT shares, scan shift, reset,
 # the patched bench from a random start, floorplan and scan targets, and final timing in both modes
@@ -112,10 +116,14 @@ eco1-checks: $(ECO1_LAYOUT) $(ECO1_DIR)/synth.v $(RELEASE_DIR)/sim/cells.v eco1-
 	$(MAKE) --no-print-directory final-timing BUILD_DIR=$(ECO1_DIR) -o $(ECO1_DIR)/final.def
 
 # views of the ECO layout, its abstract equal to the release's, and the trial top on its model
-eco1-views: $(ECO1_LAYOUT)
+# make views builds them beside the release's.
+eco1-views: $(ECO1_LAYOUT) $(RELEASE_DIR)/views/$(DESIGN).lef
 	$(MAKE) --no-print-directory views BUILD_DIR=$(ECO1_DIR) -o $(ECO1_DIR)/final.gds
-	$(MAKE) --no-print-directory views
 	cmp $(ECO1_DIR)/views/$(DESIGN).lef $(RELEASE_DIR)/views/$(DESIGN).lef && echo "PASS abstract: ECO 1's LEF equals release 1.0's"
+
+ifneq ($(BUILD_DIR),$(ECO1_DIR))
+views: eco1-views
+endif
 
 eco1-trial-top: eco1-views
 	$(MAKE) --no-print-directory trial-top-timing BUILD_DIR=$(ECO1_DIR) -o $(ECO1_DIR)/final.gds
