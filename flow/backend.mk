@@ -167,3 +167,8 @@ check-cases: $(BUILD_DIR)/sim/cells.v $(BUILD_DIR)/4_place.def $(BUILD_DIR)/fina
 	    > $(BUILD_DIR)/cases/scan_inverted.out 2>&1; scripts/expect_fail.sh $(BUILD_DIR)/cases/scan_inverted.out $$?
 	( $(call run_check,flow/check_floorplan.tcl,$(BUILD_DIR)/cases/signal_on_m8.def,$(BUILD_DIR)/cases/signal_on_m8.log) ) \
 	    > $(BUILD_DIR)/cases/signal_on_m8.out 2>&1; scripts/expect_fail.sh $(BUILD_DIR)/cases/signal_on_m8.out $$?
+	$(PYTHON_EXE) scripts/drc_windows.py tests/cases/drc_run_stopped > $(BUILD_DIR)/cases/drc_windows.out 2>&1; \
+	    scripts/expect_fail.sh $(BUILD_DIR)/cases/drc_windows.out $$?
+	$(PYTHON_EXE) tests/cases/make_drc_clip.py $(BUILD_DIR)/cases/drc_clip
+	$(PYTHON_EXE) scripts/drc_windows.py --need $(BUILD_DIR)/cases/drc_clip/need.txt $(BUILD_DIR)/cases/drc_clip \
+	    > $(BUILD_DIR)/cases/drc_need.out 2>&1; scripts/expect_fail.sh $(BUILD_DIR)/cases/drc_need.out $$?

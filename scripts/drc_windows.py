@@ -1,12 +1,14 @@
 """Counts the distinct DRC windows that sign-off runs checked, from the window clips each run leaves.
 
-Each argument is the output folder of one run (its drc/window*.gds). The die is cut into windows of
+Each argument is the output folder of one run (its drc/window*.gds), whose report.json must give the
+drc check a pass, since a draw that stopped or failed checked nothing that can be counted. The die is cut into windows of
 about 10 um, as many as fit each way. With --need FILE (a column and a row a line), each window that
 the file names must have been checked, or the script fails. A clip holds every shape that touches its window, so it is placed
 by the centre of the widest layer that still lies within 15 um each way.
 """
 
 import glob
+import json
 import math
 import sys
 
@@ -24,6 +26,13 @@ if not arguments:
     sys.exit("FAIL drc windows: no run folder given")
 runs = {}
 for folder in arguments:
+    try:
+        with open(folder + "/report.json") as report:
+            verdict = json.load(report)["checks"]["drc"]["status"]
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        sys.exit(f"FAIL drc windows: no drc verdict in {folder}/report.json ({error})")
+    if verdict != "pass":
+        sys.exit(f"FAIL drc windows: the drc check of {folder} ended in {verdict}")
     clips = sorted(glob.glob(folder + "/drc/window*.gds"))
     if not clips:
         sys.exit(f"FAIL drc windows: no window clips in {folder}/drc")
