@@ -148,14 +148,16 @@ Release 1.1 is release 1.0 with ECO 1, made on the routed database of release 1.
 - The throttle windows of the four banks are staggered by 4 cycles. With equal throttles in release 1.0 the four banks opened and closed their windows in the same cycles, so the issue current of the block stepped by four banks at once. In release 1.1 the window of bank ``b`` with throttle ``n_b`` opens at phase ``4*b`` and closes at phase ``(4*b + n_b) mod 16``, so with equal throttles the number of banks allowed to grant changes by at most one from one cycle to the next. Unequal throttles whose closing phases coincide still stop those banks together (all four with ``THROTTLE`` = 0x6AE2), and a ``THROTTLE`` write changes the four banks in the same cycle. A throttle of ``n`` still allows ``n`` grant cycles in every 16.
 - The revision field of ``ID`` reads 0x02, where release 1.0 reads 0x01, so ``ID`` reads 0x4D510280 at 128 entries.
 
-Software that sets the throttles can tell the releases apart by that field, and the rule of each revision is given in *Motala-IQ interface*, section "Throttles". Ports, pins, pin positions and pin order, the outline and the clock tree are those of release 1.0, and the sign-off configuration of ECO 1 holds them to the routed database of release 1.0. Every other rule in these notes and in *Motala-IQ interface* holds for both releases. That configuration is ``signoff/motala_iq_eco1.toml``, and the run of ECO 1 is recorded in ``runs/eco1.rst``. The measured figures in these notes are those of run release-1.0.
+Software that sets the throttles can tell the releases apart by that field, and the rule of each revision is given in *Motala-IQ interface*, section "Throttles". Ports, pins, pin positions and pin order, the outline and the clock tree are those of release 1.0, and the sign-off configuration of ECO 1 holds them to the routed database of release 1.0. Every other rule in these notes and in *Motala-IQ interface* holds for both releases. That configuration is ``signoff/motala_iq_eco1.toml``, and the run of ECO 1 is recorded in ``runs/eco1.rst``.
+
+``make views`` builds the views of both releases, those of release 1.1 under ``build/eco1/views``. The LEF abstract of release 1.1 equals that of release 1.0 byte for byte, and so do the SDC files of both modes. The timing models differ by at most 0.62 ps at SS, 0.41 ps at TT and 0.29 ps at FF, and in area by the 0.74 um2 of the eight new cells, so a top that was timed with release 1.0's models needs no new budgets. The trial top on release 1.1's models printed the same table, to 0.1 ps, as on release 1.0's (run release-1.1). The measured figures in these notes are those of run release-1.0, and those of release 1.1 differ by under 1 ps where they differ at all.
 
 Open items
 ----------
 
-Release 1.0 passes the whole sign-off and its release bars (run release-1.0). These items stay open or unchecked, each with its reason.
+Release 1.0 and release 1.1 pass the whole sign-off and its release bars (runs release-1.0 and release-1.1). These items stay open or unchecked, each with its reason.
 
-- DRC was run on 144 of the die's 176 windows, over the default draw of the sign-off command and ten further seeds. The other 32 windows were not checked, because the deck samples 36 windows a run.
+- No full-die DRC was run. The sign-off command's deck checks 36 of the die's 176 windows a draw. Over the default draw and further seeds, 175 windows were checked on the layout of release 1.0, each draw clean, and the windows of ECO 1 were drawn again on its layout. The window over bank 3's first payload macro and the cell-free channel east of it (column 12 of row 2, x = 118.8 to 128.7 um, y = 19.2 to 28.8 um) was never drawn in the 232 seeds tried and was not checked.
 - The power and the IR drop are estimates. The macros count about 6 mW each, the kit's placeholder clock-pin energy plus the 1.5 mW that the sign-off command adds, where the specification plans 1.5 mW in all, so the block reads 113.9 mW against the plan's 40 to 60 mW. The grid passes at the larger figure.
 - Timing through the macros rests on their typical view with a 10% derate, and is an estimate at SS and FF.
 - The timing model cannot carry the block's common clock path beyond the trunk, so a top reads some outputs worse through it than flat timing does, by up to 11.1 ps (the register port's setup at SS in release-1.0). The scan ports and the TT model were not compared at the trial top.
@@ -164,5 +166,7 @@ Release 1.0 passes the whole sign-off and its release bars (run release-1.0). Th
 - The dispatch pin order changed from lane by lane to bit by bit (finding L1). Rename must match the pin positions of the abstract. The floorplan check holds the block's pins to the stated order, but no trial top has abutted a rename stand-in (finding L1-1).
 - The bump map is assumed, since the core gave none (section "Power and the bump map"). The IR check holds only for bumps at those sites.
 - No ATPG was run. Only the shift through the eight scan chains is simulated.
-- The cell count is 40,259 after synthesis at 128 entries, the most that the architecture allows, under the planned 48,000.
+- The cell count is 40,259 after synthesis at 128 entries, the most that the architecture allows, under the planned 48,000. ECO 1 adds 8 cells.
+- ECO 1 has no repair step. Its touched paths kept 87 ps of setup at SS and 59 ps of hold at FF, and ``make eco1-timing`` stops the build if one of them fails.
+- The sign-off command's mutant draw put no mutant on the lines that ECO 1 changed. Hand-made mutants of them were caught by the stagger run on a scratch copy, outside any make target.
 

@@ -349,4 +349,4 @@ With equal throttles in release 1.0, every bank's window opens at phase 0, so th
 
 The release sources, constraints and flow scripts stay as released, so that the build still makes the database of release 1.0. The change to the sources is a patch under ``eco/``, which the build applies to a copy of them, and the testbench runs on that copy. No new synthesis or layout is made for the database. A script, ``flow/eco1.tcl``, changes the logic cell by cell on the routed database of release 1.0, and the patched RTL is synthesized only as the reference of the equivalence checks. Ports, pins, pin order, outline and clock tree are those of release 1.0.
 
-ECO 1 has its own sign-off configuration, ``signoff/motala_iq_eco1.toml``, with the locked limits of release 1.0. Its frozen table holds the ports, pins, pin order, outline, clock tree and placement to the routed database of release 1.0, and its goal allows no cell of that database to move. The run is recorded in ``runs/eco1.rst``. The other figures in this document are those of run release-1.0.
+ECO 1 has its own sign-off configuration, ``signoff/motala_iq_eco1.toml``, with the locked limits of release 1.0. Its frozen table holds the ports, pins, pin order, outline, clock tree and placement to the routed database of release 1.0, and its goals allow no cell of that database to move or go, at most 10 cells to be added and at most 18 nets to be routed again, the plan of 8 and 14 with room for two repair buffers. The run is recorded in ``runs/eco1.rst``. ECO 1 adds eight gates, moves no cell of release 1.0 and routes 14 nets again. Its touched paths keep at least 87 ps of setup at SS and 59 ps of hold at FF, and the block's worst slacks stay those of release 1.0, +39.8 ps of setup at SS and +13.8 ps of hold at FF in run release-1.1. The other figures in this document are those of run release-1.0.

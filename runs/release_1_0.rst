@@ -135,5 +135,52 @@ none   PASS     42,263                         484 s (whole run)
 
 No draw found a marker in a rule that stock blocks keep. The default draw and seeds 1 to 5 covered
 119 distinct windows of the 176, and with seeds 6 to 10 the eleven draws covered 144
-(``scripts/drc_windows.py`` on the window clips of each run), so 32 windows were never checked. No
-full-die DRC was run, and none is claimed.
+(``scripts/drc_windows.py`` on the window clips of each run), so 32 windows were never checked.
+
+Further draws on the same layout went on until every window had been checked. The draws are not
+uniform: windows over the macro row (row 2, y = 19.2 to 28.8 um) came up in 0 to 6 of the first 86
+draws, and most other windows in 5 to 27. So each further seed was started, its window clips were
+counted as soon as the command had written them, and the run was stopped before its deck ran if its
+windows added none beyond those already checked or being checked (207 of the 232 seeds tried, from 11
+to 1252, with no verdict). The draws that added a window ran to the end, and so did five (612, 613,
+832, 1005 and 1006) whose drawer had stalled before it counted their clips:
+
+====== ======== ============================== =====================
+Seed   Verdict  Markers in stock-block rules   Time
+====== ======== ============================== =====================
+11     PASS     40,024                         487 s
+12     PASS     41,029                         487 s
+13     PASS     40,423                         550 s
+14     PASS     41,619                         560 s
+15     PASS     40,864                         664 s
+16     PASS     39,369                         648 s
+18     PASS     42,555                         785 s
+19     PASS     41,418                         731 s
+24     PASS     42,646                         710 s
+27     PASS     39,713                         647 s
+34     PASS     42,100                         716 s
+41     PASS     43,609                         653 s
+43     PASS     41,148                         716 s
+53     PASS     39,733                         739 s
+56     PASS     41,209                         702 s
+58     PASS     40,760                         693 s
+60     PASS     42,191                         711 s
+73     PASS     42,588                         713 s
+602    PASS     43,043                         683 s
+612    PASS     42,410                         782 s
+613    PASS     39,535                         798 s
+806    PASS     41,983                         762 s
+832    PASS     42,909                         734 s
+1005   PASS     40,872                         692 s
+1006   PASS     42,225                         707 s
+====== ======== ============================== =====================
+
+Two more draws (seeds 95 and 100) stopped when the disk filled, one with ``ERROR drc`` and one
+without a report, and neither is counted. No counted draw found a marker in a rule that stock blocks
+keep. With them the 36 completed draws covered 175 of the 176 windows (``scripts/drc_windows.py``,
+which now counts a run only if its drc check passed). The one never drawn, column 12 of row 2 (x =
+118.8 to 128.7 um, y = 19.2 to 28.8 um), lies over bank 3's first payload macro, a black box with no
+layout, and the cell-free channel east of it, so it holds only wires and the grid. Two other windows
+over macros and channels alone came up once each in the 232 seeds tried, and this one never did, so
+it was not checked. No full-die DRC was run, and none is claimed: the coverage is the union of
+separate draws, each clean.
