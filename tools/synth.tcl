@@ -34,7 +34,8 @@ set_keep_registers
 set_design_rules -same_polarity
 set_keep_hierarchy -all -across
 
-read_rtl -top motala_iq {*}$sources
+# The revision stays a black box, so that each of its bits reaches the read logic on a net of its own.
+read_rtl -top motala_iq -blackbox iq_revision {*}$sources
 link_design motala_iq
 read_sdc -read_dir /opt/signoff $sdc
 
@@ -50,4 +51,4 @@ report_checks -path_count 10 >> $out/synth.rpt
 report_estimate >> $out/synth.rpt
 report_cell_usage > $out/synth_cells.rpt
 report_design_area >> $out/synth.rpt
-write_netlist -flat -paths $out/synth.v
+write_netlist -flat -paths $out/synth_boxed.v

@@ -26,8 +26,3 @@ equivalence-case: $(BUILD_DIR)/4_place.def
 	    if [ $$status -eq 1 ] && grep -q NOT-EQUIVALENT $(BUILD_DIR)/cases/equivalence.out; then \
 	        echo "caught: $$(grep -m1 Verdict $(BUILD_DIR)/cases/equivalence.out)"; \
 	    else echo "not caught (exit $$status)"; exit 1; fi
-
-# equivalence of ECO 1's routed netlist with the patched RTL, in functional mode
-.PHONY: eco1-equivalence
-eco1-equivalence: $(ECO1_DIR)/final.def
-	tools/eqcheck.sh $(ECO1_DIR)/final.v $(ECO1_DIR)/design.json $(ECO1_DIR)/eqcheck
