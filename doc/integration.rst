@@ -152,6 +152,13 @@ Software that sets the throttles can tell the releases apart by that field, and 
 
 ``make views`` builds the views of both releases, those of release 1.1 under ``build/eco1/views``. The LEF abstract of release 1.1 equals that of release 1.0 byte for byte, and so do the SDC files of both modes. The timing models differ by at most 0.62 ps at SS, 0.41 ps at TT and 0.29 ps at FF, and in area by the 0.74 um2 of the eight new cells, so a top that was timed with release 1.0's models needs no new budgets. The trial top on release 1.1's models printed the same table, to 0.1 ps, as on release 1.0's (run release-1.1). The measured figures in these notes are those of run release-1.0, and those of release 1.1 differ by under 1 ps where they differ at all.
 
+Release 2.0
+-----------
+
+Release 2.0 has the function of release 1.1, with the staggered throttle windows of ECO 1 in its sources. The revision field of ``ID`` reads 0x03, so ``ID`` reads 0x4D510380 at 128 entries. Software tells release 2.0 from release 1.1 by that field alone and sets the throttles of revisions 0x02 and 0x03 by the same rule (*Motala-IQ interface*, section "Throttles"). Every rule in these notes that holds for release 1.1 holds for release 2.0.
+
+Release 2.0 is a new base, so that later fixes can be made in metal alone. It is laid out again on the die of release 1.0 with the same pins, pin positions and pin order, which its sign-off configuration ``signoff/motala_iq_r2.toml`` holds to the floorplan of release 1.0. It carries spare cells and a revision field that metal alone can change.
+
 Open items
 ----------
 

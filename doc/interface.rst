@@ -139,9 +139,10 @@ Revision Release Bank ``b`` may grant in a cycle when
 ======== ======= ============================================================================
 0x01     1.0     its throttle is 0, or the phase is less than its throttle
 0x02     1.1     its throttle is 0, or ``(phase - 4*b) mod 16`` is less than its throttle
+0x03     2.0     its throttle is 0, or ``(phase - 4*b) mod 16`` is less than its throttle
 ======== ======= ============================================================================
 
-In revision 0x01 every window starts at phase 0. In revision 0x02 the window of bank ``b`` starts at phase ``4*b``, so with equal throttles the windows of the four banks start 4 cycles apart, and a window can wrap past phase 15. With a throttle of 6, for example, bank 3 may grant in phases 12 to 15, 0 and 1.
+In revision 0x01 every window starts at phase 0. In revisions 0x02 and 0x03 the window of bank ``b`` starts at phase ``4*b``, so with equal throttles the windows of the four banks start 4 cycles apart, and a window can wrap past phase 15. With a throttle of 6, for example, bank 3 may grant in phases 12 to 15, 0 and 1.
 
 Head
 ----
@@ -187,7 +188,8 @@ A read returns the register's value in cycle t+1, before any change made at the 
 Address Register        Type Fields                                                           Reset
 ======= =============== ==== ================================================================ ==========================
 0x00    ``ID``          RO   [31:16] 0x4D51, [15:8] revision, [7:0] ``ENTRIES``               0x4D510180 in release 1.0,
-                             (revision 0x01 in release 1.0, 0x02 in release 1.1)              0x4D510280 in release 1.1
+                             (revision 0x01 in release 1.0, 0x02 in release 1.1,              0x4D510280 in release 1.1,
+                             0x03 in release 2.0)                                             0x4D510380 in release 2.0
 0x01    ``THROTTLE``    RW   [3:0] bank 0, [7:4] bank 1, [11:8] bank 2, [15:12] bank 3        0
 0x02    ``OCCUPANCY``   RO   [7:0] head identifier, [15:8] tail identifier, [23:16] occupancy 0
 0x03    ``ENTRY_SEL``   RW   [6:0] entry index                                                0
@@ -197,7 +199,7 @@ Address Register        Type Fields                                             
 0x07    ``PROTO_ERR``   RW   [15:0] count of lanes dropped without credit, saturating         0
 ======= =============== ==== ================================================================ ==========================
 
-The revision field of ``ID`` tells the releases apart. Release 1.1 differs from release 1.0 only in that field and in the throttle windows (section "Throttles"). The ``ID`` values in the table are those at 128 entries.
+The revision field of ``ID`` tells the releases apart. Release 1.1 differs from release 1.0 only in that field and in the throttle windows (section "Throttles"). Release 2.0 has the function of release 1.1 and differs from it only in the revision field. From release 2.0 on, the revision field can be changed in metal alone, so a metal-only fix can report a revision of its own. The ``ID`` values in the table are those at 128 entries.
 
 ``ENTRY_STATE`` holds, for the selected entry: [0] valid, [1] issued, [2] first source ready, [3] second source ready, [15:8] first source tag, [23:16] second source tag, [31:24] destination tag. An invalid entry reads as 0 in every field. ``ENTRY_SEL`` values at or above ``ENTRIES`` read as state 0. A write to ``PARITY_ERR`` or ``PROTO_ERR`` clears the count, whatever the data. A write of 1 to a ``STATUS`` bit clears it. An error in the same cycle as a clear of its count or status bit wins: the bit stays set and the count restarts from the errors of that cycle.
 

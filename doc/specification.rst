@@ -347,6 +347,15 @@ Release 1.1 is release 1.0 with ECO 1, a functional change made on the routed da
 
 With equal throttles in release 1.0, every bank's window opens at phase 0, so the four banks grant in the same phases and stop together, and the issue current of the block steps by four banks at once. Staggered windows spread those steps over the 16 cycles. Reset, the timing of a throttle write and every other rule of the ports and registers stay as in release 1.0.
 
-The release sources, constraints and flow scripts stay as released, so that the build still makes the database of release 1.0. The change to the sources is a patch under ``eco/``, which the build applies to a copy of them, and the testbench runs on that copy. No new synthesis or layout is made for the database. A script, ``flow/eco1.tcl``, changes the logic cell by cell on the routed database of release 1.0, and the patched RTL is synthesized only as the reference of the equivalence checks. Ports, pins, pin order, outline and clock tree are those of release 1.0.
+ECO 1 left the sources, constraints and flow scripts of release 1.0 as released, so that the build of release 1.1 still makes the database of release 1.0. Its change to the sources is a patch under ``eco/``, which that build applies to a copy of them, and the testbench runs on that copy. No new synthesis or layout is made for the database. A script, ``flow/eco1.tcl``, changes the logic cell by cell on the routed database of release 1.0, and the patched RTL is synthesized only as the reference of the equivalence checks. Ports, pins, pin order, outline and clock tree are those of release 1.0.
 
 ECO 1 has its own sign-off configuration, ``signoff/motala_iq_eco1.toml``, with the locked limits of release 1.0. Its frozen table holds the ports, pins, pin order, outline, clock tree and placement to the routed database of release 1.0, and its goals allow no cell of that database to move or go, at most 10 cells to be added and at most 18 nets to be routed again, the plan of 8 and 14 with room for two repair buffers. The run is recorded in ``runs/eco1.rst``. ECO 1 adds eight gates, moves no cell of release 1.0 and routes 14 nets again. Its touched paths keep at least 87 ps of setup at SS and 59 ps of hold at FF, and the block's worst slacks stay those of release 1.0, +39.8 ps of setup at SS and +13.8 ps of hold at FF in run release-1.1. The other figures in this document are those of run release-1.0.
+
+Release 2.0
+-----------
+
+Release 2.0 has the function of release 1.1, with ECO 1 folded into the sources. The staggered throttle windows are part of ``iq_regs``, and the stagger run and the rule of the new revision are part of the testbench and the reference model. The revision field of ``ID`` reads 0x03, so ``ID`` reads 0x4D510380 at 128 entries. Apart from that field, every rule of the ports and registers is that of release 1.1 (*Motala-IQ interface*, section "Throttles").
+
+Release 1.x has no spare cells, and synthesis folds its revision field into the read logic of the register port, so any later fix of its function needs new base layers. Release 2.0 is therefore a new base. It is laid out again on the die of release 1.0 with the same pins and pin order, and carries ECO 1's function, spare cells for fixes in metal, and a revision field that metal alone can change. In the sources the revision is the constant ``REVISION`` of ``iq_regs``, which reaches the read logic on the 8-bit net ``id_revision``.
+
+Releases 1.0 and 1.1 are built from their own sources, kept as they were at release 1.1, so the sources of release 2.0 change neither of them.

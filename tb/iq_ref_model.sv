@@ -242,7 +242,7 @@ module iq_ref_model (
 
   function automatic logic [31:0] register_value(input logic [7:0] addr);
     case (addr)
-      8'h00: return {16'h4d51, 8'h01, 8'(ENTRIES)};
+      8'h00: return {16'h4d51, 8'h03, 8'(ENTRIES)};
       8'h01: return {16'h0, throttle};
       8'h02: return {8'h0, 8'(tail - head), tail, head};
       8'h03: return {25'h0, entry_sel};
@@ -533,12 +533,12 @@ module iq_ref_model (
       bc_tag[4 + n] = ldr_tag[n];
     end
 
-    // select
+    // select, with the throttle windows of the banks four phases apart
     hr = h0[6:2];
     hb = h0[1:0];
     for (int b = 0; b < banks; b++) begin
       new_grant[b] = '0;
-      if (throttle[4*b +: 4] == 4'd0 || phase < throttle[4*b +: 4]) begin
+      if (throttle[4*b +: 4] == 4'd0 || 4'(phase - 4'(4 * b)) < throttle[4*b +: 4]) begin
         start_row = (b >= int'(hb)) ? int'(hr) : (int'(hr) + 1) % ROWS;
         for (int k = 0; k < rows; k++) begin
           row = (start_row + k) % ROWS;
