@@ -113,7 +113,7 @@ reset-x: $(BUILD_DIR)/sim/cells.v $(BUILD_DIR)/synth.v
 	$(call run_sim,$(BUILD_DIR)/sim/cells.v models/fakeregfile_32x46.v $(BUILD_DIR)/synth.v scripts/reset_x_tb.sv,reset_x_tb,$(BUILD_DIR)/sim/reset_x_synth.log)
 
 # the testbench from a random power-up state; the RTL's assertions wait for the first reset
-build/bench/bench.f:
+build/bench/bench.f: design.json
 	tb/run_bench.sh > build/bench_prepare.log 2>&1
 
 random-start: build/bench/bench.f
@@ -125,7 +125,8 @@ register-table:
 	python3 scripts/check_register_table.py doc/interface.rst
 
 # each check once on an input that must fail it, and the scan check also on one that must pass
-check-cases: $(BUILD_DIR)/sim/cells.v $(BUILD_DIR)/4_place.def $(BUILD_DIR)/final.def equivalence-case build/bench/bench.f
+check-cases: $(BUILD_DIR)/sim/cells.v $(BUILD_DIR)/4_place.def $(BUILD_DIR)/final.def equivalence-case build/bench/bench.f \
+    spares-cases eco1-timing-case
 	mkdir -p $(BUILD_DIR)/cases
 	( $(call run_random_start,1,-D ASSERT_FROM_POWER_UP,$(BUILD_DIR)/cases/random_start.log) ) \
 	    > $(BUILD_DIR)/cases/random_start.out 2>&1; status=$$?; \

@@ -2,7 +2,7 @@
 # its inputs changes: a stamp holds a hash of them and moves only when that hash does.
 
 DESIGN := motala_iq
-BUILD_DIR := build/$(DESIGN)
+BUILD_DIR := build/$(DESIGN)_r2
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 SDC_FILE := constraints/$(DESIGN).sdc
 export PLATFORM_DIR BUILD_DIR SDC_FILE
@@ -30,11 +30,13 @@ place: $(BUILD_DIR)/4_place.def
 
 # synthesis
 $(BUILD_DIR)/synth.stamp: FORCE
-	$(call stamp,$@,$(DESIGN_FILES) $(SDC_FILE) tools/synth.tcl tools/tools.mk,$(SYNTH_VERSION) $(DESIGN_FILES))
+	$(call stamp,$@,$(DESIGN_FILES) $(SDC_FILE) tools/synth.tcl tools/tools.mk scripts/revision_ties.py,$(SYNTH_VERSION) $(DESIGN_FILES))
 
+# the revision's black box becomes its tie pairs
 $(BUILD_DIR)/synth.v: $(BUILD_DIR)/synth.stamp
 	rm -rf $(BUILD_DIR)/synth_stages $(BUILD_DIR)/synth.record.json
 	$(call run_synth,$(BUILD_DIR),$(SDC_FILE),$(DESIGN_FILES))
+	python3 scripts/revision_ties.py $(BUILD_DIR)/synth_boxed.v $@
 
 # floorplan, power grid and scan flops
 $(BUILD_DIR)/1_floorplan.stamp: $(BUILD_DIR)/synth.v FORCE
@@ -57,7 +59,7 @@ $(BUILD_DIR)/3_scan.odb: $(BUILD_DIR)/3_scan.stamp
 
 # placement and scan chains
 $(BUILD_DIR)/4_place.stamp: $(BUILD_DIR)/3_scan.odb FORCE
-	$(call stamp,$@,$(BUILD_DIR)/3_scan.stamp $(FLOW_SETUP) $(SDC_FILE) flow/place.tcl flow/scan_stitch.tcl,$(LAYOUT_VERSION))
+	$(call stamp,$@,$(BUILD_DIR)/3_scan.stamp $(FLOW_SETUP) $(SDC_FILE) flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl,$(LAYOUT_VERSION))
 
 $(BUILD_DIR)/4_place.def: $(BUILD_DIR)/4_place.stamp
 	$(call run_layout,flow/place.tcl,$(BUILD_DIR)/4_place.log)

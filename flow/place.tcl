@@ -21,8 +21,9 @@ report_wns -digits 1 > $build/4_global_place.timing.rpt
 report_tns -digits 1 >> $build/4_global_place.timing.rpt
 report_checks -path_delay max -group_path_count 10 -fields {fanout cap slew} -digits 1 >> $build/4_global_place.timing.rpt
 
-# scan chains by location
+# spare clusters and revision tie pairs, then the scan chains by location
 unset_dont_touch [get_nets scan_tie_low]
+source [file dirname [info script]]/spares.tcl
 source [file dirname [info script]]/scan_stitch.tcl
 
 # port buffers, design repair and legal places
