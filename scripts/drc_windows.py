@@ -54,6 +54,9 @@ for folder in arguments:
     print(f"{folder}: {len(windows)} windows")
 union = set().union(*runs.values())
 print(f"distinct windows {len(union)} of {columns * rows}")
+unchecked = sorted(set((column, row) for column in range(columns) for row in range(rows)) - union)
+if unchecked:
+    print("not checked: " + ", ".join(f"{column} {row}" for column, row in unchecked))
 if needed is not None:
     missing = sorted(needed - union)
     print(f"needed windows checked {len(needed) - len(missing)} of {len(needed)}")

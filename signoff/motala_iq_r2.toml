@@ -1,17 +1,19 @@
-# ECO 1 on release 1.0: staggered throttle windows and revision 0x02, made on the routed database
+# release 2.0: release 1.1's function in the source, spare cells and a metal-programmable revision
 include = ["signoff/motala_iq.limits.toml", "signoff/power_sources.toml"]
-design = "build/eco1/design.json"
+design = "design.json"
 patience = 3
 
 [files]
-synth = "build/eco1/synth.v"
-def = "build/eco1/final.def"
-gds = "build/eco1/final.gds"
+synth = "build/motala_iq_r2/synth.v"
+def = "build/motala_iq_r2/final.def"
+gds = "build/motala_iq_r2/final.gds"
 
+# the die, pins and pin order of release 1.0, from its floorplan built out of the kept release 1.x
+# inputs (make release1x-floorplan)
 [frozen]
-start = "build/motala_iq/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-reason = "ECO 1 changes logic cell by cell on the routed release-1.0 database"
+start = "build/release1x/floorplan/1_floorplan.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "release 2.0 takes the place of release 1.x at the core's level without a change there"
 
 [[macro]]
 name = "fakeregfile_32x46"
@@ -39,22 +41,11 @@ names = ["rp_wdata[16]", "rp_wdata[17]", "rp_wdata[18]", "rp_wdata[19]", "rp_wda
          "rp_wdata[28]", "rp_wdata[29]", "rp_wdata[30]", "rp_wdata[31]"]
 reason = "no writable register field lies above bit 15, while the register port carries 32 bits"
 
-# the frozen figures: no start cell moves or goes, and the change stays within its gate-level plan
-# The plan adds 8 gates and reroutes 14 nets (6 of the release and the 8 new gates' outputs). The
-# margin allows two buffers that timing repair of the touched paths could add, each of which splits
-# one net in two.
-[[goal]]
-figure = "cells_moved"
-max = 0
+# faults that the random mutant draw may miss, each of which the bench must catch
+[[fault]]
+patch = "tests/faults/undo_stagger.patch"
+fails = "bench"
 
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_added"
-max = 10
-
-[[goal]]
-figure = "nets_rerouted"
-max = 18
+[[fault]]
+patch = "tests/faults/revision_change.patch"
+fails = "bench"

@@ -1,11 +1,17 @@
+# revision trial on release 2.0: the ID revision set to 0x04 by wires alone; a trial, not a release
 include = ["signoff/motala_iq.limits.toml", "signoff/power_sources.toml"]
-design = "design.json"
+design = "build/revision_trial/design.json"
 patience = 3
 
 [files]
-synth = "build/motala_iq/synth.v"
-def = "build/motala_iq/final.def"
-gds = "build/motala_iq/final.gds"
+synth = "build/revision_trial/synth.v"
+def = "build/revision_trial/final.def"
+gds = "build/revision_trial/final.gds"
+
+[frozen]
+start = "build/motala_iq_r2/final.def"
+keep = ["base_layers", "ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+reason = "the revision pairs let metal alone change the revision, so every base layer stays"
 
 [[macro]]
 name = "fakeregfile_32x46"
