@@ -166,3 +166,52 @@ The review of release 1.0 before ECO 1 found three faults in the project's own c
      - The record gives the sign-off lines of both configurations, the equivalence verdicts and the corrected figures.
      - ``runs/eco1.rst``
      - fixed
+
+The plan of release 2.0 was reviewed before its work began, and four faults were fixed in the plan (B1 to B4). The review of release 1.1 found two weaknesses in its checks (C1 and C2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 7 30 17 7
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - B1
+     - Folding ECO 1 into the sources breaks the rebuild of releases 1.0 and 1.1: the ECO patch no longer applies, the stagger case passes on the RTL, and release 1.0's DEF changes.
+     - high
+     - Releases 1.0 and 1.1 are built from their own inputs, extracted from the commit at which release 1.1 landed, by that commit's own make. ECO 1's files leave main.
+     - ``make release1x``, which checks both DEFs against run release-1.1's and both verdicts (run release-1x-rebuild)
+     - fixed
+   * - B2
+     - The revision trial fails the rtl check if its configuration keeps release 2.0's design file, whose RTL reads revision 0x03.
+     - high
+     - The trial's configuration, ``signoff/motala_iq_rev4.toml``, names a design file of its own, release 2.0's sources with the revision at 0x04, patched into a copy, and that copy synthesized as ``files.synth``.
+     - ``make revision-trial`` (run release-2.0)
+     - fixed
+   * - B3
+     - A spare check that holds every spare input tied fails on the spare flops' clock and scan pins, which are joined to the tree and the chains by design.
+     - medium
+     - The spare check holds gate inputs and each flop's ``D`` to the cluster's tie net, and checks ``CLK``, ``SE``, ``SI`` and ``QN`` of each spare flop against the tree and the chains instead.
+     - ``make check-spares`` and its seven bad-input cases (``make spares-cases``)
+     - fixed
+   * - B4
+     - A frozen start at release 1.1's routed DEF makes each sign-off of release 2.0 build release 1.x in full.
+     - medium
+     - The frozen table of release 2.0 keeps ports, pins, pin order and outline to release 1.0's floorplan DEF, built from the kept inputs through synthesis and the floorplan alone (``make release1x-floorplan``, about a minute).
+     - the frozen check of ``signoff/motala_iq_r2.toml`` (run release-2.0)
+     - fixed
+   * - C1
+     - ``make eco1-timing``, which stops release 1.1's build on a negative slack of a touched path, had been seen to fail by hand only.
+     - low
+     - ``make eco1-timing-case`` runs it in the kept tree on a copy of ECO 1's layout with the clock period cut from 1,250 to 1,100 ps, and passes only if the check fails by its own verdict. It is part of ``make check-cases``.
+     - ``make eco1-timing-case`` (run release-1x-rebuild)
+     - fixed
+   * - C2
+     - The mutant draw put no mutant on ECO 1's lines, and the hand-made mutants that were caught ran outside make.
+     - low
+     - The configuration of release 2.0 names two faults that the bench must catch, a patch that undoes the stagger and one that changes the revision.
+     - the faults check of ``signoff/motala_iq_r2.toml``, also in CI
+     - fixed

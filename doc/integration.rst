@@ -109,6 +109,8 @@ SPEF                         ``motala_iq.spef``          parasitics extracted fr
 SDC                          ``motala_iq_<mode>.sdc``    constraints                                             ``func``, ``shift``
 clock report                 ``motala_iq_clock.txt``     insertion from the ``clk`` pin, first and last          SS, FF
                                                          arrival and skew by sink group
+spares list                  ``motala_iq_spares.txt``    name, type, cell, cluster and place of each spare cell
+                                                         (release 2.0)
 ============================ =========================== ======================================================= ==================
 
 The kit has no layout for the payload macro, so the GDS holds none for the sixteen macros. The clock report lists the end of the trunk, each sink group (free flops, gated flops and macro clock pins) and all sinks together. For each it gives the number of sinks, the first and the last late arrival from the ``clk`` pin with derates, and the skew, at SS and FF. It is made after the clock tree on estimated wires and again after routing on extracted wires, and its routed figures stand in the latency table above. The routed report in the views is made on the SPEF of the views.
@@ -157,7 +159,20 @@ Release 2.0
 
 Release 2.0 has the function of release 1.1, with the staggered throttle windows of ECO 1 in its sources. The revision field of ``ID`` reads 0x03, so ``ID`` reads 0x4D510380 at 128 entries. Software tells release 2.0 from release 1.1 by that field alone and sets the throttles of revisions 0x02 and 0x03 by the same rule (*Motala-IQ interface*, section "Throttles"). Every rule in these notes that holds for release 1.1 holds for release 2.0.
 
-Release 2.0 is a new base, so that later fixes can be made in metal alone. It is laid out again on the die of release 1.0 with the same pins, pin positions and pin order, which its sign-off configuration ``signoff/motala_iq_r2.toml`` holds to the floorplan of release 1.0. It carries spare cells and a revision field that metal alone can change.
+Release 2.0 is a new base, so that later fixes can be made in metal alone. It is laid out again on the die of release 1.0 with the same pins, pin positions and pin order, which its sign-off configuration ``signoff/motala_iq_r2.toml`` holds to the floorplan of release 1.0. It carries spare cells and a revision field that metal alone can change (*Motala-IQ specification*, sections "Spare cells" and "Revision tie pairs"). The LEF abstract of release 2.0 has the size and pins of release 1.0's, which ``make views-compare`` checks, so release 2.0 takes the place of release 1.x at the core's level without a change there. Its views add the spares list, ``motala_iq_spares.txt``, with the name, type, cell, cluster and place of each spare cell.
+
+Metal-only fixes
+----------------
+
+A fix to release 2.0 that needs no more logic than its spares hold can be made in the metal layers and vias alone. It is made as a script on a copy of the routed database, like the revision trial (``flow/revision_trial.tcl``), and checked by a sign-off configuration of its own whose frozen table keeps ``base_layers``, ``placement`` and ``clock_tree`` to the routed DEF of release 2.0.
+
+- Synthesize the fixed RTL and compare it with release 2.0's netlist, to find the registers whose next state changes and the gates that the fix needs.
+- Take the gates from the nearest cluster that holds them (the spares list gives the places). Lift dont_touch from each spare cell used and from its cluster's tie net, move its inputs from the tie net to the fix's nets, and join its output. Inputs left on the tie net stay tied.
+- A spare flop is already clocked from the tree and stitched into a scan chain. Move its ``D`` from the tie net to the fix's logic and take its output from ``QN``, which also feeds the next flop's ``SI``. Leave ``CLK``, ``SE`` and ``SI`` as they are, so that the tree and the chains stay unchanged. The captured value of the flop in a scan test changes with the fix.
+- Give the fix a revision of its own. Each revision bit ``n`` is wired to ``u_regs.u_revision.tie_hi_<n>`` or ``u_regs.u_revision.tie_lo_<n>``; move the bit's net to the other cell of its pair for each bit that changes, and put the same value in ``REVISION`` of the patched RTL and in the reference model. Add the new revision and its rule to *Motala-IQ interface*, section "Throttles", and to the register table.
+- Destroy the wires of each net whose pins changed, route them incrementally, and check that no cell moved, fillers included.
+
+The spare gates are LVT and of small drive, so a fix on a path with little slack must be timed before it is chosen. A fix that needs more flops or gates than a cluster holds can take them from a neighbouring cluster, at the cost of longer wires.
 
 Open items
 ----------

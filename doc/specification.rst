@@ -359,3 +359,43 @@ Release 2.0 has the function of release 1.1, with ECO 1 folded into the sources.
 Release 1.x has no spare cells, and synthesis folds its revision field into the read logic of the register port, so any later fix of its function needs new base layers. Release 2.0 is therefore a new base. It is laid out again on the die of release 1.0 with the same pins and pin order, and carries ECO 1's function, spare cells for fixes in metal, and a revision field that metal alone can change. In the sources the revision is the constant ``REVISION`` of ``iq_regs``, which reaches the read logic on the 8-bit net ``id_revision``.
 
 Releases 1.0 and 1.1 are built from their own sources, kept as they were at release 1.1, so the sources of release 2.0 change neither of them.
+
+Release 2.0 is synthesized, placed and routed again with the flow of release 1.0. The floorplan, the power grid, the macro row and the clock plan are those of release 1.0, and no report of the new layout gave a reason to change them. The flow adds two steps after global placement, the spare clusters and the revision tie pairs below, ahead of scan stitching and the clock tree. The figures of release 2.0 are those of run release-2.0 (*Release 2.0*), and the other figures in this document remain those of run release-1.0.
+
+Spare cells
+~~~~~~~~~~~
+
+Spare cells let a later fix of the function be made in the metal layers alone. They stand in clusters, and every cluster holds the same mix.
+
+============ ===================== ======
+Type         Cell                  Count
+============ ===================== ======
+NAND2        ``NAND2x1``           2
+NOR2         ``NOR2x1``            2
+inverter     ``INVx2``, ``INVx4``  3
+buffer       ``BUFx2``, ``BUFx4``  2
+AOI21        ``AOI21x1``           1
+OAI21        ``OAI21x1``           1
+AOI22        ``AOI22x1``           1
+OAI22        ``OAI22x1``           1
+XOR2         ``XOR2x1``            1
+XNOR2        ``XNOR2x1``           1
+scan flop    ``SDFHx1``            2
+tie high     ``TIEHIx1``           1
+tie low      ``TIELOx1``           1
+============ ===================== ======
+
+All are LVT cells of the ``_L`` library, as are the block's flops. NAND2, NOR2 and the inverters make any small function. The AOI and OAI gates make a 2-to-1 mux, an enable or a masked compare in one cell, which are the usual parts of a fix to select, throttle or pointer logic. XOR2 and XNOR2 make the compares and parity terms that the phase, window and parity logic are built of. The buffers drive a net that a fix makes longer. The two flops let a fix add a register stage or a flag. Drives of 1 to 4 suit wires of a few micrometres, the reach within a cluster's area.
+
+Release 2.0 has 42 clusters, 798 cells, which is 1.47% of the 54,441 placed standard cells (run release-2.0). Thirty-nine clusters stand on a grid over the standard-cell area, each at the centre of an equal tile. The band south of the macro row (2.16 to 17.28 um) has one row of seven tiles of 22.0 x 15.1 um, and the band north of it (34.08 to 103.41 um) four rows of eight tiles of 19.3 x 17.3 um. Every point of a band is therefore at most 18.6 um (Manhattan) from a cluster centre in the south band and 18.3 um in the north band, under the limit of 20 um from every flop to a full cluster. Three more clusters stand at the centres of the flops of the register port (``rp_rdata``, the address and request registers), of the throttle (``throttle_q``, ``allow_q``, ``phase_q``) and of the head, tail and credit registers, taken from global placement. In run release-2.0 the flop farthest from a full cluster lies 18.2 um from it, and the cells of each cluster lie within 3.3 um of its centre.
+
+The flow places the clusters after global placement, two rows of cells about each centre, and detailed placement legalizes them with the rest. Every gate input and each flop's ``D`` is tied to the cluster's ``TIELO``. The ``TIEHI`` output is left open as a source of 1 for a fix, and so are the gate outputs. The gates, the tie cells and the tie nets are set dont_touch, which keeps them from repair, resizing and removal in every later stage. The spare flops are left free, because the tree builder stops on a flop under dont_touch. They take ``clk`` before the tree is built, so that the builder balances them with the free flops, ``scan_en`` on ``SE``, and they join the scan chains with the other flops. The chains grew from 805 and 806 flops to 816 and 817, and the clock report counts 1,531 free flops where release 1.0 had 1,447. A fix that uses a spare flop thus leaves the tree and the chains as they are.
+
+Cells are named ``spare_<cluster>_<type>_<n>``, with the tie cells ``spare_<cluster>_tie_hi`` and ``spare_<cluster>_tie_lo`` on the net ``spare_<cluster>_lo``. A grid cluster is named ``g<band><row><column>``, counted from the south and the west, and the other three ``regport``, ``throttle`` and ``pointers``. ``make check-spares`` holds the clusters on the routed layout. It counts the cells by type, measures the largest distance from a flop to a full cluster, and checks that every spare input is tied to its own cluster's tie cell, every spare output is open, and every spare flop is clocked from the tree and lies on a chain traced from a scan input to a scan output. It writes the spares list of the hand-off views. Seven bad-input cases (``make spares-cases``) show each part failing.
+
+Revision tie pairs
+~~~~~~~~~~~~~~~~~~
+
+The revision field of ``ID`` is the constant ``REVISION`` of ``iq_regs``, passed to the module ``iq_revision``, which drives the 8-bit net ``id_revision`` to the read logic. The RTL names no cell of the kit. Synthesis keeps ``iq_revision`` as a black box, so the read logic takes each revision bit from a net of its own and folds no bit into its gates. After synthesis, ``scripts/revision_ties.py`` replaces the box in the netlist with one ``TIEHIx1`` and one ``TIELOx1`` cell per bit, ``u_regs.u_revision.tie_hi_<n>`` and ``u_regs.u_revision.tie_lo_<n>``, and joins the bit's net to the cell of its value. The other cell's output stays open. Layout places each pair at the centre of the cells that read its bit, and sets both cells and the bit's net dont_touch. In run release-2.0 the cells of each pair stand within 0.6 um of each other and 0.7 um of their readers.
+
+The bench and the reference model read the revision from the RTL, 0x03. The equivalence checks see the tie cells of the netlist as constants and compare them with ``REVISION``, so a netlist whose pairs are wired to another value fails them. A change of the revision is a change of wires alone. The bit's net moves from one cell of its pair to the other, and the patched RTL, with the new ``REVISION`` and the model's matching value, becomes the reference of the equivalence checks. The revision trial shows this on a copy of the routed database (*Release 2.0*, section "Revision trial").
