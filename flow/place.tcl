@@ -29,6 +29,35 @@ source [file dirname [info script]]/scan_stitch.tcl
 # port buffers, design repair and legal places
 buffer_ports
 repair_design
+
+# The layout timer takes tie nets as constants and checks no slew on them, while sign-off does. On
+# one layout an RVT INVx4 that repair put between a tie cell and 14 write-mask pins of a macro gave
+# 283 ps at SS against the limit of 250. Each buffer and inverter that drives macro pins from a tie
+# cell therefore takes the LVT x8 size and is kept so.
+set block [ord::get_db_block]
+set db [ord::get_db]
+set upsized 0
+foreach inst [$block getInsts] {
+  if {![regexp {^(INV|BUF)x\d+f?_ASAP7_75t_\w+$} [[$inst getMaster] getName] -> kind]} { continue }
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  if {$input eq "NULL" || $output eq "NULL"} { continue }
+  set tied 0
+  foreach iterm [$input getITerms] {
+    if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} { set tied 1 }
+  }
+  set macro 0
+  foreach iterm [$output getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} { set macro 1 }
+  }
+  if {$tied && $macro} {
+    $inst swapMaster [$db findMaster ${kind}x8_ASAP7_75t_L]
+    set_dont_touch [get_cells [$inst getName]]
+    set_dont_touch [get_nets [$output getName]]
+    incr upsized
+  }
+}
+puts "tie buffers into macro pins: $upsized set to x8 LVT"
 detailed_placement
 optimize_mirroring
 check_placement
