@@ -5,10 +5,10 @@ SIGNOFF_CONFIG := signoff/motala_iq_r2.toml
 
 include flow/flow.mk
 include flow/backend.mk
-include flow/views.mk
 include flow/spares.mk
 include flow/revision_trial.mk
 include flow/release1x.mk
+include flow/views.mk
 include flow/drc.mk
 include tools/tools.mk
 include tools/backend.mk

@@ -7,7 +7,8 @@ views: $(VIEWS_DIR)/$(DESIGN).lef \
        $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib) \
        $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(DESIGN)_$(mode).sdc) \
        $(foreach kind,$(VIEW_COPIES),$(VIEWS_DIR)/$(DESIGN).$(kind)) \
-       $(VIEWS_DIR)/$(DESIGN)_clock.txt
+       $(VIEWS_DIR)/$(DESIGN)_clock.txt \
+       $(VIEWS_DIR)/$(DESIGN)_spares.txt
 
 # routed block, its parasitics and netlist, and what reads them
 $(BUILD_DIR)/views.stamp: $(BUILD_DIR)/final.gds FORCE
@@ -27,6 +28,22 @@ $(VIEWS_DIR)/$(DESIGN)_clock.txt: $(BUILD_DIR)/views.stamp scripts/clock_report.
 	mkdir -p $(VIEWS_DIR)
 	( CLOCK_DB=$(BUILD_DIR)/final.odb CLOCK_SPEF=$(BUILD_DIR)/final.spef CLOCK_STAGE=routed CLOCK_REPORT=$@.new \
 	    $(call run_layout_check,scripts/clock_report.tcl,$(BUILD_DIR)/9_views_clock.log) ) && mv $@.new $@
+
+# spares list: name, type, cell, cluster and place of each spare cell, from the spare check
+$(VIEWS_DIR)/$(DESIGN)_spares.txt: $(BUILD_DIR)/views.stamp flow/check_spares.tcl
+	mkdir -p $(VIEWS_DIR)
+	( SPARES_LIST=$@.new $(call run_check,flow/check_spares.tcl,$(BUILD_DIR)/final.def,$(BUILD_DIR)/9_views_spares.log) ) && mv $@.new $@
+
+# the abstract against release 1.0's, built in the kept tree: size and pins equal, the rest listed
+RELEASE10_LEF := $(RELEASE1X_TREE)/build/motala_iq/views/motala_iq.lef
+
+$(RELEASE10_LEF): MAKEOVERRIDES :=
+$(RELEASE10_LEF): $(RELEASE1X_DIR)/tree.stamp
+	$(RELEASE1X_MAKE) build/motala_iq/views/motala_iq.lef
+
+.PHONY: views-compare
+views-compare: $(VIEWS_DIR)/$(DESIGN).lef $(RELEASE10_LEF)
+	python3 scripts/compare_abstract.py $(VIEWS_DIR)/$(DESIGN).lef $(RELEASE10_LEF) | tee $(VIEWS_DIR)/abstract_compare.txt
 
 # final layout, netlist and parasitics
 $(foreach kind,$(VIEW_COPIES),$(VIEWS_DIR)/$(DESIGN).$(kind)): $(VIEWS_DIR)/$(DESIGN).%: $(BUILD_DIR)/views.stamp
