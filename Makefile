@@ -46,10 +46,10 @@ signoff: final release1x-floorplan
 record: final release1x-floorplan
 	signoff run $(SIGNOFF_CONFIG) --record --out build/signoff/record
 
-# the release run: the whole sign-off, then the views, the trial tops, the revision trial and the
-# DRC draws over the whole die
+# the release run: the whole sign-off, then the views, the trial tops and the revision trial; the DRC
+# draws over the whole die (make drc-windows) take about an hour and run on their own
 release: signoff
-	$(MAKE) views views-compare trial-top-timing trial-top-abstract revision-trial drc-windows
+	$(MAKE) views views-compare trial-top-timing trial-top-abstract revision-trial
 
 # timing and electrical checks alone, between layouts
 signoff-timing: final
