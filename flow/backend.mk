@@ -126,7 +126,7 @@ register-table:
 
 # each check once on an input that must fail it, and the scan check also on one that must pass
 check-cases: $(BUILD_DIR)/sim/cells.v $(BUILD_DIR)/4_place.def $(BUILD_DIR)/final.def equivalence-case build/bench/bench.f \
-    $(VIEWS_DIR)/$(DESIGN).lef spares-cases eco1-timing-case
+    $(BUILD_DIR)/views/$(DESIGN).lef spares-cases eco1-timing-case
 	mkdir -p $(BUILD_DIR)/cases
 	( $(call run_random_start,1,-D ASSERT_FROM_POWER_UP,$(BUILD_DIR)/cases/random_start.log) ) \
 	    > $(BUILD_DIR)/cases/random_start.out 2>&1; status=$$?; \
@@ -170,7 +170,7 @@ check-cases: $(BUILD_DIR)/sim/cells.v $(BUILD_DIR)/4_place.def $(BUILD_DIR)/fina
 	    > $(BUILD_DIR)/cases/signal_on_m8.out 2>&1; scripts/expect_fail.sh $(BUILD_DIR)/cases/signal_on_m8.out $$?
 	$(PYTHON_EXE) scripts/drc_windows.py tests/cases/drc_run_stopped > $(BUILD_DIR)/cases/drc_windows.out 2>&1; \
 	    scripts/expect_fail.sh $(BUILD_DIR)/cases/drc_windows.out $$?
-	awk '/^  PIN clk$$/ { pin = 1 } pin && /RECT/ { sub(/1\.536/, "2.536"); pin = 0 } { print }' $(VIEWS_DIR)/$(DESIGN).lef \
+	awk '/^  PIN clk$$/ { pin = 1 } pin && /^ *RECT / { sub(/1\.536/, "2.536"); pin = 0 } { print }' $(VIEWS_DIR)/$(DESIGN).lef \
 	    > $(BUILD_DIR)/cases/clk_moved.lef
 	python3 scripts/compare_abstract.py $(BUILD_DIR)/cases/clk_moved.lef $(VIEWS_DIR)/$(DESIGN).lef \
 	    > $(BUILD_DIR)/cases/abstract.out 2>&1; scripts/expect_fail.sh $(BUILD_DIR)/cases/abstract.out $$?
