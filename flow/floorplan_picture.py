@@ -41,6 +41,7 @@ macros = picture.layer(3, 0)
 placed = db.Region()
 instances = {}
 trunk_buffers = db.Region()
+spare_cells = db.Region()
 outline = source_layers["OUTLINE"]
 for instance in source_top.each_inst():
     name = instance.cell.name
@@ -53,6 +54,8 @@ for instance in source_top.each_inst():
         top.shapes(macros).insert(box)
     else:
         placed.insert(box)
+    if instance_name.startswith("spare_"):
+        spare_cells.insert(box)
     if instance_name.startswith("clock_trunk_"):
         trunk_buffers.insert(db.Box(box.center(), box.center()).enlarged(int(1.4 * um)))
 trunk_length = sum(1 for name in instances if re.fullmatch(r"clock_trunk_\d+", name))
@@ -101,6 +104,10 @@ if trunk_wires.is_empty() or tree_wires.is_empty():
 channels = picture.layer(4, 0)
 for shape in source_top.shapes(source_layers["PLACEMENT_BLK"]).each():
     top.shapes(channels).insert(shape)
+
+# spare clusters, each drawn as one block
+spares = picture.layer(7, 0)
+top.shapes(spares).insert(spare_cells.sized(int(0.8 * um)).merged())
 
 # clock trunk, widened to show at the size of the picture
 trunk = picture.layer(5, 0)
@@ -177,6 +184,8 @@ label("register port", width + 7.0, 68, colours["register"], rotate=True)
 label("scan", width + 7.0, 20, colours["scan"], rotate=True)
 label("clk, rst_n", 22, 101, colours["clock"], plate=True)
 label("clock trunk", 80, 72, colours["clock"], plate=True)
+if not spare_cells.is_empty():
+    label("spare clusters", 122, 88, "#0e6655", plate=True)
 
 # view
 view = lay.LayoutView()
@@ -205,6 +214,7 @@ style(wiring, "#7d98bd", pattern=3, width=0)
 style(die_layer, "#ffffff", "#404040", pattern=1, width=2)
 style(channels, "#e67e22", "#a04000", pattern=4, width=1)
 style(macros, "#5f7390", "#24344a", width=1)
+style(spares, "#17a589", "#0e6655")
 style(tree, "#f08070")
 style(trunk, "#c81e1e", "#7a0000")
 for name, _, colour in interfaces:
