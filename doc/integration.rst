@@ -177,10 +177,10 @@ The spare gates are LVT and of small drive, so a fix on a path with little slack
 Open items
 ----------
 
-Release 1.0 and release 1.1 pass the whole sign-off and its release bars (runs release-1.0 and release-1.1). These items stay open or unchecked, each with its reason.
+Releases 1.0, 1.1 and 2.0 pass the whole sign-off and its release bars (runs release-1.0, release-1.1 and release-2.0, and release-1x-rebuild for the first two again). These items stay open or unchecked, each with its reason.
 
-- No full-die DRC was run. The sign-off command's deck checks 36 of the die's 176 windows a draw. Over the default draw and further seeds, 175 windows were checked on the layout of release 1.0, each draw clean, and the windows of ECO 1 were drawn again on its layout. The window over bank 3's first payload macro and the cell-free channel east of it (column 12 of row 2, x = 118.8 to 128.7 um, y = 19.2 to 28.8 um) was never drawn in the 232 seeds tried and was not checked.
-- The power and the IR drop are estimates. The macros count about 6 mW each, the kit's placeholder clock-pin energy plus the 1.5 mW that the sign-off command adds, where the specification plans 1.5 mW in all, so the block reads 113.9 mW against the plan's 40 to 60 mW. The grid passes at the larger figure.
+- No full-die DRC was run. The sign-off command's deck checks 36 of the die's 176 windows a draw. The coverage of release 2.0's layout over the default draw and further seeds is given in *Release 2.0*, section "DRC over the die", each draw clean. On release 1.0's layout 175 windows were checked, and the windows of ECO 1 were drawn again on its layout.
+- The power and the IR drop are estimates. The macros count about 6 mW each, the kit's placeholder clock-pin energy plus the 1.5 mW that the sign-off command adds, where the specification plans 1.5 mW in all, so the block reads 114.3 mW (run release-2.0) against the plan's 40 to 60 mW. The grid passes at the larger figure.
 - Timing through the macros rests on their typical view with a 10% derate, and is an estimate at SS and FF.
 - The timing model cannot carry the block's common clock path beyond the trunk, so a top reads some outputs worse through it than flat timing does, by up to 11.1 ps (the register port's setup at SS in release-1.0). The scan ports and the TT model were not compared at the trial top.
 - The abstract obstructs every layer over the block. It was routed at a trial top without a supply connection and without a DRC of the top's GDS.
@@ -188,7 +188,8 @@ Release 1.0 and release 1.1 pass the whole sign-off and its release bars (runs r
 - The dispatch pin order changed from lane by lane to bit by bit (finding L1). Rename must match the pin positions of the abstract. The floorplan check holds the block's pins to the stated order, but no trial top has abutted a rename stand-in (finding L1-1).
 - The bump map is assumed, since the core gave none (section "Power and the bump map"). The IR check holds only for bumps at those sites.
 - No ATPG was run. Only the shift through the eight scan chains is simulated.
-- The cell count is 40,259 after synthesis at 128 entries, the most that the architecture allows, under the planned 48,000. ECO 1 adds 8 cells.
-- ECO 1 has no repair step. Its touched paths kept 87 ps of setup at SS and 59 ps of hold at FF, and ``make eco1-timing`` stops the build if one of them fails.
-- The sign-off command's mutant draw put no mutant on the lines that ECO 1 changed. Hand-made mutants of them were caught by the stagger run on a scratch copy, outside any make target.
-
+- The cell count is 40,620 after synthesis in release 2.0 (40,259 in release 1.0) at 128 entries, the most that the architecture allows, under the planned 48,000.
+- The layout tool's timer takes tie nets as constants and checks no slew on them, while sign-off does. Placement sizes each buffer between a tie cell and macro pins to LVT x8 by rule. A tie net into other cells with a long wire would not be seen by the flow.
+- No fix has used the spare cells yet; the revision trial used the revision pairs alone. The farthest flop stands 18.2 um from a full cluster, 1.8 um inside the limit.
+- ECO 1 (release 1.1) has no repair step. Its touched paths kept 87 ps of setup at SS and 59 ps of hold at FF, and ``make eco1-timing`` in the kept tree stops the build if one of them fails, which ``make eco1-timing-case`` shows.
+- The mutant draw puts no mutant on the stagger's lines. The faults check of release 2.0 plants a patch that undoes the stagger and one that changes the revision, and the bench catches both.

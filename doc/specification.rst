@@ -1,7 +1,7 @@
 Motala-IQ specification
 =======================
 
-Motala-IQ is the integer issue queue of the server core, one instance per core beside rename. It holds up to ``ENTRIES`` uops (128 in this build, 96 to 128 allowed) in a circular array of four banks, wakes them when their source tags are broadcast, and issues up to four uops a cycle, the oldest ready uop of each bank. The block is hardened flat on ASAP7 at 800 MHz (1.25 ns). It has 40,259 standard cells after synthesis and 52,800 after placement and routing (run release-1.0), and sixteen ``fakeregfile_32x46`` macros that hold the payload.
+Motala-IQ is the integer issue queue of the server core, one instance per core beside rename. It holds up to ``ENTRIES`` uops (128 in this build, 96 to 128 allowed) in a circular array of four banks, wakes them when their source tags are broadcast, and issues up to four uops a cycle, the oldest ready uop of each bank. The block is hardened flat on ASAP7 at 800 MHz (1.25 ns). In release 2.0 it has 40,620 standard cells after synthesis and 53,474 after placement and routing, 814 of them spare cells and revision ties (run release-2.0), and sixteen ``fakeregfile_32x46`` macros that hold the payload. Release 1.0 had 40,259 and 52,800 (run release-1.0).
 
 The issue policy is the one described for the integer queue of the Alpha 21264 core that the EV7 reuses, which issues up to four instructions a cycle, oldest first (*High-performance computing architecture: the Alpha EV7 processor*, in Russian, section "Where servers begin"). That queue compacts its entries to close the holes left by issued instructions. Motala-IQ keeps its entries in place in a circular array instead, so that the payload can stay in SRAM, and it finds the oldest entry by its distance from the head.
 
@@ -387,7 +387,7 @@ tie low      ``TIELOx1``           1
 
 All are LVT cells of the ``_L`` library, as are the block's flops. NAND2, NOR2 and the inverters make any small function. The AOI and OAI gates make a 2-to-1 mux, an enable or a masked compare in one cell, which are the usual parts of a fix to select, throttle or pointer logic. XOR2 and XNOR2 make the compares and parity terms that the phase, window and parity logic are built of. The buffers drive a net that a fix makes longer. The two flops let a fix add a register stage or a flag. Drives of 1 to 4 suit wires of a few micrometres, the reach within a cluster's area.
 
-Release 2.0 has 42 clusters, 798 cells, which is 1.47% of the 54,441 placed standard cells (run release-2.0). Thirty-nine clusters stand on a grid over the standard-cell area, each at the centre of an equal tile. The band south of the macro row (2.16 to 17.28 um) has one row of seven tiles of 22.0 x 15.1 um, and the band north of it (34.08 to 103.41 um) four rows of eight tiles of 19.3 x 17.3 um. Every point of a band is therefore at most 18.6 um (Manhattan) from a cluster centre in the south band and 18.3 um in the north band, under the limit of 20 um from every flop to a full cluster. Three more clusters stand at the centres of the flops of the register port (``rp_rdata``, the address and request registers), of the throttle (``throttle_q``, ``allow_q``, ``phase_q``) and of the head, tail and credit registers, taken from global placement. In run release-2.0 the flop farthest from a full cluster lies 18.2 um from it, and the cells of each cluster lie within 3.3 um of its centre.
+Release 2.0 has 42 clusters, 798 cells, which is 1.49% of the 53,474 placed standard cells (run release-2.0). Thirty-nine clusters stand on a grid over the standard-cell area, each at the centre of an equal tile. The band south of the macro row (2.16 to 17.28 um) has one row of seven tiles of 22.0 x 15.1 um, and the band north of it (34.08 to 103.41 um) four rows of eight tiles of 19.3 x 17.3 um. Every point of a band is therefore at most 18.6 um (Manhattan) from a cluster centre in the south band and 18.3 um in the north band, under the limit of 20 um from every flop to a full cluster. Three more clusters stand at the centres of the flops of the register port (``rp_rdata``, the address and request registers), of the throttle (``throttle_q``, ``allow_q``, ``phase_q``) and of the head, tail and credit registers, taken from global placement. In run release-2.0 the flop farthest from a full cluster lies 18.2 um from it, and the cells of each cluster lie within 3.3 um of its centre.
 
 The flow places the clusters after global placement, two rows of cells about each centre, and detailed placement legalizes them with the rest. Every gate input and each flop's ``D`` is tied to the cluster's ``TIELO``. The ``TIEHI`` output is left open as a source of 1 for a fix, and so are the gate outputs. The gates, the tie cells and the tie nets are set dont_touch, which keeps them from repair, resizing and removal in every later stage. The spare flops are left free, because the tree builder stops on a flop under dont_touch. They take ``clk`` before the tree is built, so that the builder balances them with the free flops, ``scan_en`` on ``SE``, and they join the scan chains with the other flops. The chains grew from 805 and 806 flops to 816 and 817, and the clock report counts 1,531 free flops where release 1.0 had 1,447. A fix that uses a spare flop thus leaves the tree and the chains as they are.
 
