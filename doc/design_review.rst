@@ -147,7 +147,7 @@ The review of release 1.0 before ECO 1 found three faults in the project's own c
      - medium
      - Further seeds were drawn on the release-1.0 layout, and the windows that hold ECO 1 were drawn on its layout.
      - ``scripts/drc_windows.py`` over the draws (``runs/release_1_0.rst``, ``runs/eco1.rst``)
-     - open: 175 of 176 windows checked, all clean; the window over bank 3's first macro and the channel east of it never came up in 232 seeds
+     - on release 1.0's layout 175 of 176 windows checked, all clean, the window over bank 3's first macro never drawn in 232 seeds; on release 2.0's layout all 176 checked over 25 draws, all clean (``runs/release_2_0.rst``)
    * - E1
      - Staggered windows spread the steps only where the banks' closing phases differ. With ``THROTTLE`` = 0x6AE2 every bank closes at phase 2 under revision 0x02, and a write of 0x1111 over throttles of 0 that takes effect at phase 2 stops all four banks in one cycle.
      - low

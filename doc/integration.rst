@@ -179,7 +179,7 @@ Open items
 
 Releases 1.0, 1.1 and 2.0 pass the whole sign-off and its release bars (runs release-1.0, release-1.1 and release-2.0, and release-1x-rebuild for the first two again). These items stay open or unchecked, each with its reason.
 
-- No full-die DRC was run. The sign-off command's deck checks 36 of the die's 176 windows a draw. The coverage of release 2.0's layout over the default draw and further seeds is given in *Release 2.0*, section "DRC over the die", each draw clean. On release 1.0's layout 175 windows were checked, and the windows of ECO 1 were drawn again on its layout.
+- No single DRC run covered the whole die. The sign-off command's deck checks 36 of the die's 176 windows a draw. On release 2.0's layout the default draw and 24 further seeds checked all 176 windows, each draw clean (*Release 2.0*, section "DRC over the die"). On release 1.0's layout 175 windows were checked, and the windows of ECO 1 were drawn again on its layout.
 - The power and the IR drop are estimates. The macros count about 6 mW each, the kit's placeholder clock-pin energy plus the 1.5 mW that the sign-off command adds, where the specification plans 1.5 mW in all, so the block reads 114.3 mW (run release-2.0) against the plan's 40 to 60 mW. The grid passes at the larger figure.
 - Timing through the macros rests on their typical view with a 10% derate, and is an estimate at SS and FF.
 - The timing model cannot carry the block's common clock path beyond the trunk, so a top reads some outputs worse through it than flat timing does, by up to 11.1 ps (the register port's setup at SS in release-1.0). The scan ports and the TT model were not compared at the trial top.

@@ -1,7 +1,8 @@
 # DRC over the whole die: the sign-off deck checks some 36 windows of about 10 um in a run, and each
-# seed draws others. The seeds below, with the default draw, reached 175 of the 176 windows on release
-# 1.0's die, which release 2.0 keeps; the draw of windows depends on the die alone.
-DRC_SEEDS := 1 2 7 8 9 10 11 13 16 19 24 27 34 53 56 58 60 73 806 1005
+# seed draws others. With the default draw, the first twenty seeds below reached 175 of the 176
+# windows on release 1.0's layout and 172 on release 2.0's, since the draw also follows the layout;
+# the last four reach the rest on release 2.0's layout.
+DRC_SEEDS := 1 2 7 8 9 10 11 13 16 19 24 27 34 53 56 58 60 73 806 1005 12 613 2003 2005
 DRC_PARALLEL := 4
 DRC_DEFAULT := build/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))
 

@@ -123,12 +123,66 @@ ports, pins, pin order, outline, placement and clock tree to release 2.0's route
 --only logic,routing`` passed size, structure, crossings, equiv, rtl, frozen (7 of 7) and routing,
 and the spare check read revision 0x04 from the pairs.
 
+DRC over the die
+----------------
+
+The sign-off command's DRC deck checks 36 of the die's 176 windows of about 10 um in a run, and
+``--seed N`` draws others. ``make drc-windows`` runs
+``signoff run signoff/motala_iq_r2.toml --only drc --seed N -j 3 --out build/signoff/drc_N`` for each
+seed of its list, and ``scripts/drc_windows.py`` counts the windows of the draws whose drc check
+passed. The draws ran on the working tree's layout, whose DEF equals run release-2.0's byte for byte
+(sha256 ``7d637b57``), three to five at a time (run r2-drc-draws).
+
+The first twenty seeds were those that had covered 175 windows on release 1.0's layout. On release
+2.0's layout they drew a few windows other than before (seed 1, for example, drew four others), so the
+draw follows the layout as well as the seed, and with the default draw of run release-2.0 they
+covered 172 windows. Four were left: column 12 of row 2, over bank 3's first payload macro and the
+channel east of it, and column 15 of rows 7 to 9, along the east edge beside the register-port pins.
+Further seeds were started and each was stopped, before its deck ran, when its windows held none of
+the four: 14, 15, 18, 41, 43, 602, 612, 832, 1006, 2000, 2001, 2002, 2004, 2006 and 2007, and 2008 and
+2009 when the last window had been found. Seeds 12, 613, 2005 and 2003 drew the four and ran to the
+end.
+
+====== ======== ============================== ===============
+Seed   Verdict  Markers in stock-block rules   Time of drc (s)
+====== ======== ============================== ===============
+none   PASS     41,669                         736, in the whole run
+1      PASS     40,434                         1,188
+2      PASS     43,264                         1,208
+7      PASS     40,625                         1,221
+8      PASS     43,503                         595
+9      PASS     41,960                         586
+10     PASS     42,006                         597
+11     PASS     41,290                         931
+13     PASS     42,143                         901
+16     PASS     41,544                         901
+19     PASS     43,433                         696
+24     PASS     44,772                         757
+27     PASS     40,955                         752
+34     PASS     43,036                         754
+53     PASS     42,798                         741
+56     PASS     42,980                         734
+58     PASS     42,023                         1,032
+60     PASS     42,328                         1,047
+73     PASS     42,864                         1,038
+806    PASS     42,942                         970
+1005   PASS     42,296                         1,001
+12     PASS     41,309                         688
+613    PASS     39,187                         959
+2003   PASS     42,887                         957
+2005   PASS     42,065                         942
+====== ======== ============================== ===============
+
+Every draw passed, with no marker in a rule that stock blocks keep. Together the default draw and the
+24 seeds checked all 176 windows (``distinct windows 176 of 176``). This is the union of separate
+draws on one layout, each clean, and not a single run over the whole die.
+
 Left unchecked
 --------------
 
 - The trial is not a release: its function, timing, power and DRC checks were not run, and no bench
   ran on the 0x04 sources beyond what the equivalence checks compare.
-- No full-die DRC was run (see below for the draws).
+- No single DRC run covered the whole die; the coverage is the union of 25 draws, each clean.
 - The spare cells were not used in any trial fix, so the use that the integration notes describe
   has been shown for the revision pairs alone.
 - Power and IR rest on the macros' placeholder power, as in release 1.x.
