@@ -161,6 +161,16 @@ Release 2.0 has the function of release 1.1, with the staggered throttle windows
 
 Release 2.0 is a new base, so that later fixes can be made in metal alone. It is laid out again on the die of release 1.0 with the same pins, pin positions and pin order, which its sign-off configuration ``signoff/motala_iq_r2.toml`` holds to the floorplan of release 1.0. It carries spare cells and a revision field that metal alone can change (*Motala-IQ specification*, sections "Spare cells" and "Revision tie pairs"). The LEF abstract of release 2.0 has the size and pins of release 1.0's, which ``make views-compare`` checks, so release 2.0 takes the place of release 1.x at the core's level without a change there. Its views add the spares list, ``motala_iq_spares.txt``, with the name, type, cell, cluster and place of each spare cell.
 
+The clock of release 2.0 reaches its registers at these times (run release-2.0), in the terms of section "Clock". The core balances its tree against release 2.0's timing models. The registers that face the ports lie within 23.5 ps of the mean at SS and within 11.8 ps at FF, and the minimum and maximum paths of the models differ by 59.8 ps at SS and 38.6 ps at FF. The other measured figures in these notes remain those of run release-1.0, and release 2.0's trial top is recorded in *Release 2.0*.
+
+======== ======================= ============== ================= =================
+Corner   Clock report            Mean arrival   Model, minimum    Model, maximum
+======== ======================= ============== ================= =================
+SS       265.4 to 308.7 ps       266.7 ps       222.4 ps          282.2 ps
+TT       not reported            198.8 ps       176.4 ps          215.1 ps
+FF       161.1 to 188.3 ps       161.5 ps       141.6 ps          180.2 ps
+======== ======================= ============== ================= =================
+
 Metal-only fixes
 ----------------
 
