@@ -135,7 +135,7 @@ and ECO 1's in::
 The frozen check found 0 changes in ports, pins, pin order, outline, clock tree and placement. Its
 figures were 8 cells added (at most 10), 0 removed, 0 resized, 0 moved (at most 0) and 14 nets
 rerouted (at most 18). ``make eco1-equivalence`` proved the routed netlist equal to the patched RTL
-(eqcheck, ``Verdict: EQUIVALENT (exit 0)``), as the sign-off command's ``equiv`` and ``rtl`` checks
+(the equivalence tool, ``Verdict: EQUIVALENT (exit 0)``), as the sign-off command's ``equiv`` and ``rtl`` checks
 did.
 
 ================================== ================= =================
