@@ -139,37 +139,133 @@ result spare_cells [expr {$total > 0 && [llength $unparsed] == 0 && [llength $pa
          $total [dict size $clusters] [llength $full] $share $placed $spread]
 puts "  [join [lmap type $types {format "%s %d" $type [dict get $counts $type]}] {, }]"
 
-# every flop within reach of a full cluster
+# spares taken by metal fixes, from the fix's own list
+set used {}
+set list_problems {}
+if {![info exists ::env(SPARES_USED)]} {
+    set used_text "SPARES_USED not set, no spare in use"
+} elseif {[catch {open $::env(SPARES_USED)} file]} {
+    lappend list_problems $file
+    set used_text "no list read from '$::env(SPARES_USED)'"
+} else {
+    set number 0
+    foreach line [split [read $file] \n] {
+        incr number
+        set fields [regexp -all -inline {\S+} $line]
+        if {[llength $fields] == 0 || [string match #* [lindex $fields 0]]} {
+            continue
+        }
+        lassign $fields name type cluster role
+        if {[llength $fields] != 4} {
+            lappend list_problems "line $number is not an instance, type, cluster and role: [string trim $line]"
+        } elseif {[dict exists $used $name]} {
+            lappend list_problems "line $number lists $name again"
+        } elseif {![dict exists $spares $name]} {
+            set known [expr {[$block findInst $name] ne "NULL" || [$block findInst [string map {\[ \\\[ \] \\\]} $name]] ne "NULL"}]
+            lappend list_problems "line $number: $name is [expr {$known ? "not a spare cell" : "no instance of the layout"}]"
+        } elseif {[lrange [dict get $spares $name] 1 2] ne [list $type $cluster]} {
+            lassign [dict get $spares $name] inst actual_type actual_cluster
+            lappend list_problems "line $number: $name is $actual_type of cluster $actual_cluster, listed as $type of $cluster"
+        } else {
+            dict set used $name $role
+        }
+    }
+    close $file
+    if {[dict size $used] == 0 && [llength $list_problems] == 0} {
+        lappend list_problems "no entries"
+    }
+    set used_counts [dict create]
+    dict for {name role} $used {
+        dict incr used_counts [lindex [dict get $spares $name] 1]
+    }
+    set used_text "[dict size $used] of $total spares in use by $::env(SPARES_USED)[expr {[dict size $used] ? ", " : ""}][join [lmap type $types {expr {[dict exists $used_counts $type] ? "$type [dict get $used_counts $type]" : [continue]}}] {, }]"
+}
+detail $list_problems
+result spares_used [expr {[llength $list_problems] == 0}] $used_text
+
+# Every flop must lie within the limit of an unused spare of each type. The distance is the Manhattan
+# gap between the two cell outlines, 0 where they touch. The distance between centres, and that to a
+# full cluster's centre by which the clusters were placed, are printed for information only.
+proc outline {inst} {
+    set box [$inst getBBox]
+    return [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+}
+
+proc nearest {box point cells} {
+    lassign $box left bottom right top
+    lassign $point x y
+    set best_gap Inf
+    set best_name none
+    set best_centre Inf
+    foreach {x0 y0 x1 y1 cx cy name} $cells {
+        set gap [expr {max(0.0, $x0 - $right, $left - $x1) + max(0.0, $y0 - $top, $bottom - $y1)}]
+        if {$gap < $best_gap} {
+            set best_gap $gap
+            set best_name $name
+        }
+        set best_centre [expr {min($best_centre, abs($cx - $x) + abs($cy - $y))}]
+    }
+    return [list $best_gap $best_name $best_centre]
+}
+
+set free_cells [dict create {*}[concat {*}[lmap type $types {list $type {}}]]]
+dict for {name entry} $spares {
+    if {![dict exists $used $name]} {
+        dict lappend free_cells [lindex $entry 1] {*}[outline [lindex $entry 0]] {*}[centre [lindex $entry 0]] $name
+    }
+}
 set limit 20.0
-set worst 0.0
-set worst_text [expr {[llength $full] ? "no flop" : "no full cluster"}]
 set flops 0
+set worst [list 0.0 "no flop" "" ""]
+set worst_centre [list 0.0 "no flop" ""]
+set worst_cluster [list 0.0 "" "no flop"]
+set out_of_reach {}
+set flops_out {}
 foreach inst [$block getInsts] {
     if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
         continue
     }
     incr flops
+    set flop [name_of $inst]
+    set box [outline $inst]
     set point [centre $inst]
-    set nearest Inf
-    set nearest_cluster none
-    foreach site $full {
-        set reach [distance $point [lrange $site 1 2]]
-        if {$reach < $nearest} {
-            set nearest $reach
-            set nearest_cluster [lindex $site 0]
+    foreach type $types {
+        lassign [nearest $box $point [dict get $free_cells $type]] gap spare centre_gap
+        if {$gap > [lindex $worst 0]} {
+            set worst [list $gap $flop $type $spare]
+        }
+        if {$centre_gap > [lindex $worst_centre 0]} {
+            set worst_centre [list $centre_gap $flop $type]
+        }
+        if {$gap > $limit} {
+            lappend out_of_reach [list $gap [format "%s: %s %.2f um (%s)" $flop $type $gap $spare]]
+            dict set flops_out $flop 1
         }
     }
-    if {[llength $full] && $nearest > $worst} {
-        set worst $nearest
-        set worst_text "[name_of $inst] to $nearest_cluster"
+    set nearest_cluster [list Inf none]
+    foreach site $full {
+        set reach [distance $point [lrange $site 1 2]]
+        if {$reach < [lindex $nearest_cluster 0]} {
+            set nearest_cluster [list $reach [lindex $site 0]]
+        }
+    }
+    if {[lindex $nearest_cluster 0] > [lindex $worst_cluster 0]} {
+        set worst_cluster [list {*}$nearest_cluster $flop]
     }
 }
-result flop_reach [expr {$flops > 0 && [llength $full] > 0 && $worst <= $limit}] \
-    [format "worst %.2f um (%s) over %d flops, limit %.0f um" $worst $worst_text $flops $limit]
+detail [lmap entry [lsort -real -decreasing -index 0 $out_of_reach] {lindex $entry 1}]
+lassign $worst gap flop type spare
+result spare_reach [expr {$flops > 0 && [llength $out_of_reach] == 0}] \
+    [format "%d of %d flops out of reach, worst %.2f um (%s to %s %s), limit %.0f um to an unused spare of each type as the Manhattan gap between cell outlines" \
+         [dict size $flops_out] $flops $gap $flop $type $spare $limit]
+lassign $worst_centre gap flop type
+puts [format "  for information, not the limit's measure: worst %.2f um between cell centres (%s to the nearest unused %s)" $gap $flop $type]
+lassign $worst_cluster gap cluster flop
+puts [format "  for information, not the limit's measure: worst %.2f um from a flop centre to a full cluster's centre (%s to %s)" $gap $flop $cluster]
 
-# inputs on the cluster's own tie net
+# unused spares: inputs on the cluster's own tie net, outputs open
 proc tie_fault {iterm cluster} {
-    global spares
+    global spares used
     set net [$iterm getNet]
     if {$net eq "NULL"} {
         return "floating"
@@ -182,22 +278,73 @@ proc tie_fault {iterm cluster} {
     if {[llength $sources] != 1 || [name_of [[lindex $sources 0] getInst]] ni $ties} {
         return "on [$net getName], driven by [join [lmap source $sources {name_of [$source getInst]}] {, }]"
     }
+    if {[dict exists $used [name_of [[lindex $sources 0] getInst]]]} {
+        return ""
+    }
     foreach other [$net getITerms] {
         if {$other in $sources} {
             continue
         }
-        set name [name_of [$other getInst]]
-        set pin [[$other getMTerm] getName]
-        if {![dict exists $spares $name]} {
-            return "on [$net getName], which also reaches $name/$pin"
-        }
-        lassign [dict get $spares $name] inst type owner
-        set spare_input [expr {$type eq "flop" ? $pin eq "D" : $type in $::gate_types}]
-        if {$owner ne $cluster || !$spare_input} {
-            return "on [$net getName], which also reaches $name/$pin"
+        set fault [spare_load $other $cluster]
+        if {$fault ne ""} {
+            return "on [$net getName], which also reaches $fault"
         }
     }
     return ""
+}
+
+# a load of a tie net other than a gate input or a flop D of the cluster's own spares
+proc spare_load {iterm cluster} {
+    global spares
+    set name [name_of [$iterm getInst]]
+    set pin [[$iterm getMTerm] getName]
+    if {![dict exists $spares $name]} {
+        return "$name/$pin"
+    }
+    lassign [dict get $spares $name] inst type owner
+    set spare_input [expr {$type eq "flop" ? $pin eq "D" : $type in $::gate_types}]
+    if {$owner ne $cluster || !$spare_input} {
+        return "$name/$pin"
+    }
+    return ""
+}
+
+# loads of a TIELO output other than its own cluster's spare inputs, ports included
+proc tie_loads {inst cluster} {
+    set output [$inst findITerm L]
+    set net [$output getNet]
+    if {$net eq "NULL"} {
+        return {}
+    }
+    set reached [lmap bterm [$net getBTerms] {$bterm getName}]
+    foreach iterm [$net getITerms] {
+        if {$iterm ne $output && [spare_load $iterm $cluster] ne ""} {
+            lappend reached [spare_load $iterm $cluster]
+        }
+    }
+    return $reached
+}
+
+# loads of a scan net other than the next scan input or scan_out, through buffers, inverters and delay cells
+proc off_chain {net {depth 0}} {
+    if {$net eq "NULL" || $depth > 20} {
+        return {}
+    }
+    set reached [lmap bterm [$net getBTerms] {expr {[string match scan_out* [$bterm getName]] ? [continue] : [$bterm getName]}}]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set load [$iterm getInst]
+        set master [[$load getMaster] getName]
+        set pin [[$iterm getMTerm] getName]
+        if {[regexp {^(BUF|HB|INV)} $master]} {
+            lappend reached {*}[off_chain [[$load findITerm Y] getNet] [expr {$depth + 1}]]
+        } elseif {!([string match SDFH* $master] && $pin eq "SI")} {
+            lappend reached "[name_of $load]/$pin"
+        }
+    }
+    return $reached
 }
 
 set tied 0
@@ -207,6 +354,12 @@ set loaded {}
 set spare_flops {}
 dict for {name entry} $spares {
     lassign $entry inst type cluster
+    if {$type eq "flop"} {
+        lappend spare_flops $name
+    }
+    if {[dict exists $used $name]} {
+        continue
+    }
     if {$type in $gate_types} {
         foreach iterm [$inst getITerms] {
             set pin [[$iterm getMTerm] getName]
@@ -233,8 +386,12 @@ dict for {name entry} $spares {
         } else {
             lappend loaded "$name/H reaches [join [lrange $reached 0 2] {, }]"
         }
+    } elseif {$type eq "tie_lo"} {
+        set reached [tie_loads $inst $cluster]
+        if {[llength $reached]} {
+            lappend loaded "$name/L reaches [join [lrange $reached 0 2] {, }]"
+        }
     } elseif {$type eq "flop"} {
-        lappend spare_flops $name
         foreach iterm [$inst getITerms] {
             set pin [[$iterm getMTerm] getName]
             if {![$iterm isInputSignal] || $pin in {CLK SE SI}} {
@@ -247,14 +404,119 @@ dict for {name entry} $spares {
                 lappend problems "$name/$pin $fault"
             }
         }
+
+        set reached [off_chain [[$inst findITerm QN] getNet]]
+        if {[llength $reached]} {
+            lappend loaded "$name/QN reaches [join [lrange $reached 0 2] {, }]"
+        }
     }
 }
+set unused [expr {$total - [dict size $used]}]
 detail $problems
 result spare_inputs [expr {$total > 0 && [llength $problems] == 0}] \
-    "$tied gate inputs and flop D pins on their own cluster's tie net, [llength $problems] not"
+    "$tied gate inputs and flop D pins of $unused unused spares on their own cluster's tie net, [llength $problems] not"
 detail $loaded
 result spare_outputs [expr {$total > 0 && [llength $loaded] == 0}] \
-    "$open_outputs gate and TIEHI outputs open, [llength $loaded] connected"
+    "$open_outputs gate and TIEHI outputs of unused spares open, [llength $loaded] connected or reaching more than the chain"
+
+# spares in use: every input on a functional net or its own cluster's tie, the output driving a load
+proc input_state {iterm cluster} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        return floating
+    }
+    set sources [concat [lmap iterm [drivers $net] {$iterm getInst}] \
+                     [lmap bterm [$net getBTerms] {expr {[$bterm getIoType] eq "INPUT" ? $bterm : [continue]}}]]
+    if {[llength $sources] != 1} {
+        return "on [$net getName], which has [llength $sources] drivers"
+    }
+    set source [lindex $sources 0]
+    if {[string match *dbBTerm* $source]} {
+        return functional
+    }
+    set source_name [name_of $source]
+    if {$source_name in [list spare_${cluster}_tie_lo spare_${cluster}_tie_hi]} {
+        return tied
+    }
+    if {[string match TIE* [[$source getMaster] getName]]} {
+        return "on [$net getName], tied by $source_name"
+    }
+    return functional
+}
+
+proc output_fault {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [llength [others $iterm]] == 0} {
+        return open
+    }
+    set sources [llength [concat [drivers $net] [lmap bterm [$net getBTerms] {expr {[$bterm getIoType] eq "INPUT" ? $bterm : [continue]}}]]]
+    if {$sources != 1} {
+        return "on [$net getName], which has $sources drivers"
+    }
+    if {[llength [lmap other [$net getITerms] {expr {[$other isInputSignal] ? $other : [continue]}}]] == 0
+        && [llength [$net getBTerms]] == 0} {
+        return "on [$net getName], which has no load"
+    }
+    return ""
+}
+
+set used_problems {}
+set functional_inputs 0
+set tied_inputs 0
+set driving 0
+dict for {name role} $used {
+    lassign [dict get $spares $name] inst type cluster
+    set faults {}
+    if {$type in $gate_types || $type eq "flop"} {
+        set states {}
+        foreach iterm [$inst getITerms] {
+            set pin [[$iterm getMTerm] getName]
+            if {![$iterm isInputSignal] || ($type eq "flop" && $pin in {CLK SE SI})} {
+                continue
+            }
+            set state [input_state $iterm $cluster]
+            if {$type eq "flop" && $pin ne "D"} {
+                lappend faults "$pin is an input that the check does not know"
+            } elseif {$type eq "flop" && $state eq "tied"} {
+                lappend faults "D still on its cluster's tie net"
+            } elseif {$state ni {functional tied}} {
+                lappend faults "$pin $state"
+            }
+            lappend states $state
+        }
+        set output_fault ""
+        if {$type ne "flop"} {
+            set output_fault [output_fault [$inst findITerm Y]]
+        }
+        if {[lsort -unique $states] eq "tied" && $output_fault eq "open"} {
+            set faults [list "still wholly tied with its output open"]
+        } else {
+            if {"functional" ni $states && $type ne "flop"} {
+                lappend faults "no input on a functional net"
+            }
+            if {$output_fault ne ""} {
+                lappend faults "Y $output_fault"
+            }
+        }
+        incr functional_inputs [llength [lsearch -all $states functional]]
+        incr tied_inputs [llength [lsearch -all $states tied]]
+    } elseif {$type eq "tie_hi"} {
+        set output_fault [output_fault [$inst findITerm H]]
+        if {$output_fault ne ""} {
+            lappend faults "H $output_fault"
+        }
+    } elseif {[llength [tie_loads $inst $cluster]] == 0} {
+        lappend faults "L reaches no load beyond its cluster's spares"
+    }
+    if {[llength $faults]} {
+        lappend used_problems "$name ($role): [join $faults {, }]"
+    } elseif {$type ne "flop" && $type ne "tie_lo"} {
+        incr driving
+    }
+}
+detail $used_problems
+result spare_used [expr {[llength $used_problems] == 0}] \
+    [expr {[dict size $used] ? "[dict size $used] of $total spares in use, [llength $used_problems] faulty, $functional_inputs inputs on functional nets, $tied_inputs on their cluster's ties, $driving outputs driving loads" : "no spare in use"}]
 
 # Clock and scan enable are traced back to their port, scan enable also through the delay cells of
 # hold repair. The clock path must pass at least one clock cell and the flop's own driver must be a
@@ -328,11 +590,11 @@ result spare_scan_enable [expr {$flop_count > 0 && [llength $enable_problems] ==
 
 # Chains are traced from scan_in[k] to scan_out[k] through buffers, the delay cells of hold repair and
 # inverter pairs, as the floorplan check traces them. A spare flop counts only on a chain that ends at
-# its own scan output.
+# its own scan output. Other output ports count as functional loads, which a used spare flop may drive.
 proc chain_loads {net {inverted 0}} {
     set found {}
     foreach bterm [$net getBTerms] {
-        if {[$bterm getIoType] eq "OUTPUT"} {
+        if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
             lappend found [list [expr {$inverted ? "inverted" : "port"}] [$bterm getName]]
         }
     }
@@ -501,15 +763,17 @@ if {![info exists ::env(SPARES_LIST)]} {
 } elseif {[catch {open $::env(SPARES_LIST) w} file]} {
     set list_text $file
 } else {
-    puts $file "# spare cells of [$block getName], generated by flow/check_spares.tcl from [file tail $def_file]: name, type, cell, cluster, x and y of the cell centre in um"
+    set used_source [expr {[info exists ::env(SPARES_USED)] ? "used as listed in [file tail $::env(SPARES_USED)]" : "no list of used spares"}]
+    puts $file "# spare cells of [$block getName], generated by flow/check_spares.tcl from [file tail $def_file] with $used_source: name, type, cell, cluster, x and y of the cell centre in um, and free or used:<role>"
     foreach name [lsort -dictionary [dict keys $spares]] {
         lassign [dict get $spares $name] inst type cluster
         lassign [centre $inst] x y
-        puts $file [format "%s %s %s %s %.3f %.3f" $name $type [[$inst getMaster] getName] $cluster $x $y]
+        set state [expr {[dict exists $used $name] ? "used:[dict get $used $name]" : "free"}]
+        puts $file [format "%s %s %s %s %.3f %.3f %s" $name $type [[$inst getMaster] getName] $cluster $x $y $state]
     }
     close $file
     set list_ok [expr {$total > 0}]
-    set list_text "$total cells in $::env(SPARES_LIST)"
+    set list_text "$total cells in $::env(SPARES_LIST), [dict size $used] used"
 }
 result spares_list $list_ok $list_text
 
