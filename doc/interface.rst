@@ -78,7 +78,7 @@ The queue registers ``rst_n`` once. Its internal reset is active in cycle t+1 wh
 
 - every entry, the head and the tail are cleared, and the queue is empty;
 - the ready table is set to all ones;
-- the throttles, the entry select register, the status bits and both error counts are cleared;
+- the throttles, the issue hold (revision 0x04), the entry select register, the status bits and both error counts are cleared;
 - the credit model of rename is set to 0, and any pending mispredict is dropped;
 - ``rp_ack`` and every ``is<b>_valid`` are 0 in the following cycle;
 - lanes, load results, mispredicts and register requests on the ports are ignored, and none is counted as an error.
@@ -123,7 +123,7 @@ A bank that does not broadcast in a cycle still drives a tag on its broadcast bu
 Select and issue
 ----------------
 
-In each cycle each bank grants at most one entry. An entry can be granted when it is valid, not issued, both of its sources are ready, and its bank's throttle allows a grant in that cycle. Among those, the bank grants the oldest. Within a bank, age order is row order starting at the bank's first row at or after the head: with the head at index ``4*hr + hb``, bank ``b`` starts at row ``hr`` when ``b >= hb`` and at row ``hr + 1`` (modulo ``ENTRIES/4``) otherwise.
+In each cycle each bank grants at most one entry. An entry can be granted when it is valid, not issued, both of its sources are ready, its bank's throttle allows a grant in that cycle, and, in revision 0x04, its bank is not held (section "Issue hold"). Among those, the bank grants the oldest. Within a bank, age order is row order starting at the bank's first row at or after the head: with the head at index ``4*hr + hb``, bank ``b`` starts at row ``hr`` when ``b >= hb`` and at row ``hr + 1`` (modulo ``ENTRIES/4``) otherwise.
 
 A granted entry is marked issued at the end of the grant cycle. A grant in cycle t reaches ``is<b>`` in cycle t+3, unless a mispredict cancels it. ``is<b>_payload`` is the payload as written at dispatch, ``is<b>_src0_tag`` and ``is<b>_src1_tag`` are its source tags, and ``is<b>_entry`` is its entry identifier. While ``is<b>_valid`` is 0, the other ``is<b>`` outputs keep the values of the last uop issued on that port; before the first issue after reset their values are undefined.
 
@@ -140,9 +140,19 @@ Revision Release Bank ``b`` may grant in a cycle when
 0x01     1.0     its throttle is 0, or the phase is less than its throttle
 0x02     1.1     its throttle is 0, or ``(phase - 4*b) mod 16`` is less than its throttle
 0x03     2.0     its throttle is 0, or ``(phase - 4*b) mod 16`` is less than its throttle
+0x04     2.1     its throttle is 0, or ``(phase - 4*b) mod 16`` is less than its throttle
 ======== ======= ============================================================================
 
-In revision 0x01 every window starts at phase 0. In revisions 0x02 and 0x03 the window of bank ``b`` starts at phase ``4*b``, so with equal throttles the windows of the four banks start 4 cycles apart, and a window can wrap past phase 15. With a throttle of 6, for example, bank 3 may grant in phases 12 to 15, 0 and 1.
+In revision 0x01 every window starts at phase 0. In revisions 0x02 to 0x04 the window of bank ``b`` starts at phase ``4*b``, so with equal throttles the windows of the four banks start 4 cycles apart, and a window can wrap past phase 15. With a throttle of 6, for example, bank 3 may grant in phases 12 to 15, 0 and 1.
+
+Issue hold
+----------
+
+Release 2.1 (revision 0x04) adds ``ISSUE_HOLD``, with one hold bit for each bank. While bit ``b`` is 1, bank ``b`` grants nothing. The hold combines with the throttle, so a bank may grant in a cycle only when its hold bit is 0 and its throttle window allows a grant in that cycle. A hold written at the end of cycle t governs grants from cycle t+1, as a throttle does. A grant made in cycle t or earlier is not affected and reaches ``is<b>`` in cycle t+3 as usual. When a release of the hold is written at the end of cycle t, the bank can grant again from cycle t+1, and a ready entry that it grants then reaches ``is<b>`` in cycle t+4.
+
+The hold stops grants and nothing else. Entries of a held bank stay valid, their sources wake on broadcasts as usual, and ``ENTRY_STATE`` shows them. The head advances over issued entries only, so it stops at the oldest entry of a held bank that has not issued. No credit is then returned for the head, the queue fills up to ``ENTRIES`` entries, and dispatch stops when rename has spent its credits, while the other banks grant the ready entries that they hold. A mispredict invalidates the younger entries of a held bank and returns their credits as in any other bank. Reset clears every hold bit.
+
+In releases 1.0 to 2.0 (revisions 0x01 to 0x03) the address 0x08 is unused and reads 0.
 
 Head
 ----
@@ -189,7 +199,8 @@ Address Register        Type Fields                                             
 ======= =============== ==== ================================================================ ==========================
 0x00    ``ID``          RO   [31:16] 0x4D51, [15:8] revision, [7:0] ``ENTRIES``               0x4D510180 in release 1.0,
                              (revision 0x01 in release 1.0, 0x02 in release 1.1,              0x4D510280 in release 1.1,
-                             0x03 in release 2.0)                                             0x4D510380 in release 2.0
+                             0x03 in release 2.0, 0x04 in release 2.1)                        0x4D510380 in release 2.0,
+                                                                                              0x4D510480 in release 2.1
 0x01    ``THROTTLE``    RW   [3:0] bank 0, [7:4] bank 1, [11:8] bank 2, [15:12] bank 3        0
 0x02    ``OCCUPANCY``   RO   [7:0] head identifier, [15:8] tail identifier, [23:16] occupancy 0
 0x03    ``ENTRY_SEL``   RW   [6:0] entry index                                                0
@@ -197,13 +208,14 @@ Address Register        Type Fields                                             
 0x05    ``STATUS``      W1C  [0] parity error seen, [1] protocol error seen                   0
 0x06    ``PARITY_ERR``  RW   [15:0] count of issued uops with a parity error, saturating      0
 0x07    ``PROTO_ERR``   RW   [15:0] count of lanes dropped without credit, saturating         0
+0x08    ``ISSUE_HOLD``  RW   [3:0] hold of each bank, bank ``b`` in bit ``b`` (revision 0x04)  0
 ======= =============== ==== ================================================================ ==========================
 
-The revision field of ``ID`` tells the releases apart. Release 1.1 differs from release 1.0 only in that field and in the throttle windows (section "Throttles"). Release 2.0 has the function of release 1.1 and differs from it only in the revision field. From release 2.0 on, the revision field can be changed in metal alone, so a metal-only fix can report a revision of its own. The ``ID`` values in the table are those at 128 entries.
+The revision field of ``ID`` tells the releases apart. Release 1.1 differs from release 1.0 only in that field and in the throttle windows (section "Throttles"). Release 2.0 has the function of release 1.1 and differs from it only in the revision field. From release 2.0 on, the revision field can be changed in metal alone, so a metal-only fix can report a revision of its own. Release 2.1 is such a fix. It adds ``ISSUE_HOLD`` (section "Issue hold") to the function of release 2.0, and reads revision 0x04. The ``ID`` values in the table are those at 128 entries.
 
 ``ENTRY_STATE`` holds, for the selected entry: [0] valid, [1] issued, [2] first source ready, [3] second source ready, [15:8] first source tag, [23:16] second source tag, [31:24] destination tag. An invalid entry reads as 0 in every field. ``ENTRY_SEL`` values at or above ``ENTRIES`` read as state 0. A write to ``PARITY_ERR`` or ``PROTO_ERR`` clears the count, whatever the data. A write of 1 to a ``STATUS`` bit clears it. An error in the same cycle as a clear of its count or status bit wins: the bit stays set and the count restarts from the errors of that cycle.
 
-A throttle written at the end of cycle t governs grants from cycle t+1. An entry-state read of an entry that is written or changed in the cycle of the read returns the old state.
+A throttle or a hold written at the end of cycle t governs grants from cycle t+1. An entry-state read of an entry that is written or changed in the cycle of the read returns the old state.
 
 Where requests meet
 -------------------
@@ -228,6 +240,18 @@ Broadcast and ready-table clear of one tag       The clear wins. A lane written 
                                                  broadcast for its own sources.
 Two broadcasts of one tag in a cycle             Same as one.
 Register write against the throttle it changes   The new value governs grants from the cycle after the write.
+``ISSUE_HOLD`` write against grants in flight    The hold governs grants from the cycle after the write. A grant made
+                                                 in or before the cycle of the write issues three cycles later as
+                                                 usual, and no grant follows while the bank is held.
+``ISSUE_HOLD`` and ``THROTTLE`` writes together  The port performs one request at a time, so the two are written in
+                                                 different cycles. Each governs grants from the cycle after its own
+                                                 write, and a bank grants only in cycles that both allow.
+Broadcast to an entry of a held bank             The source wakes as usual. The entry can be granted from the cycle
+                                                 after the write that releases the hold.
+Mispredict while a bank is held                  Younger entries of the held bank become invalid and return their
+                                                 credits as in any bank. Its older entries wait for the release.
+Reset during a hold                              The hold is cleared with the other registers, and a request to
+                                                 ``ISSUE_HOLD`` in the first cycle after reset sees 0.
 Entry-state read of an entry being written       The state before the write is returned.
 Error count cleared in the cycle of an error     The errors of that cycle win and the count restarts from them.
 Dispatch without credit                          The youngest lanes beyond the credits are dropped and counted.
@@ -239,7 +263,7 @@ Order among banks and among load buses           Free: all six broadcasts of a c
 Throughput
 ----------
 
-Every bank can grant one uop a cycle and rename can send four, so the queue sustains four dispatches and four issues a cycle while each bank holds a ready entry and rename has credits. A credit takes five cycles to go round the loop from a lane to its return and reuse, so rename needs 20 credits in flight to sustain that rate.
+Every bank can grant one uop a cycle and rename can send four, so the queue sustains four dispatches and four issues a cycle while each bank holds a ready entry, no bank is held and rename has credits. A credit takes five cycles to go round the loop from a lane to its return and reuse, so rename needs 20 credits in flight to sustain that rate.
 
 Scan
 ----
