@@ -215,3 +215,34 @@ The plan of release 2.0 was reviewed before its work began, and four faults were
      - The configuration of release 2.0 names two faults that the bench must catch, a patch that undoes the stagger and one that changes the revision.
      - the faults check of ``signoff/motala_iq_r2.toml``, also in CI
      - fixed
+
+The plan of ECO 2 was reviewed before its script was written, against the requirements and the project at release 2.0, with release 2.0's layout read for the places of cells and clusters. The function held up. The hold enters the allow flops a cycle ahead as the throttle does, held entries keep waking and are freed by mispredicts, and a full decode of the address keeps 0x09 to 0xFF at 0. Three faults were shown, and the plan was fixed. They keep the names E1 to E3 of that review, apart from the findings of the same names on ECO 1 above, and are cited as findings of ECO 2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 7 30 17 7
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - E1
+     - Only three clusters (``g107``, ``regport`` and ``g117``) lie within 20 um of the ``rp_rdata[3:0]`` flops, with 6 NAND2, 6 NOR2, 9 inverters and 3 OAI21 between them. The decode of 0x08 and the read mux need about 9 two-input gates, 6 inverters and 4 OAI21, so no fourth OAI21 is in reach, and the gating of the allow flops, 34 to 64 um from the throttle cluster, needs the clusters beside them and buffered hold lines. A fix drawn from the nearest cells leaves the nearest OAI21 27 um from ``rp_rdata[0]``, and a spare check that only reports the reach to a full cluster passes whatever it reads.
+     - medium
+     - The ECO's plan lists its cells by type and cluster before the script is written, and uses other types in place of scarce ones (an AOI21 with a tied input as a NAND2, an AOI22 with paired inputs as an OAI21). The spare check reads the list of used spares and holds every flop within 20 um of an unused spare of each type, measured between cell outlines, and lists every flop out of reach with its distance.
+     - the spare check on release 2.1 (``make eco2-spares``), and its bad-input case ``spare_reach_oai22`` (``make spares-cases``)
+     - fixed, no flop out of reach on release 2.1 (run eco2-record)
+   * - E2
+     - The allow flops are synchronous-set flops whose ``D`` net already holds ``reset | window``. Gated with the next hold value before its reset, a reset during a hold of bank 2 gives ``(1 | window) & 0 = 0`` in the layout, where the RTL loads 1. No port shows it, because the queue is empty after reset, so the testbench passes and equivalence fails after routing.
+     - medium
+     - Each allow flop is gated with the hold flop's own ``D`` net, the next hold value with its reset applied, which gives ``reset | (window & !hold_next)``.
+     - the equiv and rtl checks of ``signoff/motala_iq_eco2.toml``, and the patched testbench's resets during a hold (``+test=hold``, in ``eco/eco2_bench.patch``)
+     - fixed, equiv and rtl passed in run eco2-record. The hold run is not part of that run.
+   * - E3
+     - ``make release`` still signed off the revision trial, whose layout reads ``ID`` 0x4D510480 with release 2.0's function, where 0x08 reads 0. Release 2.1 reads the same ``ID`` with ``ISSUE_HOLD`` at 0x08, so the revision no longer tells the releases apart.
+     - low
+     - The revision trial is retired, since ECO 2 moves the same three revision bits. Its target, script, configuration and patch have left the repository, and its run record stays (*Release 2.0*, section "Revision trial"). Revision 0x04 names release 2.1 alone.
+     - ``make release``, which no longer builds the revision trial
+     - fixed in the Makefile. ``make release`` of release 2.1 has not yet been run.

@@ -110,7 +110,8 @@ SDC                          ``motala_iq_<mode>.sdc``    constraints            
 clock report                 ``motala_iq_clock.txt``     insertion from the ``clk`` pin, first and last          SS, FF
                                                          arrival and skew by sink group
 spares list                  ``motala_iq_spares.txt``    name, type, cell, cluster and place of each spare cell
-                                                         (release 2.0)
+                                                         (release 2.0), and whether it is free or used with
+                                                         its role (release 2.1)
 ============================ =========================== ======================================================= ==================
 
 The kit has no layout for the payload macro, so the GDS holds none for the sixteen macros. The clock report lists the end of the trunk, each sink group (free flops, gated flops and macro clock pins) and all sinks together. For each it gives the number of sinks, the first and the last late arrival from the ``clk`` pin with derates, and the skew, at SS and FF. It is made after the clock tree on estimated wires and again after routing on extracted wires, and its routed figures stand in the latency table above. The routed report in the views is made on the SPEF of the views.
@@ -171,25 +172,60 @@ TT       not reported            198.8 ps       176.4 ps          215.1 ps
 FF       161.1 to 188.3 ps       161.5 ps       141.6 ps          180.2 ps
 ======== ======================= ============== ================= =================
 
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0 with ECO 2, made in the metal layers alone on the routed database of release 2.0 (*Motala-IQ specification*, section "Release 2.1"). It adds one register, ``ISSUE_HOLD`` at address 0x08, and its revision field reads 0x04, so ``ID`` reads 0x4D510480 at 128 entries. Software tells release 2.1 from release 2.0 by that field. In release 2.0 and earlier a write to 0x08 is ignored and a read returns 0, so software must read the revision before it relies on a hold. Every other rule in these notes and in *Motala-IQ interface* holds for release 2.1 as for release 2.0, the throttles included.
+
+Ports, pins, pin positions, pin order, outline, placement and clock tree are those of release 2.0, which the frozen check of ``signoff/motala_iq_eco2.toml`` holds to release 2.0's routed DEF, so release 2.1 takes the place of release 2.0 at the core's level without a change there.
+
+Issue hold in debug
+~~~~~~~~~~~~~~~~~~~
+
+``ISSUE_HOLD`` lets the core's debug stop one bank from granting while the others go on, and read the state of the stopped bank's entries. Bit ``b`` holds bank ``b``, and the hold combines with the throttle, so a held bank grants in no cycle whatever its throttle. A bank is stopped and read in four steps:
+
+1. Read ``ID`` and check that the revision field is 0x04.
+2. Write ``ISSUE_HOLD`` with bit ``b`` set. Bank ``b`` grants nothing from the cycle after the write is performed. The uops that it granted up to and in that cycle still reach ``is<b>``, the last of them three cycles later.
+3. Read the entries of bank ``b``. Entry ``i`` lies in bank ``i mod 4``, so write ``ENTRY_SEL`` with ``b``, ``b + 4`` and so on up to ``ENTRIES - 4 + b``, and read ``ENTRY_STATE`` after each write. ``OCCUPANCY`` gives the head, the tail and the occupancy. At 128 entries the bank holds 32 entries, which take 64 requests and at least 192 cycles, since a request occupies the port for three cycles.
+4. Write ``ISSUE_HOLD`` with bit ``b`` clear. The bank can grant again from the cycle after the write, and its first uop reaches ``is<b>`` three cycles after that grant.
+
+A held bank issues nothing, but its entries still change. Their sources wake on the broadcasts of the other banks and on the load buses, dispatch writes new entries into the bank until the queue is full, and a mispredict invalidates the younger ones. An entry that changes in the cycle of its read returns its old state. The bank stands still once dispatch has stopped and no tag that its entries wait for is broadcast any more. With every bank held (``ISSUE_HOLD`` = 0xF) only the load buses still broadcast.
+
+A hold fills the queue, and that is intended. The head advances over issued entries only, so it stops at the oldest entry of the held bank that has not issued, and no credits return for the head from then on. Rename spends the credits that it holds and dispatch stops, while the other banks issue the ready entries that they hold. Rename sees a full queue and waits for credits, as it would for any other cause. A mispredict still returns the credits of the entries that it invalidates.
+
+Every hold must be released before normal operation. A bank that stays held never issues again, so the core stops once the queue is full. Reset clears ``ISSUE_HOLD``. The throughput of *Motala-IQ interface*, section "Throughput", holds only while no bank is held.
+
+Views and spares of release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make eco2-views``, part of ``make release``, builds the views of release 2.1 into ``build/motala_iq_eco2/views``, the same files as those of release 2.0 (section "Hand-off views"). The LEF abstract of release 2.1 has the size and pins of release 2.0's, which the same target checks, so a top built on release 2.0's abstract needs no change. The timing models of release 2.1 stand beside the abstract, one for each corner, and the core times release 2.1 with them in place of release 2.0's. ``make eco2-trial-top`` runs the trial top of section "Hand-off views" on them.
+
+ECO 2 took 37 of the 798 spare cells, so 761 are free. The spares list of release 2.1 ends each line with ``free``, or with ``used:`` and the role of the cell in ECO 2 (``used:hold_flop0``, for example). Every flop of release 2.1 still lies within 20 um of an unused spare of each type, measured between cell outlines (run eco2-record).
+
 Metal-only fixes
 ----------------
 
-A fix to release 2.0 that needs no more logic than its spares hold can be made in the metal layers and vias alone. It is made as a script on a copy of the routed database, like the revision trial (``flow/revision_trial.tcl``), and checked by a sign-off configuration of its own whose frozen table keeps ``base_layers``, ``placement`` and ``clock_tree`` to the routed DEF of release 2.0.
+A fix to release 2.0 or 2.1 that needs no more logic than the free spares hold can be made in the metal layers and vias alone. It is made as a script on a copy of the routed database, as ECO 2 was (``flow/eco2.tcl``), and checked by a sign-off configuration of its own whose frozen table keeps ``base_layers``, ``placement`` and ``clock_tree`` to the routed DEF of the release that it fixes.
 
-- Synthesize the fixed RTL and compare it with release 2.0's netlist, to find the registers whose next state changes and the gates that the fix needs.
-- Take the gates from the nearest cluster that holds them (the spares list gives the places). Lift dont_touch from each spare cell used and from its cluster's tie net, move its inputs from the tie net to the fix's nets, and join its output. Inputs left on the tie net stay tied.
+- Synthesize the fixed RTL and compare it with the release's netlist, to find the registers whose next state changes and the gates that the fix needs.
+- List every cell that the fix takes by type and cluster before the script is written, from the cells that the spares list marks free. Every flop must still lie within 20 um of an unused spare of each type after the fix, so take a scarce type from where it is plentiful, or use another type in its place (an AOI21 with a tied input for a NAND2, for example).
+- Lift dont_touch from each spare cell used and from its cluster's tie net, move its inputs from the tie net to the fix's nets, and join its output. Inputs left on the tie net stay tied.
 - A spare flop is already clocked from the tree and stitched into a scan chain. Move its ``D`` from the tie net to the fix's logic and take its output from ``QN``, which also feeds the next flop's ``SI``. Leave ``CLK``, ``SE`` and ``SI`` as they are, so that the tree and the chains stay unchanged. The captured value of the flop in a scan test changes with the fix.
-- Give the fix a revision of its own. Each revision bit ``n`` is wired to ``u_regs.u_revision.tie_hi_<n>`` or ``u_regs.u_revision.tie_lo_<n>``; move the bit's net to the other cell of its pair for each bit that changes, and put the same value in ``REVISION`` of the patched RTL and in the reference model. Add the new revision and its rule to *Motala-IQ interface*, section "Throttles", and to the register table.
-- Destroy the wires of each net whose pins changed, route them incrementally, and check that no cell moved, fillers included.
+- Where the fix gates the ``D`` of a flop that a synchronous reset sets or clears, gate it with a net that holds the reset already, as ECO 2 gates the allow flops with the hold flop's own ``D`` net. A gate before the reset changes the value that a reset loads.
+- Write the list of used spares, one cell a line with its instance, type, cluster and role, with the cells of every earlier fix in it, and give it to the spare check and the views as ``SPARES_USED``. The spares list of the views then marks each cell free or used.
+- Give the fix a revision of its own. Each revision bit ``n`` is wired to ``u_regs.u_revision.tie_hi_<n>`` or ``u_regs.u_revision.tie_lo_<n>``. Move the bit's net to the other cell of its pair for each bit that changes, and put the same value in ``REVISION`` of the patched RTL and in the reference model. Add the new revision and its rule to *Motala-IQ interface*, section "Throttles", and to the register table. The sign-off command's frozen check counts a tie cell left with no connected pin as removed, so each bit moved reads as one cell removed and one added (section "Open items").
+- Destroy the wires of each net whose pins changed, route them incrementally, and check that no cell moved, fillers included. The ceiling of rerouted nets in the fix's goals is the count of its plan with a margin.
 
 The spare gates are LVT and of small drive, so a fix on a path with little slack must be timed before it is chosen. A fix that needs more flops or gates than a cluster holds can take them from a neighbouring cluster, at the cost of longer wires.
 
 Open items
 ----------
 
-Releases 1.0, 1.1 and 2.0 pass the whole sign-off and its release bars (runs release-1.0, release-1.1 and release-2.0, and release-1x-rebuild for the first two again). These items stay open or unchecked, each with its reason.
+Releases 1.0, 1.1 and 2.0 pass the whole sign-off and its release bars (runs release-1.0, release-1.1 and release-2.0, and release-1x-rebuild for the first two again). Release 2.1 does not. In run eco2-record every check that ran passed but two goals, which fail through a fault of the sign-off command (below). These items stay open or unchecked, each with its reason.
 
+- The goals ``cells_added`` and ``cells_removed`` of release 2.1 read 3 each in run eco2-record, where ECO 2 adds and removes no cell. The sign-off command's frozen check counts a cell with no connected pin as absent, so each of the three revision bits that moved from one tie cell of its pair to the other reads as one cell removed and one added. Both goals stand in ``signoff/pending`` as a fault of the command, and release 2.1 has no SIGNOFF PASS with ``--release`` while they stand. ``scripts/compare_cells.py`` compares every instance of the two layouts instead and reads 0 added, removed, moved and resized (*Motala-IQ specification*, section "Release 2.1").
 - No single DRC run covered the whole die. The sign-off command's deck checks 36 of the die's 176 windows a draw. On release 2.0's layout the default draw and 24 further seeds checked all 176 windows, each draw clean (*Release 2.0*, section "DRC over the die"). On release 1.0's layout 175 windows were checked, and the windows of ECO 1 were drawn again on its layout.
+- DRC of release 2.1 covers only the 26 windows that the 73 rerouted nets of ECO 2 cross, taken as the bounding boxes of their wires (``make eco2-drc-windows``, six seeds). The other 150 windows were checked on release 2.0's layout and not on release 2.1's, and ECO 2 changed no shape in them.
 - The power and the IR drop are estimates. The macros count about 6 mW each, the kit's placeholder clock-pin energy plus the 1.5 mW that the sign-off command adds, where the specification plans 1.5 mW in all, so the block reads 114.3 mW (run release-2.0) against the plan's 40 to 60 mW. The grid passes at the larger figure.
 - Timing through the macros rests on their typical view with a 10% derate, and is an estimate at SS and FF.
 - The timing model cannot carry the block's common clock path beyond the trunk, so a top reads some outputs worse through it than flat timing does, by up to 11.1 ps (the register port's setup at SS in release-1.0). The scan ports and the TT model were not compared at the trial top.
@@ -200,6 +236,9 @@ Releases 1.0, 1.1 and 2.0 pass the whole sign-off and its release bars (runs rel
 - No ATPG was run. Only the shift through the eight scan chains is simulated.
 - The cell count is 40,620 after synthesis in release 2.0 (40,259 in release 1.0) at 128 entries, the most that the architecture allows, under the planned 48,000.
 - The layout tool's timer takes tie nets as constants and checks no slew on them, while sign-off does. Placement sizes each buffer between a tie cell and macro pins to LVT x8 by rule. A tie net into other cells with a long wire would not be seen by the flow.
-- No fix has used the spare cells yet; the revision trial used the revision pairs alone. The farthest flop stands 18.2 um from a full cluster, 1.8 um inside the limit.
+- ECO 2 used 37 spare cells, and 761 stay free. The reach from a flop to an unused spare of each type is measured between cell outlines. Between cell centres one flop (``u_dispatch.table_q[235]``) lies 20.22 um from its nearest OAI22 on both releases (run eco2-record), so a limit taken between centres would fail it.
+- ECO 2 (release 2.1) has no repair step. Its touched paths kept positive slack in both modes, the least being 40.3 ps of setup at SS at ``rp_rdata[3]`` in the layout tool's timer (run eco2-record), and ``make eco2-timing`` stops the build if one of them fails. Four inverters of release 2.0 are left driving nothing.
+- Run eco2-record left out the function group, so the patched testbench, its coverage and mutants, and the faults check of release 2.1 (a patch with which bank 2 ignores its hold, and the undone stagger and changed revision as for release 2.0) are not part of it. ``make eco2-function`` runs them, and CI runs that target.
+- The views of release 2.1 and its trial top are built by ``make release``, and no run record holds their results yet.
 - ECO 1 (release 1.1) has no repair step. Its touched paths kept 87 ps of setup at SS and 59 ps of hold at FF, and ``make eco1-timing`` in the kept tree stops the build if one of them fails, which ``make eco1-timing-case`` shows.
 - The mutant draw puts no mutant on the stagger's lines. The faults check of release 2.0 plants a patch that undoes the stagger and one that changes the revision, and the bench catches both.

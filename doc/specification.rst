@@ -387,15 +387,85 @@ tie low      ``TIELOx1``           1
 
 All are LVT cells of the ``_L`` library, as are the block's flops. NAND2, NOR2 and the inverters make any small function. The AOI and OAI gates make a 2-to-1 mux, an enable or a masked compare in one cell, which are the usual parts of a fix to select, throttle or pointer logic. XOR2 and XNOR2 make the compares and parity terms that the phase, window and parity logic are built of. The buffers drive a net that a fix makes longer. The two flops let a fix add a register stage or a flag. Drives of 1 to 4 suit wires of a few micrometres, the reach within a cluster's area.
 
-Release 2.0 has 42 clusters, 798 cells, which is 1.49% of the 53,474 placed standard cells (run release-2.0). Thirty-nine clusters stand on a grid over the standard-cell area, each at the centre of an equal tile. The band south of the macro row (2.16 to 17.28 um) has one row of seven tiles of 22.0 x 15.1 um, and the band north of it (34.08 to 103.41 um) four rows of eight tiles of 19.3 x 17.3 um. Every point of a band is therefore at most 18.6 um (Manhattan) from a cluster centre in the south band and 18.3 um in the north band, under the limit of 20 um from every flop to a full cluster. Three more clusters stand at the centres of the flops of the register port (``rp_rdata``, the address and request registers), of the throttle (``throttle_q``, ``allow_q``, ``phase_q``) and of the head, tail and credit registers, taken from global placement. In run release-2.0 the flop farthest from a full cluster lies 18.2 um from it, and the cells of each cluster lie within 3.3 um of its centre.
+Release 2.0 has 42 clusters, 798 cells, which is 1.49% of the 53,474 placed standard cells (run release-2.0). Thirty-nine clusters stand on a grid over the standard-cell area, each at the centre of an equal tile. The band south of the macro row (2.16 to 17.28 um) has one row of seven tiles of 22.0 x 15.1 um, and the band north of it (34.08 to 103.41 um) four rows of eight tiles of 19.3 x 17.3 um. Every point of a band is therefore at most 18.6 um (Manhattan) from a cluster centre in the south band and 18.3 um in the north band, under the 20 um from every flop to a full cluster that the placement of the clusters aims at. Three more clusters stand at the centres of the flops of the register port (``rp_rdata``, the address and request registers), of the throttle (``throttle_q``, ``allow_q``, ``phase_q``) and of the head, tail and credit registers, taken from global placement. In run release-2.0 the flop farthest from a full cluster lies 18.2 um from it, and the cells of each cluster lie within 3.3 um of its centre.
 
 The flow places the clusters after global placement, two rows of cells about each centre, and detailed placement legalizes them with the rest. Every gate input and each flop's ``D`` is tied to the cluster's ``TIELO``. The ``TIEHI`` output is left open as a source of 1 for a fix, and so are the gate outputs. The gates, the tie cells and the tie nets are set dont_touch, which keeps them from repair, resizing and removal in every later stage. The spare flops are left free, because the tree builder stops on a flop under dont_touch. They take ``clk`` before the tree is built, so that the builder balances them with the free flops, ``scan_en`` on ``SE``, and they join the scan chains with the other flops. The chains grew from 805 and 806 flops to 816 and 817, and the clock report counts 1,531 free flops where release 1.0 had 1,447. A fix that uses a spare flop thus leaves the tree and the chains as they are.
 
-Cells are named ``spare_<cluster>_<type>_<n>``, with the tie cells ``spare_<cluster>_tie_hi`` and ``spare_<cluster>_tie_lo`` on the net ``spare_<cluster>_lo``. A grid cluster is named ``g<band><row><column>``, counted from the south and the west, and the other three ``regport``, ``throttle`` and ``pointers``. ``make check-spares`` holds the clusters on the routed layout. It counts the cells by type, measures the largest distance from a flop to a full cluster, and checks that every spare input is tied to its own cluster's tie cell, every spare output is open, and every spare flop is clocked from the tree and lies on a chain traced from a scan input to a scan output. It writes the spares list of the hand-off views. Seven bad-input cases (``make spares-cases``) show each part failing.
+Cells are named ``spare_<cluster>_<type>_<n>``, with the tie cells ``spare_<cluster>_tie_hi`` and ``spare_<cluster>_tie_lo`` on the net ``spare_<cluster>_lo``. A grid cluster is named ``g<band><row><column>``, counted from the south and the west, and the other three ``regport``, ``throttle`` and ``pointers``.
+
+``make check-spares`` holds the spares on the routed layout. It reads the list of spares that metal fixes have taken, named by ``SPARES_USED`` with one cell a line, its instance, type, cluster and role, and takes every spare that the list does not name as unused. Without the list every spare is unused. Every input of an unused spare must be tied to its own cluster's tie cell, and every output must be open. Every input of a used spare must be on a functional net or on its cluster's tie, at least one on a functional net, and its output must drive a load. Every spare flop must be clocked from the tree and lie on a chain traced from a scan input to a scan output. The check also counts the cells by type and reads the revision from the tie pairs against ``EXPECTED_REVISION`` (0x03 when unset). It writes the spares list of the hand-off views, which marks each cell free or used with its role.
+
+Every flop must lie within 20 um (Manhattan) of an unused spare of each of the 13 types, so that a later fix still finds every type in reach after earlier fixes have taken cells. A flop out of reach fails the check and is listed with its distance and type. The limit's measure is the gap between the two cell outlines, which is 0 where they touch. Between cell centres one flop (``u_dispatch.table_q[235]``) lies 20.22 um from its nearest OAI22, on release 2.0 as on release 2.1 (run eco2-record). The check prints that distance, and the distance from a flop to a full cluster's centre, for information only.
+
+Ten bad-input cases (``make spares-cases``) show each part failing. Each case must fail on its own item and on no other.
+
+======================== ============================================================================ ================
+Case                     Fault                                                                        Item that fails
+======================== ============================================================================ ================
+``spare_input_floating`` an input of a spare NAND2 left open                                          ``spare_inputs``
+``spare_output_joined``  the output of a spare buffer joined to a functional net                      ``spare_outputs``
+``spare_flop_d_joined``  the ``D`` of a spare flop joined to a functional net                         ``spare_inputs``
+``spare_flop_off_chain`` a spare flop taken off its chain, its ``SI`` open                            ``spare_scan``
+``spare_flop_off_tree``  a spare flop clocked from the ``clk`` port's net, ahead of the tree          ``spare_clock``
+``revision_both_ties``   revision bit 0 wired to both cells of its pair                               ``revision``
+``revision_no_tie``      revision bit 3 wired to neither cell of its pair                             ``revision``
+``spare_reach_oai22``    every OAI22 within 20 um of one flop listed as used and wired in             ``spare_reach``
+``spare_list_not_spare`` a register-port flop listed as a used spare                                  ``spares_used``
+``spare_listed_tied``    a spare NAND2 listed as used with every input still on its tie net           ``spare_used``
+======================== ============================================================================ ================
 
 Revision tie pairs
 ~~~~~~~~~~~~~~~~~~
 
 The revision field of ``ID`` is the constant ``REVISION`` of ``iq_regs``, passed to the module ``iq_revision``, which drives the 8-bit net ``id_revision`` to the read logic. The RTL names no cell of the kit. Synthesis keeps ``iq_revision`` as a black box, so the read logic takes each revision bit from a net of its own and folds no bit into its gates. After synthesis, ``scripts/revision_ties.py`` replaces the box in the netlist with one ``TIEHIx1`` and one ``TIELOx1`` cell per bit, ``u_regs.u_revision.tie_hi_<n>`` and ``u_regs.u_revision.tie_lo_<n>``, and joins the bit's net to the cell of its value. The other cell's output stays open. Layout places each pair at the centre of the cells that read its bit, and sets both cells and the bit's net dont_touch. In run release-2.0 the cells of each pair stand within 0.6 um of each other and 0.7 um of their readers.
 
-The bench and the reference model read the revision from the RTL, 0x03. The equivalence checks see the tie cells of the netlist as constants and compare them with ``REVISION``, so a netlist whose pairs are wired to another value fails them. A change of the revision is a change of wires alone. The bit's net moves from one cell of its pair to the other, and the patched RTL, with the new ``REVISION`` and the model's matching value, becomes the reference of the equivalence checks. The revision trial shows this on a copy of the routed database (*Release 2.0*, section "Revision trial").
+The bench and the reference model read the revision from the RTL, 0x03 in release 2.0 and 0x04 in the patched sources of release 2.1. The equivalence checks see the tie cells of the netlist as constants and compare them with ``REVISION``, so a netlist whose pairs are wired to another value fails them. A change of the revision is a change of wires alone. The bit's net moves from one cell of its pair to the other, and the patched RTL, with the new ``REVISION`` and the model's matching value, becomes the reference of the equivalence checks. The revision trial showed this on a copy of release 2.0's routed database, with bits 0, 1 and 2 moved for revision 0x04 (*Release 2.0*, section "Revision trial"). It was retired when ECO 2 moved the same three bits, so that revision 0x04 names release 2.1 alone (section "Release 2.1").
+
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0 with ECO 2, a change in the metal layers alone on the routed database of release 2.0. It adds one register to the register port, ``ISSUE_HOLD`` at address 0x08. While bit ``b`` of it is 1, bank ``b`` grants nothing, from the cycle after the write. The hold combines with the throttle, and the register is 0 after reset. Reads of 0x09 to 0xFF still return 0. The revision field of ``ID`` reads 0x04, so ``ID`` reads 0x4D510480 at 128 entries. The rules are given in *Motala-IQ interface*, sections "Issue hold" and "Register port", and the use of the hold in the core's debug in *Motala-IQ integration notes*, section "Release 2.1".
+
+In the sources the change is a 4-bit register ``hold_q`` in ``iq_regs``, its write decode, a term in each bank's next grant-allow value and a case of the read mux. The hold enters the allow flops a cycle ahead, from the value about to be written (``hold_next``), as the throttle does, and so stays off the select path. The sources of release 2.0 stay as they are, and its build still makes its database. The change to the RTL, the reference model and the testbench is three patches under ``eco/`` (``eco2_rtl.patch``, ``eco2_model.patch`` and ``eco2_bench.patch``), which make applies to a copy of the sources in ``build/motala_iq_eco2/src``. The patched testbench adds runs with each bank held alone in mid-traffic, all four held, a hold under throttles, the release of a hold, mispredicts into a held bank, and resets during a hold with an access to ``ISSUE_HOLD`` in the first cycle after each (``+test=hold``). The sign-off command allows twelve runs, so that run takes the place of the plain directed run, whose checks still run from a random start (``+test=directed +verilator+rand+reset+2``).
+
+ECO 2 is made by a script, ``flow/eco2.tcl`` (``make eco2``), on a copy of release 2.0's routed database, with no new synthesis or layout. The patched RTL is synthesized only as the reference of the equivalence checks. The script finds the nets that it joins by their function, from truth tables over the address and request flops, within the input cones of ``rp_rdata`` and ``allow_q``. It uses spare cells and the revision pairs alone, and adds, removes, moves or resizes no cell. It takes 37 of the 798 spares from eight clusters, in all 5 NAND2, 7 NOR2, 5 inverters, 6 buffers, 2 AOI21, 3 OAI21, 2 AOI22, 3 OAI22 and 4 flops. Each cell is listed with its place and role in *Runs* (*ECO 2 on release 2.0*, section "Gate-level plan").
+
+============ ================================================= =========================================================
+Cluster      Cells                                             Part of the change
+============ ================================================= =========================================================
+``g107``     NAND2, NOR2                                       address decode
+``regport``  NAND2, NOR2, AOI21, OAI21, AOI22, OAI22,          address decode, read enable, hold bit 0, read mux of
+             inverter, buffer, flop                            bits 0 and 1, hold line 0
+``g117``     2 NAND2, AOI21, OAI21, AOI22, OAI22, inverter,    write decode, load and keep terms, hold bit 2, read mux
+             buffer, flop                                      of bits 2 and 3, hold line 2
+``throttle`` NAND2, NOR2, buffer, flop                         hold bit 1, hold line 1
+``g127``     OAI21, OAI22, buffer, flop                        next value of hold bit 1, hold bit 3, hold line 3
+``g115``     2 buffers                                         second stage of hold lines 1 and 2
+``g116``     2 NOR2, 2 inverters                               gating of ``allow_q[0]`` and ``allow_q[3]``
+``g114``     2 NOR2, inverter                                  gating of ``allow_q[1]`` and ``allow_q[2]``
+============ ================================================= =========================================================
+
+Only three clusters lie within reach of ``rp_rdata[3:0]`` (``g107``, ``regport`` and ``g117``), and for some flops around them their AOI and OAI gates are the only ones of their types within 20 um. The cells were therefore chosen with the spare check's reach rule (section "Spare cells") evaluated for every choice. An AOI21 with ``B`` tied serves as a NAND2 where NAND2s ran short, and an AOI22 with one input of each pair on a common net serves as an OAI21. Hold bit 1 is built from a NAND2 and an OAI21 in place of a fourth OAI22 near the register port, which would have left 154 flops beyond 20 um of a free OAI22. The cell taken of each type in a cluster is the one with the highest number, so that cell 0 stays free.
+
+Each hold bit is a spare flop whose ``D`` is the next hold value with its reset applied, ``!reset & (write ? wdata : hold)``. The spare flop has only a ``QN`` output, so the stored value is read inverted where the read mux and the next-value gate take it. The allow flops are synchronous-set flops whose ``D`` net already holds the reset (``reset | window``). Each is gated with the hold flop's own ``D`` net, which gives ``reset | (window & !hold_next)``, the value of the RTL, so that a reset during a hold loads 1 into the allow flop. A gate with the next hold value before its reset would load 0 there. No port shows that difference, because the queue is empty after reset, and only the equivalence checks would find it (*Motala-IQ design review*, finding E2 of ECO 2). The allow flops lie 25 to 65 um west of the hold flops, so the gating stands in the clusters beside them, and each hold line leaves through a buffer in its hold flop's cluster, with a second one in ``g115`` for banks 1 and 2. Revision bits 0 and 1 move to the low cell of their pairs and bit 2 to the high one.
+
+The script then destroys the wires of the nets that it touched and routes them again incrementally. In run eco2-record it moved 11 pins, the ``D`` pins of ``rp_rdata[3:0]`` and ``allow_q[3:0]`` and the three revision bits. It touched 73 nets, which are the 37 outputs of the used cells, 25 nets of release 2.0 that gained or lost a pin, the 8 tie nets of the clusters used and the 3 revision bits. Those 73 nets were routed again, and no other wire changed, the clock nets among them. The old data inputs of ``rp_rdata`` bits 0, 2 and 3 and of ``allow_q[1]`` keep their inverters, which now drive nothing. ECO 2 has no repair step. ``make eco2-timing`` reads the slack at each changed register input and at the driver of each touched net, and stops the build on a negative or missing slack. Every touched path kept positive slack in both modes. ``rp_rdata[3]`` lost the most, 74 ps of setup at SS to 40.3 ps in the layout tool's timer, because its read-mux gate stands 12 um from the flop and its hold bit 30 um away.
+
+ECO 2 has its own sign-off configuration, ``signoff/motala_iq_eco2.toml``, with the build folder ``build/motala_iq_eco2`` and the locked limits of release 2.0. Its design file is that of the patched sources, and their synthesis is its ``files.synth``, so the equiv and rtl checks compare the routed netlist with the patched RTL. Its frozen table keeps base layers, ports, pins, pin order, outline, placement and clock tree to the routed DEF of release 2.0. Its faults check plants three patches that the patched testbench must catch: a hold that is ignored, the stagger undone and the revision changed. Its goals hold ECO 2 to the metal layers and to the nets of its plan.
+
+================== ======= =============================================================== ============================
+Goal               Limit   Reason                                                          Run eco2-record
+================== ======= =============================================================== ============================
+``cells_added``    0       no cell is added to release 2.0                                 3, a fault of the command
+``cells_removed``  0       no cell of release 2.0 is removed                               3, a fault of the command
+``cells_moved``    0       no cell of release 2.0 is moved                                 0
+``cells_resized``  0       no cell of release 2.0 is resized                               0
+``nets_rerouted``  80      the plan's 73 nets and a tenth more, for neighbours that the    73
+                           detailed router may move to clear a rule
+================== ======= =============================================================== ============================
+
+Run eco2-record ran every check but the function group on the working tree. Every check that it ran passed but the goals, among them equiv, rtl, structure, frozen (7 of 7), routing, slack and electrical. Setup is +57.4 ps at SS and hold +11.1 ps at FF, against +57.6 ps and +11.1 ps in run release-2.0, because ECO 2 touches none of the block's worst paths. The goals of the testbench figures are measured by the function group, which that run left out.
+
+The goals ``cells_added`` and ``cells_removed`` read 3 each, and stand in ``signoff/pending`` as a fault of the sign-off command. Its frozen check counts a cell with no connected pin as absent, so each revision bit that moves from one tie cell of its pair to the other reads as one cell removed and one added. The component lists of the two DEFs are equal, and the frozen items ``base_layers`` and ``placement`` pass. The same script without the revision change, run on a scratch copy, gave 0 and 0. ``scripts/compare_cells.py`` (``make eco2-checks``) compares the cell, place and orientation of every instance in the two DEFs and reads 0 of each, and it fails on a copy with one tie cell resized (``make eco2-cases``). While the two goals stand, release 2.1 cannot give SIGNOFF PASS with ``--release``.
+
+The 73 rerouted nets cross 26 of the die's 176 DRC windows, taken as the bounding boxes of their wires. ``make eco2-drc-windows``, part of ``make release``, runs six seeds that draw all 26 on release 2.1's layout and passes only if every one of them was checked by a passing draw. The other 150 windows were checked on release 2.0's layout alone, and ECO 2 changed no shape in them. The figures of release 2.1 in this document are those of run eco2-record (*ECO 2 on release 2.0*).

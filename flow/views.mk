@@ -29,7 +29,8 @@ $(VIEWS_DIR)/$(DESIGN)_clock.txt: $(BUILD_DIR)/views.stamp scripts/clock_report.
 	( CLOCK_DB=$(BUILD_DIR)/final.odb CLOCK_SPEF=$(BUILD_DIR)/final.spef CLOCK_STAGE=routed CLOCK_REPORT=$@.new \
 	    $(call run_layout_check,scripts/clock_report.tcl,$(BUILD_DIR)/9_views_clock.log) ) && mv $@.new $@
 
-# spares list: name, type, cell, cluster and place of each spare cell, from the spare check
+# spares list from the spare check: name, type, cell, cluster and place of each spare cell, marked free
+# or used with its role as SPARES_USED lists it
 $(VIEWS_DIR)/$(DESIGN)_spares.txt: $(BUILD_DIR)/views.stamp flow/check_spares.tcl
 	mkdir -p $(VIEWS_DIR)
 	( SPARES_LIST=$@.new $(call run_check,flow/check_spares.tcl,$(BUILD_DIR)/final.def,$(BUILD_DIR)/9_views_spares.log) ) && mv $@.new $@
