@@ -29,6 +29,21 @@ motala_iq_eco1,setup_slack_ns,0.039769
 motala_iq_eco1,synth_cells,40301
 motala_iq_eco1,timed_endpoints,29774
 motala_iq_eco1,wire_length_um,539288
+motala_iq_eco2,bench_cycles,2000
+motala_iq_eco2,bench_dispatch_per_cycle,4
+motala_iq_eco2,bench_issue_per_cycle,4
+motala_iq_eco2,cell_area_um2,7376.23
+motala_iq_eco2,core_area_um2,15598.8
+motala_iq_eco2,die_area_um2,16727
+motala_iq_eco2,excepted_endpoints,0
+motala_iq_eco2,exceptions,2
+motala_iq_eco2,hold_slack_ns,0.011085
+motala_iq_eco2,period_ns,1.25
+motala_iq_eco2,power_mw,114.347
+motala_iq_eco2,setup_slack_ns,0.057447
+motala_iq_eco2,synth_cells,40747
+motala_iq_eco2,timed_endpoints,29950
+motala_iq_eco2,wire_length_um,582418
 motala_iq_r2,bench_cycles,2000
 motala_iq_r2,bench_dispatch_per_cycle,4
 motala_iq_r2,bench_issue_per_cycle,4
