@@ -239,7 +239,7 @@ The plan of ECO 2 was reviewed before its script was written, against the requir
      - medium
      - Each allow flop is gated with the hold flop's own ``D`` net, the next hold value with its reset applied, which gives ``reset | (window & !hold_next)``.
      - the equiv and rtl checks of ``signoff/motala_iq_eco2.toml``, and the patched testbench's resets during a hold (``+test=hold``, in ``eco/eco2_bench.patch``)
-     - fixed, equiv and rtl passed in run eco2-record. The hold run is not part of that run.
+     - fixed, equiv and rtl passed and the patched bench with ``+test=hold`` passed in run eco2-record
    * - E3
      - ``make release`` still signed off the revision trial, whose layout reads ``ID`` 0x4D510480 with release 2.0's function, where 0x08 reads 0. Release 2.1 reads the same ``ID`` with ``ISSUE_HOLD`` at 0x08, so the revision no longer tells the releases apart.
      - low

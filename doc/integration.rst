@@ -238,7 +238,7 @@ Releases 1.0, 1.1 and 2.0 pass the whole sign-off and its release bars (runs rel
 - The layout tool's timer takes tie nets as constants and checks no slew on them, while sign-off does. Placement sizes each buffer between a tie cell and macro pins to LVT x8 by rule. A tie net into other cells with a long wire would not be seen by the flow.
 - ECO 2 used 37 spare cells, and 761 stay free. The reach from a flop to an unused spare of each type is measured between cell outlines. Between cell centres one flop (``u_dispatch.table_q[235]``) lies 20.22 um from its nearest OAI22 on both releases (run eco2-record), so a limit taken between centres would fail it.
 - ECO 2 (release 2.1) has no repair step. Its touched paths kept positive slack in both modes, the least being 40.3 ps of setup at SS at ``rp_rdata[3]`` in the layout tool's timer (run eco2-record), and ``make eco2-timing`` stops the build if one of them fails. Four inverters of release 2.0 are left driving nothing.
-- Run eco2-record left out the function group, so the patched testbench, its coverage and mutants, and the faults check of release 2.1 (a patch with which bank 2 ignores its hold, and the undone stagger and changed revision as for release 2.0) are not part of it. ``make eco2-function`` runs them, and CI runs that target.
+- The patched testbench sees the hold at the ports alone. It infers from its own stimulus which banks hold ready uops, and checks a hold write in the last cycle before a reset only where the random runs happen to make one.
 - The views of release 2.1 and its trial top are built by ``make release``, and no run record holds their results yet.
 - ECO 1 (release 1.1) has no repair step. Its touched paths kept 87 ps of setup at SS and 59 ps of hold at FF, and ``make eco1-timing`` in the kept tree stops the build if one of them fails, which ``make eco1-timing-case`` shows.
 - The mutant draw puts no mutant on the stagger's lines. The faults check of release 2.0 plants a patch that undoes the stagger and one that changes the revision, and the bench catches both.

@@ -464,7 +464,7 @@ Goal               Limit   Reason                                               
                            detailed router may move to clear a rule
 ================== ======= =============================================================== ============================
 
-Run eco2-record ran every check but the function group on the working tree. Every check that it ran passed but the goals, among them equiv, rtl, structure, frozen (7 of 7), routing, slack and electrical. Setup is +57.4 ps at SS and hold +11.1 ps at FF, against +57.6 ps and +11.1 ps in run release-2.0, because ECO 2 touches none of the block's worst paths. The goals of the testbench figures are measured by the function group, which that run left out.
+Run eco2-record is the whole sign-off of this configuration on the working tree. It ended in SIGNOFF OPEN, with 29 checks passed and the goals open, among them the patched testbench, coverage (100% of lines, 99.0% of branches), mutants (30 of 30 and 20 of 20), gate simulation, equiv, rtl, structure, frozen (7 of 7), routing, DRC of its default draw, LVS, slack, electrical, power and IR, and the faults (3 of 3). Setup is +57.4 ps at SS and hold +11.1 ps at FF, against +57.6 ps and +11.1 ps in run release-2.0, because ECO 2 touches none of the block's worst paths.
 
 The goals ``cells_added`` and ``cells_removed`` read 3 each, and stand in ``signoff/pending`` as a fault of the sign-off command. Its frozen check counts a cell with no connected pin as absent, so each revision bit that moves from one tie cell of its pair to the other reads as one cell removed and one added. The component lists of the two DEFs are equal, and the frozen items ``base_layers`` and ``placement`` pass. The same script without the revision change, run on a scratch copy, gave 0 and 0. ``scripts/compare_cells.py`` (``make eco2-checks``) compares the cell, place and orientation of every instance in the two DEFs and reads 0 of each, and it fails on a copy with one tie cell resized (``make eco2-cases``). While the two goals stand, release 2.1 cannot give SIGNOFF PASS with ``--release``.
 

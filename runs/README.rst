@@ -27,6 +27,7 @@ r2-record           release 2.0, SIGNOFF PASS      +57.6        0      +11.1   0
 release-2.0         clean checkout, SIGNOFF PASS   +57.6        0      +11.1   0          0       7,376    ``release_2_0.rst``
 release-1x-rebuild  kept commit, both SIGNOFF PASS +39.7/+39.8  0      +13.8   0          0       7,268    ``release_1x_rebuild.rst``
 r2-drc-draws        DRC seeds on release 2.0       n/a          n/a    n/a     n/a        0       n/a      ``release_2_0.rst``
+eco2-record         release 2.1, SIGNOFF OPEN      +57.4        0      +11.1   n/a        0       7,376    ``eco2.rst``
 =================== ============================== ============ ====== ======= ========== ======= ======== ====================
 
 The area of place-1 is that of the synthesized netlist, and that of signoff-1 the placed standard cells less taps and fillers, as the sign-off command counts them. The area of backend-1 (m) is the flow's design area, macros included. The DRC count of signoff-1 came from a GDS merged without the cell LEFs, and the rebuilt GDS passed drc and lvs. signoff-1 ran on the database of ``make final`` from the committed RTL, whose global route ended with no overflow.
@@ -36,3 +37,5 @@ From eco1 on, the die is 158.4 x 105.6 um. The slacks of eco1 and eco2 come from
 drc-draws are further ``--seed`` draws of the DRC windows on the layout of release 1.0. From eco1-record on, the rows are ECO 1 on that layout: the slacks are those of the ECO's configuration, and its overflow is n/a because the ECO routes its 14 nets incrementally, with no full global route. The try of release-1.1 signed off release 1.0 (its figures are given) and failed every check of the ECO configuration, which found no patched sources.
 
 From r2-layout-1 on, the rows are release 2.0, laid out anew with spare cells and revision tie pairs. r2-layout-1 failed the electrical check on one slew of a tie net, which the flow's timer cannot see, and its other checks passed; its overflow is the one gcell edge that global routing left over by one track. release-1x-rebuild signed off releases 1.0 and 1.1 again from their kept commit, and its slacks are those of the two configurations.
+
+From eco2-record on, the rows are release 2.1, ECO 2 made in metal on release 2.0's routed database. eco2-record is the whole sign-off of ``signoff/motala_iq_eco2.toml`` on the working tree, which ended in SIGNOFF OPEN because two goals stand in ``signoff/pending`` as a fault of the sign-off command; its overflow is n/a because the ECO routes its 73 nets incrementally.

@@ -155,10 +155,20 @@ ports, pins, pin order, outline, placement and clock tree to release 2.0's route
 0 cells added, removed, moved and resized, and at most 80 nets routed again: the plan's 73 and a margin
 of 7, a tenth, for neighbours that the detailed router may move to clear a rule.
 
-In run eco2-record (the working tree, every check but the function group, with ``--record``) the
-equivalence, RTL, structure, frozen (7 of 7, 0 changes each), routing, slack and electrical checks
-passed. Setup is +57.4 ps at SS and hold +11.1 ps at FF, against +57.6 ps and +11.1 ps in run
-release-2.0, since the block's worst paths are not touched. ``nets_rerouted`` reads 73.
+Run eco2-record is the whole sign-off of this configuration with ``--record`` on the working tree.
+29 checks passed, among them the patched bench (15 of 15 items), coverage (100% of lines, 99.0% of
+branches), mutants (30 of 30 and 20 of 20), gate simulation, equivalence and RTL, structure, frozen (7 of
+7, 0 changes each), routing, DRC of the default draw, LVS, slack, electrical, clocks, power (114.3 mW),
+IR (1.64% VDD, 2.31% VSS) and the faults (3 of 3). Setup is +57.4 ps at SS and hold +11.1 ps at FF,
+against +57.6 ps and +11.1 ps in run release-2.0, since the block's worst paths are not touched.
+``nets_rerouted`` reads 73. The verdict is SIGNOFF OPEN, with the goals open:
+
+::
+
+    OPEN  goals        6 of 8 items passed, 0 s
+            fail cells_added: 3 (at most 0) [open: tool: ...]
+            fail cells_removed: 3 (at most 0) [open: tool: ...]
+    SIGNOFF OPEN motala_iq_eco2 (not signed off): 29 passed; open: goals; not applicable: antenna, rebuilt, levels, record
 
 The goals ``cells_added`` and ``cells_removed`` read 3 each, and stand in ``signoff/pending`` as a fault
 of the command. The frozen check counts a cell with no connected pin as absent, so each revision bit
