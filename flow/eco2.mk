@@ -178,3 +178,12 @@ eco2-cases: $(ECO2_LAYOUT)
 	printf 'SS func pin u_regs.rp_rdata[0]$$_DFFE_PP_/D -3.5 40.1\n' > $(ECO2_DIR)/cases/timing_negative.txt
 	python3 scripts/check_touched.py $(ECO2_DIR)/cases/timing_negative.txt \
 	    > $(ECO2_DIR)/cases/touched.out 2>&1; scripts/expect_fail.sh $(ECO2_DIR)/cases/touched.out $$?
+
+# the picture of the README: release 2.1's layout with the cells and wires of ECO 2 drawn over it
+.PHONY: eco2-picture
+
+eco2-picture: $(ECO2_DIR)/final.def
+	mkdir -p doc/images
+	$(PYTHON_EXE) flow/floorplan_picture.py $(ECO2_DIR)/final.def doc/images/floorplan.png \
+	    $(ECO2_DIR)/eco2.spares_used.txt $(ECO2_DIR)/eco2.rerouted.txt > $(ECO2_DIR)/floorplan_picture.log 2>&1 \
+	    || { tail -3 $(ECO2_DIR)/floorplan_picture.log; exit 1; }

@@ -1,4 +1,7 @@
-"""Draws the floorplan picture of the README (doc/images/floorplan.png) from the routed DEF."""
+"""Draws the floorplan picture of the README (doc/images/floorplan.png) from the routed DEF.
+
+With a list of used spares and a list of rerouted nets after the two file names, as a metal fix writes
+them, the used cells and the rerouted wires are drawn over the rest."""
 
 import os
 import re
@@ -8,6 +11,17 @@ import klayout.db as db
 import klayout.lay as lay
 
 def_file, image_file = sys.argv[1], sys.argv[2]
+fix_cells = set()
+fix_nets = set()
+if len(sys.argv) == 5:
+    with open(sys.argv[3]) as listing:
+        fix_cells = {line.split()[0] for line in listing if line.strip() and not line.startswith("#")}
+    with open(sys.argv[4]) as listing:
+        fix_nets = {line.strip() for line in listing if line.strip()}
+    if not fix_cells or not fix_nets:
+        sys.exit("floorplan_picture: the fix's lists name no cell or no net")
+elif len(sys.argv) != 3:
+    sys.exit("usage: floorplan_picture.py DEF PNG [USED_SPARES REROUTED_NETS]")
 lef_dir = os.environ["PLATFORM_DIR"] + "/lef/"
 
 # routed layout without the supply grid
@@ -42,6 +56,7 @@ placed = db.Region()
 instances = {}
 trunk_buffers = db.Region()
 spare_cells = db.Region()
+fix_boxes = db.Region()
 outline = source_layers["OUTLINE"]
 for instance in source_top.each_inst():
     name = instance.cell.name
@@ -56,6 +71,8 @@ for instance in source_top.each_inst():
         placed.insert(box)
     if instance_name.startswith("spare_"):
         spare_cells.insert(box)
+    if instance_name in fix_cells:
+        fix_boxes.insert(db.Box(box.center(), box.center()).enlarged(int(0.7 * um)))
     if instance_name.startswith("clock_trunk_"):
         trunk_buffers.insert(db.Box(box.center(), box.center()).enlarged(int(1.4 * um)))
 trunk_length = sum(1 for name in instances if re.fullmatch(r"clock_trunk_\d+", name))
@@ -87,6 +104,7 @@ for name in tree_sinks:
 wiring = picture.layer(1, 0)
 trunk_wires = db.Region()
 tree_wires = db.Region()
+fix_wires = db.Region()
 trunk_nets = {"clk"} | {f"clock_trunk_{index}_out" for index in range(trunk_length - 1)}
 for metal in ("M2", "M3", "M4", "M5", "M6", "M7"):
     for shape in source_top.shapes(source_layers[metal]).each():
@@ -95,6 +113,8 @@ for metal in ("M2", "M3", "M4", "M5", "M6", "M7"):
             trunk_wires.insert(shape.polygon)
         elif net == tree_net:
             tree_wires.insert(shape.polygon)
+        elif net in fix_nets:
+            fix_wires.insert(shape.polygon)
         else:
             top.shapes(wiring).insert(shape)
 if trunk_wires.is_empty() or tree_wires.is_empty():
@@ -108,6 +128,13 @@ for shape in source_top.shapes(source_layers["PLACEMENT_BLK"]).each():
 # spare clusters, each drawn as one block
 spares = picture.layer(7, 0)
 top.shapes(spares).insert(spare_cells.sized(int(0.8 * um)).merged())
+
+# the fix's cells and wires, widened to show at the size of the picture
+fix = picture.layer(8, 0)
+if fix_cells:
+    if fix_boxes.count() != len(fix_cells) or fix_wires.is_empty():
+        sys.exit(f"floorplan_picture: {fix_boxes.count()} of {len(fix_cells)} used spares and no wires found")
+    top.shapes(fix).insert(fix_wires.merged().sized(int(0.3 * um)) + fix_boxes)
 
 # clock trunk, widened to show at the size of the picture
 trunk = picture.layer(5, 0)
@@ -186,6 +213,8 @@ label("clk, rst_n", 22, 101, colours["clock"], plate=True)
 label("clock trunk", 80, 72, colours["clock"], plate=True)
 if not spare_cells.is_empty():
     label("spare clusters", 122, 88, "#0e6655", plate=True)
+if fix_cells:
+    label("ECO 2", 112, 66, "#8e0cb0", plate=True)
 
 # view
 view = lay.LayoutView()
@@ -215,6 +244,7 @@ style(die_layer, "#ffffff", "#404040", pattern=1, width=2)
 style(channels, "#e67e22", "#a04000", pattern=4, width=1)
 style(macros, "#5f7390", "#24344a", width=1)
 style(spares, "#17a589", "#0e6655")
+style(fix, "#b620e0", "#8e0cb0")
 style(tree, "#f08070")
 style(trunk, "#c81e1e", "#7a0000")
 for name, _, colour in interfaces:
