@@ -245,4 +245,4 @@ The plan of ECO 2 was reviewed before its script was written, against the requir
      - low
      - The revision trial is retired, since ECO 2 moves the same three revision bits. Its target, script, configuration and patch have left the repository, and its run record stays (*Release 2.0*, section "Revision trial"). Revision 0x04 names release 2.1 alone.
      - ``make release``, which no longer builds the revision trial
-     - fixed in the Makefile. ``make release`` of release 2.1 has not yet been run.
+     - fixed. Run release-2.1 ran ``make release`` from a clean checkout without the trial, and ``ID`` reads 0x04 on release 2.1 alone

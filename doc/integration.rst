@@ -239,6 +239,6 @@ Releases 1.0, 1.1 and 2.0 pass the whole sign-off and its release bars (runs rel
 - ECO 2 used 37 spare cells, and 761 stay free. The reach from a flop to an unused spare of each type is measured between cell outlines. Between cell centres one flop (``u_dispatch.table_q[235]``) lies 20.22 um from its nearest OAI22 on both releases (run eco2-record), so a limit taken between centres would fail it.
 - ECO 2 (release 2.1) has no repair step. Its touched paths kept positive slack in both modes, the least being 40.3 ps of setup at SS at ``rp_rdata[3]`` in the layout tool's timer (run eco2-record), and ``make eco2-timing`` stops the build if one of them fails. Four inverters of release 2.0 are left driving nothing.
 - The patched testbench sees the hold at the ports alone. It infers from its own stimulus which banks hold ready uops, and checks a hold write in the last cycle before a reset only where the random runs happen to make one.
-- The views of release 2.1 and its trial top are built by ``make release``, and no run record holds their results yet.
+- In run release-2.1 the views of release 2.1 were built and its trial top passed at SS and FF. Its LEF equals release 2.0's byte for byte. As for release 2.0, the trial top compares no scan port and no TT model.
 - ECO 1 (release 1.1) has no repair step. Its touched paths kept 87 ps of setup at SS and 59 ps of hold at FF, and ``make eco1-timing`` in the kept tree stops the build if one of them fails, which ``make eco1-timing-case`` shows.
 - The mutant draw puts no mutant on the stagger's lines. The faults check of release 2.0 plants a patch that undoes the stagger and one that changes the revision, and the bench catches both.

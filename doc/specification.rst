@@ -468,4 +468,4 @@ Run eco2-record is the whole sign-off of this configuration on the working tree.
 
 The goals ``cells_added`` and ``cells_removed`` read 3 each, and stand in ``signoff/pending`` as a fault of the sign-off command. Its frozen check counts a cell with no connected pin as absent, so each revision bit that moves from one tie cell of its pair to the other reads as one cell removed and one added. The component lists of the two DEFs are equal, and the frozen items ``base_layers`` and ``placement`` pass. The same script without the revision change, run on a scratch copy, gave 0 and 0. ``scripts/compare_cells.py`` (``make eco2-checks``) compares the cell, place and orientation of every instance in the two DEFs and reads 0 of each, and it fails on a copy with one tie cell resized (``make eco2-cases``). While the two goals stand, release 2.1 cannot give SIGNOFF PASS with ``--release``.
 
-The 73 rerouted nets cross 26 of the die's 176 DRC windows, taken as the bounding boxes of their wires. ``make eco2-drc-windows``, part of ``make release``, runs six seeds that draw all 26 on release 2.1's layout and passes only if every one of them was checked by a passing draw. The other 150 windows were checked on release 2.0's layout alone, and ECO 2 changed no shape in them. The figures of release 2.1 in this document are those of run eco2-record (*ECO 2 on release 2.0*).
+The 73 rerouted nets cross 26 of the die's 176 DRC windows, taken as the bounding boxes of their wires. ``make eco2-drc-windows``, part of ``make release``, runs six seeds that draw all 26 on release 2.1's layout and passes only if every one of them was checked by a passing draw. The other 150 windows were checked on release 2.0's layout alone, and ECO 2 changed no shape in them. The figures of release 2.1 in this document are those of run eco2-record (*ECO 2 on release 2.0*). Run release-2.1 then built both releases from a clean checkout with DEFs equal byte for byte to those of the working tree. Release 2.0 gave SIGNOFF PASS with ``--release`` again, and release 2.1 SIGNOFF FAIL on the two goals alone, with the project's own checks, the views, the trial tops and the DRC of the 26 windows passing.

@@ -28,6 +28,7 @@ release-2.0         clean checkout, SIGNOFF PASS   +57.6        0      +11.1   0
 release-1x-rebuild  kept commit, both SIGNOFF PASS +39.7/+39.8  0      +13.8   0          0       7,268    ``release_1x_rebuild.rst``
 r2-drc-draws        DRC seeds on release 2.0       n/a          n/a    n/a     n/a        0       n/a      ``release_2_0.rst``
 eco2-record         release 2.1, SIGNOFF OPEN      +57.4        0      +11.1   n/a        0       7,376    ``eco2.rst``
+release-2.1         clean checkout, 2.1 FAIL       +57.4        0      +11.1   n/a        0       7,376    ``eco2.rst``
 =================== ============================== ============ ====== ======= ========== ======= ======== ====================
 
 The area of place-1 is that of the synthesized netlist, and that of signoff-1 the placed standard cells less taps and fillers, as the sign-off command counts them. The area of backend-1 (m) is the flow's design area, macros included. The DRC count of signoff-1 came from a GDS merged without the cell LEFs, and the rebuilt GDS passed drc and lvs. signoff-1 ran on the database of ``make final`` from the committed RTL, whose global route ended with no overflow.
@@ -38,4 +39,4 @@ drc-draws are further ``--seed`` draws of the DRC windows on the layout of relea
 
 From r2-layout-1 on, the rows are release 2.0, laid out anew with spare cells and revision tie pairs. r2-layout-1 failed the electrical check on one slew of a tie net, which the flow's timer cannot see, and its other checks passed; its overflow is the one gcell edge that global routing left over by one track. release-1x-rebuild signed off releases 1.0 and 1.1 again from their kept commit, and its slacks are those of the two configurations.
 
-From eco2-record on, the rows are release 2.1, ECO 2 made in metal on release 2.0's routed database. eco2-record is the whole sign-off of ``signoff/motala_iq_eco2.toml`` on the working tree, which ended in SIGNOFF OPEN because two goals stand in ``signoff/pending`` as a fault of the sign-off command; its overflow is n/a because the ECO routes its 73 nets incrementally.
+From eco2-record on, the rows are release 2.1, ECO 2 made in metal on release 2.0's routed database. eco2-record is the whole sign-off of ``signoff/motala_iq_eco2.toml`` on the working tree, which ended in SIGNOFF OPEN because two goals stand in ``signoff/pending`` as a fault of the sign-off command; its overflow is n/a because the ECO routes its 73 nets incrementally. release-2.1 ran ``make release`` on a clean checkout: release 2.0 gave SIGNOFF PASS again with ``--release`` and release 2.1 SIGNOFF FAIL on those two goals alone, with every other check, the own checks, the views, the trial tops and the DRC of the 26 windows of the change passing; its figures are release 2.1's.

@@ -43,47 +43,47 @@ OAI21's ``B`` net, and hold bit 1 is built as a NAND2 and an OAI21 in place of a
 register port. Four OAI22s there would have left 154 flops beyond 20 um of a free OAI22. The cell of each
 type taken in a cluster is the one with the highest number, so that cell 0 stays free.
 
-============ ======================== ============== =============== =========================================================
-Cluster      Cell                     Type, as       Place (um)      Joins
-============ ======================== ============== =============== =========================================================
-g107         ``spare_g107_nand2_1``   NAND2          145.2, 42.8     address bits 1 and 2 (``QN``) to ``address_12_any``
-g107         ``spare_g107_nor2_1``    NOR2           145.7, 42.3     that and address bit 0 to ``address_low_zero``
-regport      ``spare_regport_nand2_1`` NAND2         140.3, 52.5     that and bits 7 to 4 at 0 to ``address_not_low8``
-regport      ``spare_regport_nor2_1`` NOR2           140.9, 52.5     that and bit 3 (``QN``) to ``address_8``
-regport      ``spare_regport_aoi21_0`` AOI21 as NAND2 142.7, 52.2    performed request and ``address_8`` to ``read_hold_n``
-g117         ``spare_g117_nand2_1``   NAND2          145.2, 59.5     performed write and ``address_8`` to ``write_hold_n``
-g117         ``spare_g117_inv_2``     inverter       146.6, 59.5     ``write_hold``
-g117         ``spare_g117_nand2_0``   NAND2          144.7, 59.5     ``write_hold`` and reset complement to ``load_n``
-g117         ``spare_g117_aoi21_0``   AOI21 as NAND2 147.6, 59.5     ``write_hold_n`` and reset complement to ``keep_n``
-throttle     ``spare_throttle_nor2_1`` NOR2          145.4, 66.6     ``write_hold_n`` and reset to ``load`` (bit 1)
-regport      ``spare_regport_flop_1`` flop           142.4, 53.1     hold bit 0
-regport      ``spare_regport_oai22_0`` OAI22         144.3, 52.5     next hold bit 0 from ``wdata_q[0]``
-regport      ``spare_regport_aoi22_0`` AOI22 as OAI21 143.7, 52.5    ``rp_rdata[0]`` data input
-regport      ``spare_regport_buf_1``  BUFx4          142.3, 52.2     hold line 0 to bank 0
-throttle     ``spare_throttle_flop_1`` flop          147.3, 67.6     hold bit 1
-throttle     ``spare_throttle_nand2_1`` NAND2        145.0, 66.6     ``load`` and ``wdata_q[1]``
-g127         ``spare_g127_oai21_0``   OAI21          148.1, 77.4     next hold bit 1
-regport      ``spare_regport_inv_2``  inverter       141.7, 52.5     complement of ``rp_rdata[1]``'s old data input
-regport      ``spare_regport_oai21_0`` OAI21         142.9, 52.8     ``rp_rdata[1]`` data input
-throttle     ``spare_throttle_buf_1`` BUFx4          146.9, 66.8     hold line 1
-g115         ``spare_g115_buf_1``     BUFx4          108.7, 59.8     hold line 1, second stage, to bank 1
-g117         ``spare_g117_flop_1``    flop           147.6, 60.3     hold bit 2
-g117         ``spare_g117_oai22_0``   OAI22          149.4, 59.8     next hold bit 2
-g117         ``spare_g117_oai21_0``   OAI21          148.3, 59.8     ``rp_rdata[2]`` data input
-g117         ``spare_g117_buf_1``     BUFx4          147.2, 59.5     hold line 2
-g115         ``spare_g115_buf_0``     BUFx2          108.2, 59.5     hold line 2, second stage, to bank 2
-g127         ``spare_g127_flop_1``    flop           147.7, 77.6     hold bit 3
-g127         ``spare_g127_oai22_0``   OAI22          149.3, 77.4     next hold bit 3
-g117         ``spare_g117_aoi22_0``   AOI22 as OAI21 148.6, 59.5     ``rp_rdata[3]`` data input
-g127         ``spare_g127_buf_1``     BUFx4          147.2, 77.4     hold line 3 to bank 3
-g116         ``spare_g116_inv_2``     inverter       127.2, 60.1     complement of ``allow_q[0]``'s old data input
-g116         ``spare_g116_nor2_1``    NOR2           126.6, 59.8     ``allow_q[0]`` data input
-g116         ``spare_g116_inv_1``     inverter       127.1, 59.8     complement of ``allow_q[3]``'s old data input
-g116         ``spare_g116_nor2_0``    NOR2           125.9, 59.8     ``allow_q[3]`` data input
-g114         ``spare_g114_nor2_1``    NOR2           88.1, 60.1      ``allow_q[1]`` data input
-g114         ``spare_g114_inv_2``     inverter       88.8, 60.1      complement of ``allow_q[2]``'s old data input
-g114         ``spare_g114_nor2_0``    NOR2           87.8, 59.8      ``allow_q[2]`` data input
-============ ======================== ============== =============== =========================================================
+======== ========================== ============== =========== ======================================================
+Cluster  Cell                       Type, as       Place (um)  Joins
+======== ========================== ============== =========== ======================================================
+g107     ``spare_g107_nand2_1``     NAND2          145.2, 42.8 address bits 1 and 2 (``QN``) to ``address_12_any``
+g107     ``spare_g107_nor2_1``      NOR2           145.7, 42.3 that and address bit 0 to ``address_low_zero``
+regport  ``spare_regport_nand2_1``  NAND2          140.3, 52.5 that and bits 7 to 4 at 0 to ``address_not_low8``
+regport  ``spare_regport_nor2_1``   NOR2           140.9, 52.5 that and bit 3 (``QN``) to ``address_8``
+regport  ``spare_regport_aoi21_0``  AOI21 as NAND2 142.7, 52.2 performed request and ``address_8`` to ``read_hold_n``
+g117     ``spare_g117_nand2_1``     NAND2          145.2, 59.5 performed write and ``address_8`` to ``write_hold_n``
+g117     ``spare_g117_inv_2``       inverter       146.6, 59.5 ``write_hold``
+g117     ``spare_g117_nand2_0``     NAND2          144.7, 59.5 ``write_hold`` and reset complement to ``load_n``
+g117     ``spare_g117_aoi21_0``     AOI21 as NAND2 147.6, 59.5 ``write_hold_n`` and reset complement to ``keep_n``
+throttle ``spare_throttle_nor2_1``  NOR2           145.4, 66.6 ``write_hold_n`` and reset to ``load`` (bit 1)
+regport  ``spare_regport_flop_1``   flop           142.4, 53.1 hold bit 0
+regport  ``spare_regport_oai22_0``  OAI22          144.3, 52.5 next hold bit 0 from ``wdata_q[0]``
+regport  ``spare_regport_aoi22_0``  AOI22 as OAI21 143.7, 52.5 ``rp_rdata[0]`` data input
+regport  ``spare_regport_buf_1``    BUFx4          142.3, 52.2 hold line 0 to bank 0
+throttle ``spare_throttle_flop_1``  flop           147.3, 67.6 hold bit 1
+throttle ``spare_throttle_nand2_1`` NAND2          145.0, 66.6 ``load`` and ``wdata_q[1]``
+g127     ``spare_g127_oai21_0``     OAI21          148.1, 77.4 next hold bit 1
+regport  ``spare_regport_inv_2``    inverter       141.7, 52.5 complement of ``rp_rdata[1]``'s old data input
+regport  ``spare_regport_oai21_0``  OAI21          142.9, 52.8 ``rp_rdata[1]`` data input
+throttle ``spare_throttle_buf_1``   BUFx4          146.9, 66.8 hold line 1
+g115     ``spare_g115_buf_1``       BUFx4          108.7, 59.8 hold line 1, second stage, to bank 1
+g117     ``spare_g117_flop_1``      flop           147.6, 60.3 hold bit 2
+g117     ``spare_g117_oai22_0``     OAI22          149.4, 59.8 next hold bit 2
+g117     ``spare_g117_oai21_0``     OAI21          148.3, 59.8 ``rp_rdata[2]`` data input
+g117     ``spare_g117_buf_1``       BUFx4          147.2, 59.5 hold line 2
+g115     ``spare_g115_buf_0``       BUFx2          108.2, 59.5 hold line 2, second stage, to bank 2
+g127     ``spare_g127_flop_1``      flop           147.7, 77.6 hold bit 3
+g127     ``spare_g127_oai22_0``     OAI22          149.3, 77.4 next hold bit 3
+g117     ``spare_g117_aoi22_0``     AOI22 as OAI21 148.6, 59.5 ``rp_rdata[3]`` data input
+g127     ``spare_g127_buf_1``       BUFx4          147.2, 77.4 hold line 3 to bank 3
+g116     ``spare_g116_inv_2``       inverter       127.2, 60.1 complement of ``allow_q[0]``'s old data input
+g116     ``spare_g116_nor2_1``      NOR2           126.6, 59.8 ``allow_q[0]`` data input
+g116     ``spare_g116_inv_1``       inverter       127.1, 59.8 complement of ``allow_q[3]``'s old data input
+g116     ``spare_g116_nor2_0``      NOR2           125.9, 59.8 ``allow_q[3]`` data input
+g114     ``spare_g114_nor2_1``      NOR2           88.1, 60.1  ``allow_q[1]`` data input
+g114     ``spare_g114_inv_2``       inverter       88.8, 60.1  complement of ``allow_q[2]``'s old data input
+g114     ``spare_g114_nor2_0``      NOR2           87.8, 59.8  ``allow_q[2]`` data input
+======== ========================== ============== =========== ======================================================
 
 That is 37 of the 798 spare cells: 5 NAND2, 7 NOR2, 5 inverters, 6 buffers, 2 AOI21, 3 OAI21, 2 AOI22,
 3 OAI22 and 4 flops. The allow flops lie 25 to 65 um west of the hold flops, so the gating stands in the
@@ -116,6 +116,15 @@ The 73 nets are the 37 outputs of the used cells, 25 nets of release 2.0 that ga
 incremental global and detailed routing at 8 threads, and no other wire changed, the clock nets among
 them. The old data inputs of ``rp_rdata`` bits 0, 2 and 3 and of ``allow_q[1]`` keep their inverters,
 which now drive no load. The whole stage takes 13 s.
+
+The 33 new nets are named ``eco2_`` and the signal they carry (``eco2_address_8``, ``eco2_hold_next0``
+and so on). The 40 nets of release 2.0 routed again are the four chain nets that leave the hold flops
+(``spare_regport_flop_1_scan``, ``spare_throttle_flop_1_scan``, ``spare_g117_flop_1_scan``,
+``spare_g127_flop_1_scan``), the tie nets of the eight clusters used (``spare_<cluster>_lo``), the
+revision bits ``u_regs._0089_`` to ``_0091_``, and ``net11137``, ``net6695``, ``net7866``, ``net7918``,
+``net7919``, ``u_regs._0058_``, ``_0060_``, ``_0061_``, ``_0075_`` to ``_0077_``, ``_0293_``, ``_0298_``,
+``_0317_`` to ``_0319_``, ``_0393_``, ``_0637_``, ``_0638_``, ``_0698_``, ``_0699_``, ``_2122_``,
+``_2127_``, ``_2320_`` and ``_2344_``.
 
 Touched paths
 -------------
@@ -182,18 +191,63 @@ DRC windows
 -----------
 
 The 73 rerouted nets cross 26 windows of about 10 um, taken as the bounding boxes of their wires, which
-holds more windows than the wires cross. On release 2.1's layout seeds 1, 3, 5, 10, 12 and 2003 draw all
+holds more windows than the wires cross. As column and row from the south-west corner they are 8 6, 8 7, 9 6, 9 7,
+10 6, 10 7, 11 6, 11 7, 12 5 to 12 8, 13 5 to 13 8, 14 4 to 14 8 and 15 4 to 15 8. On release 2.1's layout seeds 1, 3, 5, 10, 12 and 2003 draw all
 26 between them, as they did on release 2.0's; the draws were read from the window clips of runs
 stopped once the clips were written. ``make eco2-drc-windows``, inside ``make release``, runs those six
 seeds to the end and passes only if every window of ``eco2.windows.txt`` was checked by a passing draw.
 The other 150 windows were checked on release 2.0's layout only (*Release 2.0*, section "DRC"), and
 ECO 2 changed no shape in them.
 
+Run release-2.1
+---------------
+
+Run release-2.1 cloned commit ``9af9b94`` with an empty ``build/`` and ran ``make release``, in 62
+minutes. ``make signoff`` built release 2.0 to GDS and ECO 2 on it. Both DEFs equal the working tree's
+byte for byte (release 2.0's sha256 begins ``7d637b57``, release 2.1's ``4736427d``), so the figures of
+run eco2-record stand for this run too.
+
+::
+
+    SIGNOFF PASS motala_iq_r2: 31 passed; not applicable: antenna, rebuilt, levels
+    FAIL  goals        6 of 8 items passed, 0 s
+            fail cells_added: 3 (at most 0) [open: tool: ...]
+            fail cells_removed: 3 (at most 0) [open: tool: ...]
+    PASS  faults       3 of 3 items passed, 82 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF FAIL motala_iq_eco2 (not signed off): 30 passed; failed: goals; not applicable: antenna, rebuilt, levels
+    PASS backend-checks (105 s)
+    PASS check-floorplan (1 s)
+    PASS check-spares (2 s)
+    PASS eco2-checks (227 s)
+
+With ``--release`` an open item counts as a failure, so release 2.1 ends in SIGNOFF FAIL on the two goals
+alone. ``make eco2-checks`` passed every part: the clock report (insertion 309.0 ps at SS, skew 43.6 ps
+at SS and 27.3 ps at FF, each arrival within 0.3 ps of release 2.0's), hold cells 3.81%, SLVT 0.27%,
+scan shift of 525 bits over the eight chains, the reset check on the patched RTL, its synthesis and the
+ECO netlist, the patched bench from a random start, the floorplan and scan targets, the final timing
+(+47.4 ps setup at SS, +11.3 ps hold at FF in the layout tool's timer), the touched paths, the cell
+comparison and the spare check (worst flop 19.06 um from an unused spare of its type). The views of both
+releases followed, release 2.1's LEF equal to release 2.0's byte for byte, both trial tops passed at SS
+and FF on each release's models, and the trial top's abstract routed with no violation. The six DRC
+seeds each passed, and with the run's own draw they checked all 26 windows of the change::
+
+    distinct windows 133 of 176
+    needed windows checked 26 of 26
+    PASS drc windows
+
+``make release`` exits 1 because ``make signoff`` does; every step after it ran and passed.
+
 Not checked or left open
 ------------------------
 
 - ``cells_added`` and ``cells_removed`` are open as a fault of the sign-off command, so release 2.1
-  cannot give SIGNOFF PASS with ``--release`` while they stand.
+  gives SIGNOFF FAIL with ``--release`` (run release-2.1) and SIGNOFF OPEN without it (run eco2-record).
+- The patched bench has one hold run, which takes the place of the plain directed run because the
+  sign-off command allows twelve runs. It infers from its own stimulus which banks hold ready uops,
+  and a hold write in the last cycle before a reset comes only from the random resets. On release 2.0's
+  RTL with the revision alone set to 0x04 it fails at the first read-back of 0x08
+  (``make eco2-bench-case``).
 - The DRC windows of the change are bounding boxes, and the rest of the die was checked on release
   2.0's layout, not on this one.
 - The spare reach is measured between cell outlines. Between cell centres one flop
