@@ -419,7 +419,7 @@ Revision tie pairs
 
 The revision field of ``ID`` is the constant ``REVISION`` of ``iq_regs``, passed to the module ``iq_revision``, which drives the 8-bit net ``id_revision`` to the read logic. The RTL names no cell of the kit. Synthesis keeps ``iq_revision`` as a black box, so the read logic takes each revision bit from a net of its own and folds no bit into its gates. After synthesis, ``scripts/revision_ties.py`` replaces the box in the netlist with one ``TIEHIx1`` and one ``TIELOx1`` cell per bit, ``u_regs.u_revision.tie_hi_<n>`` and ``u_regs.u_revision.tie_lo_<n>``, and joins the bit's net to the cell of its value. The other cell's output stays open. Layout places each pair at the centre of the cells that read its bit, and sets both cells and the bit's net dont_touch. In run release-2.0 the cells of each pair stand within 0.6 um of each other and 0.7 um of their readers.
 
-The bench and the reference model read the revision from the RTL, 0x03 in release 2.0 and 0x04 in the patched sources of release 2.1. The equivalence checks see the tie cells of the netlist as constants and compare them with ``REVISION``, so a netlist whose pairs are wired to another value fails them. A change of the revision is a change of wires alone. The bit's net moves from one cell of its pair to the other, and the patched RTL, with the new ``REVISION`` and the model's matching value, becomes the reference of the equivalence checks. The revision trial showed this on a copy of release 2.0's routed database, with bits 0, 1 and 2 moved for revision 0x04 (*Release 2.0*, section "Revision trial"). It was retired when ECO 2 moved the same three bits, so that revision 0x04 names release 2.1 alone (section "Release 2.1").
+The reference model and the bench expect revision 0x03 in release 2.0 and 0x04 in the patched sources of release 2.1, so a revision left unchanged in the RTL fails the bench. The equivalence checks see the tie cells of the netlist as constants and compare them with ``REVISION``, so a netlist whose pairs are wired to another value fails them. A change of the revision is a change of wires alone. The bit's net moves from one cell of its pair to the other, and the patched RTL, with the new ``REVISION`` and the model's matching value, becomes the reference of the equivalence checks. The revision trial showed this on a copy of release 2.0's routed database, with bits 0, 1 and 2 moved for revision 0x04 (*Release 2.0*, section "Revision trial"). It was retired when ECO 2 moved the same three bits, so that revision 0x04 names release 2.1 alone (section "Release 2.1").
 
 Release 2.1
 -----------
