@@ -238,6 +238,9 @@ seeds each passed, and with the run's own draw they checked all 26 windows of th
 
 ``make release`` exits 1 because ``make signoff`` does; every step after it ran and passed.
 
+``make check-cases``, which ``make release`` does not run, caught every bad-input case on the working tree
+at commit ``0a540d3``, release 1.1's and ECO 2's among them.
+
 Not checked or left open
 ------------------------
 
