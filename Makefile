@@ -1,13 +1,13 @@
 # motala_iq: RTL to GDS on ASAP7, with the project's own checks and signoff
 
 SHELL := /bin/bash
-SIGNOFF_CONFIG := signoff/motala_iq_r2.toml
+SIGNOFF_CONFIG := signoff/motala_iq_900.toml
 
 include flow/flow.mk
 include flow/backend.mk
 include flow/spares.mk
-include flow/eco2.mk
 include flow/release1x.mk
+include flow/release2x.mk
 include flow/views.mk
 include flow/drc.mk
 include tools/tools.mk
@@ -32,31 +32,28 @@ early: $(BUILD_DIR)/4_place.def
 
 # the continuous-integration set, a line per step
 ci:
-	scripts/steps.sh function eco2-function eco2-bench-case synth place check-floorplan equivalence early register-table
+	scripts/steps.sh function synth place check-floorplan equivalence early register-table
 
-# the whole sign-off of releases 2.0 and 2.1 from a clean checkout: release 2.0's layout to GDS, ECO 2
-# on it, the sign-off command with the release bars on both, and the project's own checks on both
-# layouts
-signoff: final eco2 release1x-floorplan
+# the whole sign-off of release 3.0 from a clean checkout: its layout to GDS, the sign-off command with
+# the release bars, and the project's own checks on the layout
+signoff: final release1x-floorplan
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --release || status=1; \
-	signoff run $(ECO2_CONFIG) --release || status=1; \
-	scripts/steps.sh backend-checks check-floorplan check-spares eco2-checks || status=1; \
+	scripts/steps.sh backend-checks check-floorplan check-spares || status=1; \
 	exit $$status
 
-# the main figures of both releases into runs/signoff.csv, after a change that moves them
-record: final eco2 release1x-floorplan
+# the main figures into runs/signoff.csv, after a change that moves them
+record: final release1x-floorplan
 	signoff run $(SIGNOFF_CONFIG) --record --out build/signoff/record
-	signoff run $(ECO2_CONFIG) --record --out build/signoff/eco2_record
 
-# the release run: the whole sign-off, then the views and trial tops of both releases and the DRC of
-# the windows that ECO 2 rerouted; the DRC draws over the whole die of release 2.0 (make drc-windows)
-# take about an hour and run on their own. The views and the rest go on when a sign-off fails, as a
-# release goes on from the best database while a miss stands in signoff/pending.
+# the release run: the whole sign-off, then the views, the abstract against release 1.0's and both trial
+# tops; the DRC draws over the whole die (make drc-windows) take about an hour and run on their own. The
+# views and the rest go on when a sign-off fails, as a release goes on from the best database while a
+# miss stands in signoff/pending.
 release:
 	status=0; \
 	$(MAKE) signoff || status=1; \
-	$(MAKE) views views-compare trial-top-timing trial-top-abstract eco2-views eco2-trial-top eco2-drc-windows || status=1; \
+	$(MAKE) views views-compare trial-top-timing trial-top-abstract || status=1; \
 	exit $$status
 
 # timing and electrical checks alone, between layouts

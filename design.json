@@ -4,11 +4,11 @@
             "rtl/iq_dispatch.sv", "rtl/iq_entry_array.sv", "rtl/iq_bank_select.sv", "rtl/iq_payload_bank.sv", "rtl/iq_revision.sv",
             "rtl/iq_control.sv", "rtl/iq_regs.sv", "rtl/motala_iq.sv"],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 1.25, "target_ns": 1.25}],
+  "clocks": [{"port": "clk", "period_ns": 1.111, "target_ns": 1.111}],
   "reset": {"port": "rst_n", "active": "low", "sync": true},
   "bench": {"top": "motala_iq_tb", "files": ["tb/iq_ref_model.sv", "tb/motala_iq_tb.sv"], "inc": [], "data": [],
             "seconds": 40,
-            "plusargs": ["+test=directed", "+test=random +seed=1", "+test=random +seed=2", "+test=full_wrap",
+            "plusargs": ["+test=hold", "+test=random +seed=1", "+test=random +seed=2", "+test=full_wrap",
                          "+test=wakeup", "+test=reset", "+test=mispredict", "+test=errors", "+test=workload",
                          "+test=ready_table", "+test=directed +verilator+rand+reset+2 +verilator+seed+3",
                          "+test=stagger"]},

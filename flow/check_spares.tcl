@@ -738,7 +738,7 @@ set pair_limit 5.0
 if {$pair_gap > $pair_limit} {
     lappend pair_problems [format "ties of a pair %.2f um apart, limit %.0f um" $pair_gap $pair_limit]
 }
-set expected 0x03
+set expected 0x04
 if {[info exists ::env(EXPECTED_REVISION)]} {
     set expected $::env(EXPECTED_REVISION)
 }

@@ -1,5 +1,5 @@
 # Spare cells and revision ties on the routed layout, and the faulty copies that the check must fail.
-# EXPECTED_REVISION (0x03 when unset) and SPARES_USED, the list of spares that a metal fix took (none
+# EXPECTED_REVISION (0x04 when unset) and SPARES_USED, the list of spares that a metal fix took (none
 # when unset), are taken from the environment.
 
 .PHONY: check-spares spares-cases

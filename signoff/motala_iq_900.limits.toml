@@ -1,0 +1,120 @@
+# Motala-IQ integer issue queue, 900 MHz speed grade: the specification's limits
+# the same block, function and outline as the 800 MHz grade, with the clock at 1.111 ns; the port
+# budgets stay those of the 800 MHz grade, because they are set by wire and by the neighbours
+
+kind = "block"
+kit = "asap7"
+
+# standard cells: twice the 48,000 estimated, since synthesis settings alone move the count by half
+cells = 96000
+
+# setup and hold at SS (0.63 V, 100 C), hold also at FF
+[[corner]]
+name = "SS"
+role = "slow"
+
+[[corner]]
+name = "TT"
+role = "typical"
+
+[[corner]]
+name = "FF"
+role = "fast"
+
+[limits]
+ir_drop_pct = 3.0
+
+# M8 and M9 carry power only
+[routing]
+top_layer = "M7"
+
+# full-load power of each payload macro: 1.5 mW at 800 MHz, scaled to 900 MHz
+[power]
+macro_mw.fakeregfile_32x46 = 1.69
+
+# clk, 900 MHz in functional mode; uncertainty as at 800 MHz
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 1.111
+uncertainty_ns = [0.008, 0.035]
+
+# clk, scan shift at 100 MHz on the same root
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.035]
+
+# dispatch in and credits out, north, rename abuts
+[[timing.port]]
+name = ["dp*", "cr_*"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+# synchronous reset from the core's reset tree, beside rename
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+
+# issue ports, south
+[[timing.port]]
+name = ["is*"]
+modes = ["func"]
+output_ns = [0.0, 0.56]
+
+# mispredict, west
+[[timing.port]]
+name = ["mp_*"]
+modes = ["func"]
+input_ns = [0.0, 0.625]
+
+# load results, west, two blocks away
+[[timing.port]]
+name = ["ld*"]
+modes = ["func"]
+input_ns = [0.0, 0.69]
+
+# register port, east
+[[timing.port]]
+name = ["rp_*"]
+modes = ["func"]
+input_ns = [0.0, 0.44]
+output_ns = [0.0, 0.44]
+
+# scan ports carry no functional data
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+# every port during scan shift
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+# drivers and loads in both modes
+[[timing.port]]
+name = ["*"]
+modes = ["func", "shift"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+# sustained workload with a ready entry in every bank
+[[goal]]
+figure = "bench_issue_per_cycle"
+min = 4.0
+
+[[goal]]
+figure = "bench_dispatch_per_cycle"
+min = 4.0
+
+# the outline of the 800 MHz grade: 1.5 to 1, frozen at its RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 16728.1
