@@ -12,7 +12,7 @@ if {$mode ni {func shift}} {
 
 # clk
 if {$mode eq "func"} {
-    set period 1250
+    set period 1111
 } else {
     set period 10000
 }
@@ -23,7 +23,14 @@ set_clock_uncertainty -hold 8 [get_clocks clk]
 # scan enable
 # The layout flow sets SCAN_ENABLE_FREE to leave scan_en unconstrained, so that repair sees the
 # functional and the shift paths in one session and pads hold on both.
-if {!([info exists ::SCAN_ENABLE_FREE] && $::SCAN_ENABLE_FREE)} {
+if {[info exists ::SCAN_ENABLE_FREE] && $::SCAN_ENABLE_FREE} {
+    # Left free, scan_en would be timed at the functional period, which it never runs at: sign-off
+    # holds it at 0 in functional mode and shifts at 10 ns. Its paths take the shift period here, a
+    # setup multicycle of 9 with the hold check kept at the same edge, so that setup repair leaves the
+    # hold cells on them alone.
+    set_multicycle_path -setup 9 -from [get_ports scan_en]
+    set_multicycle_path -hold 8 -from [get_ports scan_en]
+} else {
     if {$mode eq "func"} {
         # functional mode holds the scan flops on their data inputs and the clock gates on their enables
         set_case_analysis 0 [get_ports scan_en]
