@@ -7,7 +7,7 @@ module iq_bank_select
 ) (
   input  logic                 clk,
   input  logic                 reset,
-  input  logic [6:0]           head_next,
+  input  logic                 head_free,
   input  logic [ROWS-1:0]      valid,
   input  logic [ROWS-1:0]      issued,
   input  logic [ROWS-1:0]      src0_ready,
@@ -27,29 +27,23 @@ module iq_bank_select
   output logic                 read_wrap
 );
 
-  localparam logic [3:0] LATER_BANKS = 4'(5'b11110 << BANK);
-
-  // start row mask for the next cycle
-  logic [4:0]      next_head_row;
-  logic [1:0]      next_head_bank;
-  logic [4:0]      next_start;
+  // head row and start mask
+  // The bank's oldest row moves on by one exactly when its head entry is freed, so both registers
+  // step on head_free alone and the head pointer's arithmetic stays out of this loop.
   logic [ROWS-1:0] start_mask_q;
-
-  assign next_head_row = head_next[6:2];
-  assign next_head_bank = head_next[1:0];
-
-  always_comb begin
-    next_start = next_head_row;
-    if (LATER_BANKS[next_head_bank])
-      next_start = (next_head_row == 5'(ROWS - 1)) ? 5'd0 : next_head_row + 5'd1;
-  end
+  logic [ROWS-1:0] head_row_q;
 
   always_ff @(posedge clk) begin
-    for (int row = 0; row < ROWS; row++)
-      start_mask_q[row] <= 5'(row) >= next_start;
+    if (reset) begin
+      start_mask_q <= '1;
+      head_row_q <= ROWS'(1);
+    end else if (head_free) begin
+      start_mask_q <= head_row_q[ROWS-1] ? '1 : start_mask_q & ~head_row_q;
+      head_row_q <= {head_row_q[ROWS-2:0], head_row_q[ROWS-1]};
+    end
   end
 
-  assign head_row = start_mask_q & ~{start_mask_q[ROWS-2:0], 1'b0};
+  assign head_row = head_row_q;
   assign head_done = |(head_row & valid & issued);
 
   // circular oldest-first pick
@@ -69,6 +63,10 @@ module iq_bank_select
   assign grant = (|upper) ? first_one(upper) : first_one(request);
 
   // grant register with the fields of the granted entry
+  // The fields are picked by a tree of two-way choices over the requests themselves, in parallel with
+  // the one-hot grant, rather than through it.
+  localparam int FIELD_BITS = 10;
+
   logic            grant_valid_q;
   logic [ROWS-1:0] grant_row_q;
   logic [7:0]      grant_tag_q;
@@ -78,15 +76,30 @@ module iq_bank_select
   logic            granted_broadcast;
   logic            granted_wrap;
 
+  function automatic logic [FIELD_BITS-1:0] first_fields(input logic [ROWS-1:0] bits,
+                                                         input logic [ROWS-1:0][FIELD_BITS-1:0] fields);
+    logic [ROWS-1:0]                 any;
+    logic [ROWS-1:0][FIELD_BITS-1:0] value;
+    any = bits;
+    value = fields;
+    for (int width = 1; width < ROWS; width = width * 2)
+      for (int node = 0; node < ROWS; node = node + 2 * width) begin
+        value[node] = any[node] ? value[node] : value[node + width];
+        any[node] = any[node] | any[node + width];
+      end
+    return value[0];
+  endfunction
+
+  logic [ROWS-1:0][FIELD_BITS-1:0] row_fields;
+  logic [FIELD_BITS-1:0]           upper_fields;
+  logic [FIELD_BITS-1:0]           request_fields;
+
   always_comb begin
-    granted_tag = '0;
-    granted_broadcast = 1'b0;
-    granted_wrap = 1'b0;
-    for (int row = 0; row < ROWS; row++) begin
-      granted_tag = granted_tag | (dest_tag[row] & {8{grant[row]}});
-      granted_broadcast = granted_broadcast | (broadcast[row] && grant[row]);
-      granted_wrap = granted_wrap | (wrap[row] && grant[row]);
-    end
+    for (int row = 0; row < ROWS; row++)
+      row_fields[row] = {dest_tag[row], broadcast[row], wrap[row]};
+    upper_fields = first_fields(upper, row_fields);
+    request_fields = first_fields(request, row_fields);
+    {granted_tag, granted_broadcast, granted_wrap} = ((|upper) ? upper_fields : request_fields) & {FIELD_BITS{|request}};
   end
 
   always_ff @(posedge clk) begin

@@ -17,7 +17,6 @@ module iq_control
   input  logic [LOAD_BUSES-1:0]           ld_valid,
   input  logic [LOAD_BUSES-1:0][7:0]      ld_tag,
   output logic [7:0]                      head,
-  output logic [6:0]                      head_next_index,
   output logic [7:0]                      tail,
   output logic [7:0]                      occupancy,
   output logic [7:0]                      credits_held,
@@ -44,8 +43,6 @@ module iq_control
   logic [7:0] mp_distance_q;
   logic       mp_passed_q;
   logic [7:0] arrival_distance;
-
-  assign arrival_distance = id_distance(mp_entry, head_next, 8'(ENTRIES));
 
   always_ff @(posedge clk) begin
     if (reset)
@@ -74,12 +71,14 @@ module iq_control
   assign mispredict_distance = mp_distance_q;
 
   // head advance over issued entries, never past the branch of a mispredict
+  // The advance is late, so each sum that takes it is formed for every advance of 0 to 4 from early
+  // terms and picked by the one-hot advance.
   logic [1:0] head_bank;
   logic [3:0] done_in_order;
   logic [3:0] run;
   logic [3:0] limit;
   logic [3:0] free_in_order;
-  logic [2:0] advance;
+  logic [4:0] advance_is;
 
   assign head_bank = head_q[1:0];
 
@@ -90,32 +89,56 @@ module iq_control
     end
     run = {&done_in_order[3:0], &done_in_order[2:0], &done_in_order[1:0], done_in_order[0]};
     free_in_order = run & limit;
-    advance = 3'(free_in_order[0]) + 3'(free_in_order[1]) + 3'(free_in_order[2]) + 3'(free_in_order[3]);
+    advance_is = {free_in_order, 1'b1} & ~{1'b0, free_in_order};
     for (int bank = 0; bank < BANKS; bank++)
       head_free[bank] = free_in_order[2'(2'(bank) - head_bank)];
   end
 
-  assign head_next = reset ? 8'd0 : id_advance(head_q, advance, 8'(ENTRIES));
+  function automatic logic [7:0] pick_by_advance(input logic [4:0][7:0] choices, input logic [4:0] select);
+    logic [7:0] picked;
+    picked = '0;
+    for (int count = 0; count <= 4; count++)
+      picked = picked | (choices[count] & {8{select[count]}});
+    return picked;
+  endfunction
+
+  logic [4:0][7:0] head_after;
+  logic [4:0][7:0] distance_after;
+
+  always_comb begin
+    for (int count = 0; count <= 4; count++) begin
+      head_after[count] = id_advance(head_q, 3'(count), 8'(ENTRIES));
+      distance_after[count] = id_distance(mp_entry, head_after[count], 8'(ENTRIES));
+    end
+  end
+
+  assign head_next = reset ? 8'd0 : pick_by_advance(head_after, advance_is);
+  assign arrival_distance = reset ? id_distance(mp_entry, 8'd0, 8'(ENTRIES)) : pick_by_advance(distance_after, advance_is);
 
   // tail and occupancy
-  logic [7:0] kept;
-  logic [7:0] tail_next;
-  logic [7:0] occupancy_next;
-  logic [7:0] freed;
+  logic [7:0]      tail_next;
+  logic [7:0]      occupancy_next;
+  logic [7:0]      occupancy_base;
+  logic [7:0]      freed_base;
+  logic [4:0][7:0] occupancy_after;
 
-  assign kept = mp_passed_q ? 8'd0 : mp_distance_q + 8'd1 - 8'(advance);
-
+  // with a kill the queue keeps the entries up to the branch, and frees the rest
   always_comb begin
     if (mispredict_kill) begin
       tail_next = mp_passed_q ? head_q : id_advance(mp_entry_q, 3'd1, 8'(ENTRIES));
-      occupancy_next = kept;
-      freed = occupancy_q - kept;
+      occupancy_base = mp_passed_q ? 8'd0 : mp_distance_q + 8'd1;
+      freed_base = occupancy_q - occupancy_base;
     end else begin
       tail_next = id_advance(tail_q, lanes_written, 8'(ENTRIES));
-      occupancy_next = occupancy_q + 8'(lanes_written) - 8'(advance);
-      freed = 8'(advance);
+      occupancy_base = occupancy_q + 8'(lanes_written);
+      freed_base = '0;
+    end
+    for (int count = 0; count <= 4; count++) begin
+      occupancy_after[count] = occupancy_base - 8'(count);
     end
   end
+
+  assign occupancy_next = pick_by_advance(occupancy_after, advance_is);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -135,21 +158,44 @@ module iq_control
   logic [7:0] returned_q;
   logic [7:0] cr_count_q;
   logic [7:0] credits_now;
-  logic [2:0] arriving;
-  logic [2:0] arriving_credited;
   logic [7:0] returned;
 
   assign credits_now = credits_q + returned_q - 8'(lanes_credited);
 
   // lanes on the port in the first cycle of a mispredict are refunded at once
+  // The lanes arrive late, so the credited count is formed as a thermometer, at least n lanes and at
+  // least n credits, and the return is picked among the nine sums of the early part and both counts.
+  logic [LANES:0]     arriving_at_least;
+  logic [LANES:0]     credited_at_least;
+  logic [LANES:0]     credited_is;
+  logic [7:0]         returned_base;
+  logic [8:0][7:0]    returned_after;
+  logic [8:0]         returned_is;
+
   always_comb begin
-    arriving = '0;
-    for (int lane = 0; lane < LANES; lane++)
-      arriving = arriving + 3'(lane_valid[lane]);
-    arriving_credited = (credits_now < 8'(arriving)) ? credits_now[2:0] : arriving;
+    for (int count = 0; count <= LANES; count++) begin
+      arriving_at_least[count] = $countones(lane_valid) >= count;
+      credited_at_least[count] = arriving_at_least[count] && credits_now >= 8'(count);
+    end
+    credited_is = credited_at_least & ~{1'b0, credited_at_least[LANES:1]};
+    if (!mispredict_kill) begin
+      credited_is = '0;
+      credited_is[0] = 1'b1;
+    end
   end
 
-  assign returned = mispredict_kill ? freed + 8'(lanes_refunded) + 8'(arriving_credited) : freed;
+  always_comb begin
+    returned_base = mispredict_kill ? freed_base + 8'(lanes_refunded) : 8'd0;
+    for (int count = 0; count <= 8; count++)
+      returned_after[count] = returned_base + 8'(count);
+    returned_is = '0;
+    for (int lanes = 0; lanes <= LANES; lanes++)
+      for (int count = 0; count <= 4; count++)
+        returned_is[lanes + count] = returned_is[lanes + count] | (credited_is[lanes] && advance_is[count]);
+    returned = '0;
+    for (int count = 0; count <= 8; count++)
+      returned = returned | (returned_after[count] & {8{returned_is[count]}});
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -183,7 +229,6 @@ module iq_control
     load_tag <= ld_tag;
 
   assign head = head_q;
-  assign head_next_index = head_next[6:0];
   assign tail = tail_q;
   assign occupancy = occupancy_q;
   assign credits_held = credits_q;

@@ -210,8 +210,8 @@ module iq_regs
         status_q <= (status_q & ~wdata_q[1:0]) | status_set;
       else
         status_q <= status_q | status_set;
-      parity_count_q <= count_up(clear_parity ? 16'd0 : parity_count_q, parity_errors);
-      proto_count_q <= count_up(clear_proto ? 16'd0 : proto_count_q, proto_errors);
+      parity_count_q <= clear_parity ? 16'(parity_errors) : count_up(parity_count_q, parity_errors);
+      proto_count_q <= clear_proto ? 16'(proto_errors) : count_up(proto_count_q, proto_errors);
       phase_q <= phase_next;
       hold_q <= hold_next;
     end

@@ -105,7 +105,6 @@ module motala_iq
 
   // unit interconnect
   logic [7:0]                     head;
-  logic [6:0]                     head_next_index;
   logic [7:0]                     tail;
   logic [7:0]                     occupancy;
   logic [7:0]                     credits_held;
@@ -175,7 +174,6 @@ module motala_iq
     .ld_valid            (ld_valid),
     .ld_tag              (ld_tag),
     .head                (head),
-    .head_next_index     (head_next_index),
     .tail                (tail),
     .occupancy           (occupancy),
     .credits_held        (credits_held),
@@ -266,7 +264,7 @@ module motala_iq
   ) u_select0 (
     .clk         (clk),
     .reset       (reset),
-    .head_next   (head_next_index),
+    .head_free   (head_free[0]),
     .valid       (entry_valid[0]),
     .issued      (entry_issued[0]),
     .src0_ready  (entry_src0_ready[0]),
@@ -292,7 +290,7 @@ module motala_iq
   ) u_select1 (
     .clk         (clk),
     .reset       (reset),
-    .head_next   (head_next_index),
+    .head_free   (head_free[1]),
     .valid       (entry_valid[1]),
     .issued      (entry_issued[1]),
     .src0_ready  (entry_src0_ready[1]),
@@ -318,7 +316,7 @@ module motala_iq
   ) u_select2 (
     .clk         (clk),
     .reset       (reset),
-    .head_next   (head_next_index),
+    .head_free   (head_free[2]),
     .valid       (entry_valid[2]),
     .issued      (entry_issued[2]),
     .src0_ready  (entry_src0_ready[2]),
@@ -344,7 +342,7 @@ module motala_iq
   ) u_select3 (
     .clk         (clk),
     .reset       (reset),
-    .head_next   (head_next_index),
+    .head_free   (head_free[3]),
     .valid       (entry_valid[3]),
     .issued      (entry_issued[3]),
     .src0_ready  (entry_src0_ready[3]),
