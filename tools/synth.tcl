@@ -25,6 +25,11 @@ read_lef $lef_dir/fakeregfile_32x46.lef
 # twin for the scan swap, so DFFHQx4, falling-edge, asynchronous and scan flops are barred.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASRHQN* DHL* DLL* SDF*}
 unset_dont_use HB*
+
+# The full adder's sum has an arc from its own carry output, which the block's timing model leaves
+# out, so a path through it read 6.6 ps optimistic in the model against flat timing. Adders are built
+# from plain gates instead.
+set_dont_use FAx1*
 set_tie_cells -low {TIELOx1_ASAP7_75t_L L} -high {TIEHIx1_ASAP7_75t_L H} -per_port
 
 # Registers stay as written, with their own polarity, so that equivalence and the reset check pair
