@@ -98,6 +98,7 @@ proc late_arrival {pin corner} {
 set trunk_ends [lsort -dictionary [lsearch -all -inline [lmap inst [$block getInsts] {$inst getName}] clock_trunk_*]]
 set lines {}
 set failures {}
+set register_arrivals {}
 if {![llength $trunk_ends]} {
   lappend failures "no trunk buffers"
 }
@@ -111,6 +112,11 @@ foreach corner {SS FF} {
   set everything {}
   foreach group {free gated macro} {
     set arrivals [lmap pin [dict get $groups $group] {late_arrival $pin $corner}]
+    if {$group ne "macro"} {
+      foreach pin [dict get $groups $group] arrival $arrivals {
+        dict set register_arrivals $corner [get_full_name $pin] $arrival
+      }
+    }
     lappend everything {*}$arrivals
     set first [tcl::mathfunc::min {*}$arrivals]
     set last [tcl::mathfunc::max {*}$arrivals]
@@ -127,6 +133,25 @@ foreach corner {SS FF} {
     lappend failures [format "skew %.1f ps at %s over %.0f ps" $skew $corner $skew_limit]
   }
 }
+
+# registers off the mean arrival by more than 5% of the period, the window that sign-off holds the port
+# registers to; the flow takes no useful skew, so each one listed here is left by the tree builder
+set period [get_property [get_clocks clk] period]
+set window [expr {0.05 * $period}]
+set off_mean {}
+dict for {corner arrivals} $register_arrivals {
+  set values [dict values $arrivals]
+  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  set count 0
+  dict for {pin arrival} $arrivals {
+    if {abs($arrival - $mean) > $window} {
+      incr count
+      lappend off_mean [format "  %-3s %-60s %8.1f ps, %+.1f ps from the mean" $corner $pin $arrival [expr {$arrival - $mean}]]
+    }
+  }
+  lappend lines [format "%s: mean register arrival %.1f ps, %d registers more than %.1f ps from it" $corner $mean $count $window]
+}
+lappend lines {*}$off_mean
 
 set file [open $report w]
 puts $file "clock insertion and skew, $::env(CLOCK_STAGE) wires, late arrivals with derates, from the clk port"
