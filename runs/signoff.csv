@@ -14,6 +14,21 @@ motala_iq,setup_slack_ns,0.039735
 motala_iq,synth_cells,40259
 motala_iq,timed_endpoints,29774
 motala_iq,wire_length_um,539271
+motala_iq_900,bench_cycles,2000
+motala_iq_900,bench_dispatch_per_cycle,4
+motala_iq_900,bench_issue_per_cycle,4
+motala_iq_900,cell_area_um2,7650.45
+motala_iq_900,core_area_um2,15598.8
+motala_iq_900,die_area_um2,16727
+motala_iq_900,excepted_endpoints,0
+motala_iq_900,exceptions,2
+motala_iq_900,hold_slack_ns,0.01369
+motala_iq_900,period_ns,1.111
+motala_iq_900,power_mw,128.68
+motala_iq_900,setup_slack_ns,0.031779
+motala_iq_900,synth_cells,41810
+motala_iq_900,timed_endpoints,30478
+motala_iq_900,wire_length_um,573488
 motala_iq_eco1,bench_cycles,2000
 motala_iq_eco1,bench_dispatch_per_cycle,4
 motala_iq_eco1,bench_issue_per_cycle,4
