@@ -246,3 +246,46 @@ The plan of ECO 2 was reviewed before its script was written, against the requir
      - The revision trial is retired, since ECO 2 moves the same three revision bits. Its target, script, configuration and patch have left the repository, and its run record stays (*Release 2.0*, section "Revision trial"). Revision 0x04 names release 2.1 alone.
      - ``make release``, which no longer builds the revision trial
      - fixed. Run release-2.1 ran ``make release`` from a clean checkout without the trial, and ``ID`` reads 0x04 on release 2.1 alone
+
+The plan of release 3.0, the 900 MHz speed grade, and its locked limits were reviewed before its work began, against the requirements, the plan, the project as landed at release 2.1 and the routed reports of release 2.0 from a clean-checkout build (*Motala-IQ design review*, section "Review of the release 3.0 plan"). The macro's read time at 1.111 ns, the macro power scaled to 1.69 mW, the IR estimate of about 2.6%, and the insertion and skew of release 2.0 against their limits held up when recomputed. Five faults were shown, and the plan and the limits were fixed before the work (G1 to G5).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 7 30 17 7
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - G1
+     - The layout flow leaves ``scan_en`` without a case value, so at 1.111 ns its paths to every scan-enable pin are timed at the functional period with the 500 ps budget of the port. On release 2.0's global-route report the path to ``spare_g130_flop_0/SE`` is 590.7 ps long, three hold cells first, with +38.7 ps at 1.25 ns and about -45 ps at 1.111 ns. Sign-off never times it, since functional mode holds ``scan_en`` at 0 and shift runs at 10 ns, but the trial would list it as a failing class and setup repair would strip hold cells that hold repair puts back.
+     - medium
+     - When the flow sets ``SCAN_ENABLE_FREE``, ``constraints/motala_iq.sdc`` gives the paths from ``scan_en`` a setup multicycle of 9, about the shift period, and a hold multicycle of 8, which keeps their hold check at the launch edge, with the reason beside it. Sign-off reads the file without that setting and sees no exception. The paths stay out of the trial's classes.
+     - the trial's class list, which must hold no ``scan_en`` path, and the shift mode of ``signoff/motala_iq_900.toml``, which times these paths at 10 ns without the exception
+     - fixed; the trial's classes hold no ``scan_en`` path (run trial-900), and shift mode reads +5,432 ps of setup and +34.0 ps of hold at SS (run r3-record)
+   * - G2
+     - With the port budgets as shares of the period, the load results would get 613 ps at 900 MHz where the requirements give 690 ps, because the load-store unit sits two blocks away. That wire does not shorten at 900 MHz, so the core would have to find 77 ps that no neighbour's budget provides. Dispatch and the register port would shrink in the same way.
+     - medium
+     - The limits of release 3.0 keep the budgets of the 800 MHz grade in picoseconds, and the block gives up the whole 139 ps inside. The mispredict port is left 451 ps and the load results 386 ps, as the specification's section "Release 3.0" tabulates.
+     - the ``sdc`` and ``slack`` checks of the sign-off command on ``signoff/motala_iq_900.toml``
+     - fixed; ``sdc`` and ``slack`` pass, with +31.8 ps of setup at SS (run r3-record)
+   * - G3
+     - Sign-off holds every register on a port path within 5% of the period (55.6 ps) of the mean clock arrival. The credit count's register had +65.7 ps after the clock tree at 1.25 ns, about -73 ps at 1.111 ns. Delaying its clock by 73 ps keeps the skew of the domain under 80 ps but fails the port-register window, where release 2.0's registers already sit 23.5 ps from the mean.
+     - low
+     - No useful skew is taken on a register that faces a port, and the credit path is fixed in the RTL or the placement. Every register taken off the mean is listed in the clock report.
+     - the ``clocks`` check of the sign-off command on ``signoff/motala_iq_900.toml``, and the project's clock report
+     - fixed; ``clocks`` passes with port registers at most 17.5 ps from the mean (run r3-record), and the clock report lists no register off the mean (run r3-layout-2)
+   * - G4
+     - A rebuild copied from that of releases 1.0 and 1.1 needs SIGNOFF PASS with the release bars on both releases. Release 2.1 ends in SIGNOFF FAIL with them, on the two goals that count its moved revision ties, so the copied target fails on every run. No sha256 of release 2.0's or 2.1's DEF was committed, so once the working tree is release 3.0 the rebuild has nothing to be compared with.
+     - medium
+     - The sha256 of both DEFs stand in ``runs/release_2_1.sha256``, committed before the working tree changed. ``make release2x`` rebuilds both releases from commit 1da4940, whose build inputs are those of commit 9af9b94 where release 2.1 landed, and requires SIGNOFF PASS with the release bars on release 2.0, and on release 2.1 SIGNOFF OPEN without them, with only ``cells_added`` and ``cells_removed`` open and ``scripts/compare_cells.py`` reading 0.
+     - ``make release2x`` on a clean checkout, with both DEFs equal to the committed sums
+     - fixed; both DEFs equal the sums, release 2.0 PASS, release 2.1 OPEN on the two goals alone, cells compared 0 (run release-2x-rebuild, in the working tree's kept tree, not on a clean checkout)
+   * - G5
+     - Release 3.0 reads 0x04, as release 2.1 does, and both carry spare cells and revision pairs. A metal fix of release 3.0's select would make it 0x05, and a later fix of the register port on release 2.1 would also make it 0x05, so software could not tell them apart by ``ID``. The testbench expects 0x04, so release 3.0 cannot take another value now.
+     - low
+     - Later metal fixes take 0x05 to 0x0F on the 800 MHz base of release 2.0 and 0x10 upward on release 3.0.
+     - the revision rule of the specification (section "Release 3.0") and of the integration notes (sections "Release 3.0" and "Metal-only fixes")
+     - fixed in both documents

@@ -34,7 +34,7 @@ Load-store unit
 Clock
 -----
 
-The block has one clock pin, ``clk``, at the west end of the north edge on M5, fed from the clock spine tap at the north-west corner. The block runs at 1.25 ns in functional mode and at 10 ns for scan shift on the same root, and has no other clock.
+The block has one clock pin, ``clk``, at the west end of the north edge on M5, fed from the clock spine tap at the north-west corner. Release 3.0 runs at 1.111 ns in functional mode and releases 1.x and 2.x at 1.25 ns, every release at 10 ns for scan shift on the same root, and the block has no other clock.
 
 The port budgets below count from the mean arrival of ``clk`` at the registers inside the block, not from the pin. The constraints take as their reference the register whose arrival lies nearest that mean at each corner. The clock tree of the core must therefore deliver ``clk`` to the pin early by the mean arrival of the block, and the neighbouring registers are then clocked within the skew budget of the core about that mean. The spread of the block's registers about their mean is covered by the sign-off of the block, and the core does not add it. In run release-1.0 the registers that face the ports lay within 23.1 ps of the mean at SS and within 11.1 ps at FF.
 
@@ -202,10 +202,52 @@ Views and spares of release 2.1
 
 ECO 2 took 37 of the 798 spare cells, so 761 are free. The spares list of release 2.1 ends each line with ``free``, or with ``used:`` and the role of the cell in ECO 2 (``used:hold_flop0``, for example). Every flop of release 2.1 still lies within 20 um of an unused spare of each type, measured between cell outlines (run eco2-record).
 
+Release 3.0
+-----------
+
+Release 3.0 is the 900 MHz speed grade of release 2.1 (*Motala-IQ specification*, section "Release 3.0"). Its function is that of release 2.1, ``ISSUE_HOLD`` included, and every rule in these notes and in *Motala-IQ interface* that holds for release 2.1 holds for release 3.0 cycle for cycle, the use of the hold in debug among them.
+
+``clk`` runs at 1.111 ns in functional mode and at 10 ns for scan shift, on the same root and from the same pin as before. The port budgets of section "Pins and port budgets" are unchanged in picoseconds, so no neighbour gives up time for the faster grade, and the block takes the shorter period out of its own time inside. Minimum delays, drivers, loads and uncertainties are also unchanged. Sign-off holds the registers that face the ports within 5% of the period (55.6 ps) of the mean arrival, and none of them is moved by useful skew, because the budgets count from that mean (section "Clock").
+
+The clock of release 3.0 reaches its registers at these times (run release-3.0), in the terms of section "Clock". The core balances its tree against release 3.0's timing models, not those of release 2.x. The registers that face the ports lie within 17.5 ps of the mean at SS and within 7.5 ps at FF, and the minimum and maximum paths of the models differ by 50 ps at SS and 32 ps at FF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 24 22 22 22
+
+   * - Corner
+     - Clock report
+     - Mean arrival
+     - Model, minimum
+     - Model, maximum
+   * - SS
+     - 276.4 to 310.9 ps
+     - 271.7 ps
+     - 234.0 ps
+     - 284.2 ps
+   * - TT
+     - not reported
+     - 203.0 ps
+     - 176.5 ps
+     - 212.3 ps
+   * - FF
+     - 166.6 to 189.0 ps
+     - 165.1 ps
+     - 142.9 ps
+     - 174.6 ps
+
+Ports, pins, pin positions, pin order and outline are those of release 1.0. The sign-off configuration of release 3.0, ``signoff/motala_iq_900.toml``, holds ports, pins, pin order and outline to release 1.0's floorplan, and ``make views-compare`` compares the LEF abstract of release 3.0 with release 1.0's, so release 3.0 takes the place of release 1.x or 2.x at the core's level without a change there (run release-3.0: size and pins equal, and every other line equal too). ``make views`` builds its views into ``build/motala_iq_900/views``, the same files as those of section "Hand-off views", the spares list included.
+
+The full-load power that the sign-off command adds for each macro is 1.69 mW at 900 MHz, against 1.5 mW at 800 MHz, and the IR check is fed at the bump sites of section "Power and the bump map" as before (run release-3.0: 128.7 mW at TT on the workload, and a drop of 1.85% on VDD and 2.60% on VSS, all estimates).
+
+Release 3.0 reads revision 0x04, as release 2.1 does, so ``ID`` reads 0x4D510480 at 128 entries and software cannot tell the two apart by ``ID``. The grade is a property of the part, which the core knows from its bin. Later metal fixes take revisions from separate ranges, 0x05 to 0x0F on the 800 MHz base of release 2.0 and 0x10 upward on release 3.0, so that every later part reads a revision of its own. Metal fixes keep ``ISSUE_HOLD``, so the first step of section "Issue hold in debug" accepts 0x04 and every revision of both ranges.
+
+Releases 2.0 and 2.1 remain the 800 MHz grade, with their own views, abstract and timing models. They are rebuilt from commit 1da4940, whose build inputs are those of commit 9af9b94 where release 2.1 landed, by ``make release2x``, apart from ``make signoff`` and CI, and the rebuilt DEFs must equal those recorded in ``runs/release_2_1.sha256`` (*Motala-IQ specification*, section "Releases 2.0 and 2.1 at 800 MHz"). A core of the 800 MHz bin goes on using them.
+
 Metal-only fixes
 ----------------
 
-A fix to release 2.0 or 2.1 that needs no more logic than the free spares hold can be made in the metal layers and vias alone. It is made as a script on a copy of the routed database, as ECO 2 was (``flow/eco2.tcl``), and checked by a sign-off configuration of its own whose frozen table keeps ``base_layers``, ``placement`` and ``clock_tree`` to the routed DEF of the release that it fixes.
+A fix to release 2.0, 2.1 or 3.0 that needs no more logic than the free spares hold can be made in the metal layers and vias alone. It is made as a script on a copy of the routed database, as ECO 2 was (``flow/eco2.tcl``, in the commit of release 2.1), and checked by a sign-off configuration of its own whose frozen table keeps ``base_layers``, ``placement`` and ``clock_tree`` to the routed DEF of the release that it fixes.
 
 - Synthesize the fixed RTL and compare it with the release's netlist, to find the registers whose next state changes and the gates that the fix needs.
 - List every cell that the fix takes by type and cluster before the script is written, from the cells that the spares list marks free. Every flop must still lie within 20 um of an unused spare of each type after the fix, so take a scarce type from where it is plentiful, or use another type in its place (an AOI21 with a tied input for a NAND2, for example).
@@ -213,7 +255,7 @@ A fix to release 2.0 or 2.1 that needs no more logic than the free spares hold c
 - A spare flop is already clocked from the tree and stitched into a scan chain. Move its ``D`` from the tie net to the fix's logic and take its output from ``QN``, which also feeds the next flop's ``SI``. Leave ``CLK``, ``SE`` and ``SI`` as they are, so that the tree and the chains stay unchanged. The captured value of the flop in a scan test changes with the fix.
 - Where the fix gates the ``D`` of a flop that a synchronous reset sets or clears, gate it with a net that holds the reset already, as ECO 2 gates the allow flops with the hold flop's own ``D`` net. A gate before the reset changes the value that a reset loads.
 - Write the list of used spares, one cell a line with its instance, type, cluster and role, with the cells of every earlier fix in it, and give it to the spare check and the views as ``SPARES_USED``. The spares list of the views then marks each cell free or used.
-- Give the fix a revision of its own. Each revision bit ``n`` is wired to ``u_regs.u_revision.tie_hi_<n>`` or ``u_regs.u_revision.tie_lo_<n>``. Move the bit's net to the other cell of its pair for each bit that changes, and put the same value in ``REVISION`` of the patched RTL and in the reference model. Add the new revision and its rule to *Motala-IQ interface*, section "Throttles", and to the register table. The sign-off command's frozen check counts a tie cell left with no connected pin as removed, so each bit moved reads as one cell removed and one added (section "Open items").
+- Give the fix a revision of its own, the next free one of its base's range (0x05 to 0x0F on release 2.0 and 2.1, 0x10 upward on release 3.0, section "Release 3.0"). Each revision bit ``n`` is wired to ``u_regs.u_revision.tie_hi_<n>`` or ``u_regs.u_revision.tie_lo_<n>``. Move the bit's net to the other cell of its pair for each bit that changes, and put the same value in ``REVISION`` of the patched RTL and in the reference model. Add the new revision and its rule to *Motala-IQ interface*, section "Throttles", and to the register table. The sign-off command's frozen check counts a tie cell left with no connected pin as removed, so each bit moved reads as one cell removed and one added (section "Open items").
 - Destroy the wires of each net whose pins changed, route them incrementally, and check that no cell moved, fillers included. The ceiling of rerouted nets in the fix's goals is the count of its plan with a margin.
 
 The spare gates are LVT and of small drive, so a fix on a path with little slack must be timed before it is chosen. A fix that needs more flops or gates than a cluster holds can take them from a neighbouring cluster, at the cost of longer wires.
@@ -221,8 +263,11 @@ The spare gates are LVT and of small drive, so a fix on a path with little slack
 Open items
 ----------
 
-Releases 1.0, 1.1 and 2.0 pass the whole sign-off and its release bars (runs release-1.0, release-1.1 and release-2.0, and release-1x-rebuild for the first two again). Release 2.1 does not. In run eco2-record every check that ran passed but two goals, which fail through a fault of the sign-off command (below). These items stay open or unchecked, each with its reason.
+Releases 1.0, 1.1 and 2.0 pass the whole sign-off and its release bars (runs release-1.0, release-1.1 and release-2.0, and release-1x-rebuild for the first two again). Release 2.1 does not. In run eco2-record every check that ran passed but two goals, which fail through a fault of the sign-off command (below). Release 3.0 passes the whole sign-off with its release bars from a clean checkout (run release-3.0), with no item open. These items stay open or unchecked, each with its reason.
 
+- Release 3.0's worst setup path runs from ``mp_entry`` to the mispredict distance, with +31.8 ps at SS (run release-3.0). The mispredict port has 451 ps inside the block at 900 MHz, and the restructuring that took the head advance out of that path made its own subtraction slower by some 45 ps at placement (*Runs*, section "Release 3.0").
+- DRC of release 3.0 is the union of separate draws: 20 seeds, picked from 60 drawn up to their window clips, checked every one of the 176 windows, each draw clean (run r3-drc-draws). No single run covered the whole die.
+- The power of release 3.0 is an estimate, 128.7 mW at TT on the workload (run release-3.0), with the macros counted as for release 2.0 and the sign-off command's share scaled to 1.69 mW. The trial top of release 3.0 compares no scan port and no TT model, as for release 2.0.
 - The goals ``cells_added`` and ``cells_removed`` of release 2.1 read 3 each in run eco2-record, where ECO 2 adds and removes no cell. The sign-off command's frozen check counts a cell with no connected pin as absent, so each of the three revision bits that moved from one tie cell of its pair to the other reads as one cell removed and one added. Both goals stand in ``signoff/pending`` as a fault of the command, and release 2.1 has no SIGNOFF PASS with ``--release`` while they stand. ``scripts/compare_cells.py`` compares every instance of the two layouts instead and reads 0 added, removed, moved and resized (*Motala-IQ specification*, section "Release 2.1").
 - No single DRC run covered the whole die. The sign-off command's deck checks 36 of the die's 176 windows a draw. On release 2.0's layout the default draw and 24 further seeds checked all 176 windows, each draw clean (*Release 2.0*, section "DRC over the die"). On release 1.0's layout 175 windows were checked, and the windows of ECO 1 were drawn again on its layout.
 - DRC of release 2.1 covers only the 26 windows that the 73 rerouted nets of ECO 2 cross, taken as the bounding boxes of their wires (``make eco2-drc-windows``, six seeds). The other 150 windows were checked on release 2.0's layout and not on release 2.1's, and ECO 2 changed no shape in them.
@@ -234,7 +279,7 @@ Releases 1.0, 1.1 and 2.0 pass the whole sign-off and its release bars (runs rel
 - The dispatch pin order changed from lane by lane to bit by bit (finding L1). Rename must match the pin positions of the abstract. The floorplan check holds the block's pins to the stated order, but no trial top has abutted a rename stand-in (finding L1-1).
 - The bump map is assumed, since the core gave none (section "Power and the bump map"). The IR check holds only for bumps at those sites.
 - No ATPG was run. Only the shift through the eight scan chains is simulated.
-- The cell count is 40,620 after synthesis in release 2.0 (40,259 in release 1.0) at 128 entries, the most that the architecture allows, under the planned 48,000.
+- The cell count is 41,810 after synthesis in release 3.0, 40,620 in release 2.0 and 40,259 in release 1.0, at 128 entries, the most that the architecture allows, under the planned 48,000.
 - The layout tool's timer takes tie nets as constants and checks no slew on them, while sign-off does. Placement sizes each buffer between a tie cell and macro pins to LVT x8 by rule. A tie net into other cells with a long wire would not be seen by the flow.
 - ECO 2 used 37 spare cells, and 761 stay free. The reach from a flop to an unused spare of each type is measured between cell outlines. Between cell centres one flop (``u_dispatch.table_q[235]``) lies 20.22 um from its nearest OAI22 on both releases (run eco2-record), so a limit taken between centres would fail it.
 - ECO 2 (release 2.1) has no repair step. Its touched paths kept positive slack in both modes, the least being 40.3 ps of setup at SS at ``rp_rdata[3]`` in the layout tool's timer (run eco2-record), and ``make eco2-timing`` stops the build if one of them fails. Four inverters of release 2.0 are left driving nothing.

@@ -1,7 +1,7 @@
 Motala-IQ specification
 =======================
 
-Motala-IQ is the integer issue queue of the server core, one instance per core beside rename. It holds up to ``ENTRIES`` uops (128 in this build, 96 to 128 allowed) in a circular array of four banks, wakes them when their source tags are broadcast, and issues up to four uops a cycle, the oldest ready uop of each bank. The block is hardened flat on ASAP7 at 800 MHz (1.25 ns). In release 2.0 it has 40,620 standard cells after synthesis and 53,474 after placement and routing, 814 of them spare cells and revision ties (run release-2.0), and sixteen ``fakeregfile_32x46`` macros that hold the payload. Release 1.0 had 40,259 and 52,800 (run release-1.0).
+Motala-IQ is the integer issue queue of the server core, one instance per core beside rename. It holds up to ``ENTRIES`` uops (128 in this build, 96 to 128 allowed) in a circular array of four banks, wakes them when their source tags are broadcast, and issues up to four uops a cycle, the oldest ready uop of each bank. The block is hardened flat on ASAP7, with sixteen ``fakeregfile_32x46`` macros that hold the payload. This document describes release 3.0 as built, the 900 MHz speed grade (1.111 ns) of release 2.1's function on the die, pins and abstract of release 1.0 (section "Release 3.0"). Releases 1.x and 2.x run at 800 MHz (1.25 ns). In release 3.0 the block has 41,810 standard cells after synthesis and 55,573 after placement and routing, 814 of them spare cells and revision ties (run r3-record). Release 2.0 has 40,620 and 53,474, 814 of them spare cells and revision ties (run release-2.0), and release 1.0 had 40,259 and 52,800 (run release-1.0).
 
 The issue policy is the one described for the integer queue of the Alpha 21264 core that the EV7 reuses, which issues up to four instructions a cycle, oldest first (*High-performance computing architecture: the Alpha EV7 processor*, in Russian, section "Where servers begin"). That queue compacts its entries to close the holes left by issued instructions. Motala-IQ keeps its entries in place in a circular array instead, so that the payload can stay in SRAM, and it finds the oldest entry by its distance from the head.
 
@@ -78,7 +78,7 @@ Wakeup and select form a two-cycle loop. The four grant registers and the load r
 
 A lane's ready bits are the OR of rename's bit, the ready table and the broadcasts of the cycle in which it is written. A source is written as not ready when an older lane of the same group is valid, writes a register and has that destination tag. The ready table is cleared by the same kind of lane once it is accepted. The two qualifiers agree for any lane that is written, because credits drop the youngest lanes first and a mispredict drops the whole group. A store or any other uop that writes no register therefore masks nothing, whatever its destination field holds.
 
-Select in each bank is a circular priority pick over the bank's rows. The start row depends on whether the bank lies below the head's bank, as given in *Motala-IQ interface*, section "Select and issue". It is registered a cycle ahead as a mask of rows, computed from the head that the next cycle will have. The throttle enters the pick as a registered grant-allow bit per bank from ``iq_regs``, which compares the next phase with the next throttle value a cycle ahead and keeps that compare off the select path.
+Select in each bank is a circular priority pick over the bank's rows. The start row depends on whether the bank lies below the head's bank, as given in *Motala-IQ interface*, section "Select and issue". It is registered as a mask of rows. In releases 1.x and 2.x the mask is computed a cycle ahead from the head that the next cycle will have, and in release 3.0 it steps with the bank's own head entry (section "Release 3.0"). The throttle enters the pick as a registered grant-allow bit per bank from ``iq_regs``, which compares the next phase with the next throttle value a cycle ahead and keeps that compare off the select path.
 
 Mispredicts
 ~~~~~~~~~~~
@@ -112,7 +112,7 @@ Unit                                  Contents
 ``motala_iq``                         ports, reset register, connections between the units
 ``iq_dispatch``                       dispatch register, credit check, rotation by the tail, ready table, ready logic of the lanes
 ``iq_entry_array``                    entry flops and their clock gates, six-bus wakeup compare, mispredict kill
-``iq_bank_select`` (four)             start mask, circular oldest-first pick, grant register, tag multiplexer, grant cancel
+``iq_bank_select`` (four)             start mask, head row, circular oldest-first pick, grant register, tag multiplexer, grant cancel
 ``iq_payload_bank`` (four)            four macro wrappers, read stage and its cancel, parity check, issue register and its clock gates
 ``iq_parity_check``                   eight even-parity groups of 22 payload bits, one in each payload bank
 ``iq_control``                        head, tail, occupancy, credit model and ``cr_count``, mispredict register, load register
@@ -136,14 +136,14 @@ Macro  Payload bits      Fields
 
 Writes come from the dispatch register in the cycle after a lane arrives, with the write mask tied high. Reads come from the grant register. Both macro clocks are ``clk``, ungated, because the read and write enables already stop unused accesses. The kit's behavioural model of the macro does not compile and ORs each write into the old word, so the project supplies a model of its own for simulation.
 
-The read data leaves the macro 218 ps after its clock in the typical view, or 240 ps with the 10% late derate that the constraints give the macro's arcs. That leaves 1,250 - 240 - 35 = 975 ps, less the issue register's setup, for the parity check (a tree over 22-bit groups) and the capture. The macro's inputs need 50 ps of hold, and the typical view serves all three corners. The plan estimated about 80 ps of delay, two to three ``HB*`` cells, on each of the roughly 190 address and enable inputs. Hold repair instead adds delay cells where the extracted timing asks for them, and their total is given under Budgets. The channels carry routing only, so these cells and the buffers of the macro pins stand in the rows at the channel mouths, described under Floorplan.
+The read data leaves the macro 218 ps after its clock in the typical view, or 240 ps with the 10% late derate that the constraints give the macro's arcs. At 800 MHz that leaves 1,250 - 240 - 35 = 975 ps, less the issue register's setup, for the parity check (a tree over 22-bit groups) and the capture, and at 900 MHz (release 3.0) it leaves 1,111 - 240 - 35 = 836 ps. The macro's inputs need 50 ps of hold, and the typical view serves all three corners. The plan estimated about 80 ps of delay, two to three ``HB*`` cells, on each of the roughly 190 address and enable inputs. Hold repair instead adds delay cells where the extracted timing asks for them, and their total is given under Budgets. The channels carry routing only, so these cells and the buffers of the macro pins stand in the rows at the channel mouths, described under Floorplan.
 
 The kit's bar on the smallest cell sizes (``*x1p*`` and ``*xp*``) also covers the ``HB*`` delay cells. Synthesis frees them, while layout keeps them barred until hold repair after the clock tree, because port buffering and slew repair would otherwise take them as their smallest buffers. Synthesis maps the registers to ``DFFHQN`` flops with ``SDF*`` barred, and after the power grid the flow swaps each for the ``SDFH`` scan flop of the same drive. Layout bars the RVT and SLVT versions of both, so the flops stay LVT. The clock gates are instantiated in ``iq_clock_gate`` as ``ICGx2_ASAP7_75t_L`` and kept untouched by synthesis.
 
 Clocks
 ------
 
-There is one clock, ``clk``, at 1.25 ns in functional mode and at 10 ns for scan shift on the same root. It enters at the west end of the north edge on M5, fed from the core's clock spine tap at the north-west corner. The latency that the core's top level must provide for it is given in *Motala-IQ integration notes*, section "Clock".
+There is one clock, ``clk``, at 1.111 ns in functional mode in release 3.0 (1.25 ns in releases 1.x and 2.x) and at 10 ns for scan shift on the same root in every release. It enters at the west end of the north edge on M5, fed from the core's clock spine tap at the north-west corner. The latency that the core's top level must provide for it is given in *Motala-IQ integration notes*, section "Clock".
 
 The tree starts with a trunk of four ``BUFx16f_ASAP7_75t_L`` buffers, spread over 123.7 um from just inside the core corner by the pin to the centre of the core. The trunk nets are routed on M6 and M7 under a non-default rule of double width and double spacing, and the trunk is held fixed while the rest of the tree is built. Below the trunk the tree builder grows the tree from the clock with LVT ``BUFx4``, ``BUFx8``, ``BUFx12f`` and ``BUFx16f`` buffers, a 40 ps skew target and a 60 ps slew limit. Clock nets route on M4 to M7, and the SLVT buffers held in reserve for the insertion were not needed. Timing repair did resize clock gates, and in run release-1.0 92 of the 192 gates are SLVT, 36 RVT and 64 LVT.
 
@@ -196,7 +196,7 @@ The trunk takes 130 ps against the plan's 100 ps, and the shallower tree below i
 Scan
 ----
 
-Scan replaces each of the 6,447 flops with the ``SDFH`` scan flop of its drive after the power grid, and stitches eight chains by location after global placement. Chain ``k`` takes the ``k``-th band of flops counted from the south. It runs west along the south half of its band and back east along the north half, and thus starts and ends beside its pins on the east edge. In run release-1.0 chain 0 holds 805 flops and the other seven 806 each. The scan flop has only a QN output, so each stage of a chain inverts, as *Motala-IQ interface*, section "Scan", states for the ports. ``scan_en`` is buffered by design repair like other nets of high fanout, and has 40% of the 10 ns shift period at its port. The test enable of each clock gate is tied to ``scan_en``, which lets the gated flops shift with the others. The layout flow leaves ``scan_en`` without a case value, in order that repair sees the functional and the shift paths in one session and pads hold on both.
+Scan replaces each of the 6,447 flops with the ``SDFH`` scan flop of its drive after the power grid, and stitches eight chains by location after global placement. Chain ``k`` takes the ``k``-th band of flops counted from the south. It runs west along the south half of its band and back east along the north half, and thus starts and ends beside its pins on the east edge. In run release-1.0 chain 0 holds 805 flops and the other seven 806 each. The scan flop has only a QN output, so each stage of a chain inverts, as *Motala-IQ interface*, section "Scan", states for the ports. ``scan_en`` is buffered by design repair like other nets of high fanout, and has 40% of the 10 ns shift period at its port. The test enable of each clock gate is tied to ``scan_en``, which lets the gated flops shift with the others. The layout flow leaves ``scan_en`` without a case value, in order that repair sees the functional and the shift paths in one session and pads hold on both. In release 3.0 the flow's sessions time the paths from ``scan_en`` at the shift period (section "Release 3.0").
 
 Reset
 -----
@@ -259,7 +259,7 @@ Signals route on M2 to M7, and M1 is left to the pin access of the cells. Clock 
 
 The M9 straps are the block's supply pins. The pitches of M5 to M7 are set against the IR check below.
 
-Static IR drop is judged at TT (0.70 V), with 1.5 mW in each macro. The check is fed at the sites of the core's power bumps over the block, and not at the whole of M9, which would hide the drop in M8 and M9. The assumed bump map is given in *Motala-IQ integration notes*, section "Power and the bump map". Each rail's bumps lie on a 40 um array, which puts 8 VDD sites and 9 VSS sites over the block. The 3% limit covers the whole on-die drop from the bumps down.
+Static IR drop is judged at TT (0.70 V), with 1.5 mW in each macro at 800 MHz and 1.69 mW at 900 MHz (release 3.0). The check is fed at the sites of the core's power bumps over the block, and not at the whole of M9, which would hide the drop in M8 and M9. The assumed bump map is given in *Motala-IQ integration notes*, section "Power and the bump map". Each rail's bumps lie on a 40 um array, which puts 8 VDD sites and 9 VSS sites over the block. The 3% limit covers the whole on-die drop from the bumps down.
 
 ============================================================ ===========================
 Item                                                         Estimate
@@ -280,7 +280,7 @@ With the grid above, the IR check passes at 1.63% on VDD and 2.30% on VSS in run
 Budgets
 -------
 
-The cell count was planned at 48,000, with ``ENTRIES`` to be set within 96 to 128 after the first synthesis to come nearest to that figure. Synthesis gives 40,259 cells at 128 entries (run release-1.0), the most that the architecture allows. ``ENTRIES`` therefore stays at 128, and the block comes in under the planned count without padding.
+The cell count was planned at 48,000, with ``ENTRIES`` to be set within 96 to 128 after the first synthesis to come nearest to that figure. Synthesis gives 40,259 cells at 128 entries (run release-1.0), the most that the architecture allows. ``ENTRIES`` therefore stays at 128, and the block comes in under the planned count without padding. The limits below hold for every release. The measured figures of this section are those of the 800 MHz grade, and those of release 3.0 are given in section "Release 3.0".
 
 =============================================== ======================================== ================================================ ==================================
 Item                                            Plan                                     Limit                                            Measured
@@ -322,7 +322,7 @@ buffers, clock tree and hold cells           4,500     12,541 added in layout
 total placed                                 48,000    52,800
 ============================================ ========= ================================ =======
 
-A cycle of 1,250 ps less 35 ps of setup uncertainty leaves 1,215 ps. The plan kept the select and broadcast paths within 1.1 ns after placement, which leaves 115 ps for the routed wire and the clock tree, of which the 5% derate takes about 55 ps on a 1.1 ns path. After placement with ideal clocks the worst slack was -23.6 ps in run release-1.0, on the wakeup from a tag of the load register to the ready bits of bank 0's entries, and the repair after the clock tree closed it. After routing the worst setup path runs from ``dp3_valid`` to the credit count, with +39.7 ps at SS (run release-1.0). The port budgets leave the following time inside the block, counted from the mean clock arrival at its registers.
+The figures below are those of the 800 MHz grade, where a cycle of 1,250 ps less 35 ps of setup uncertainty leaves 1,215 ps. Those of release 3.0 are given in section "Release 3.0". The plan kept the select and broadcast paths within 1.1 ns after placement, which leaves 115 ps for the routed wire and the clock tree, of which the 5% derate takes about 55 ps on a 1.1 ns path. After placement with ideal clocks the worst slack was -23.6 ps in run release-1.0, on the wakeup from a tag of the load register to the ready bits of bank 0's entries, and the repair after the clock tree closed it. After routing the worst setup path runs from ``dp3_valid`` to the credit count, with +39.7 ps at SS (run release-1.0). At 800 MHz the port budgets leave the following time inside the block, counted from the mean clock arrival at its registers.
 
 ====================== ============== =====================
 Port                   Budget         Time inside
@@ -469,3 +469,136 @@ Run eco2-record is the whole sign-off of this configuration on the working tree.
 The goals ``cells_added`` and ``cells_removed`` read 3 each, and stand in ``signoff/pending`` as a fault of the sign-off command. Its frozen check counts a cell with no connected pin as absent, so each revision bit that moves from one tie cell of its pair to the other reads as one cell removed and one added. The component lists of the two DEFs are equal, and the frozen items ``base_layers`` and ``placement`` pass. The same script without the revision change, run on a scratch copy, gave 0 and 0. ``scripts/compare_cells.py`` (``make eco2-checks``) compares the cell, place and orientation of every instance in the two DEFs and reads 0 of each, and it fails on a copy with one tie cell resized (``make eco2-cases``). While the two goals stand, release 2.1 cannot give SIGNOFF PASS with ``--release``.
 
 The 73 rerouted nets cross 26 of the die's 176 DRC windows, taken as the bounding boxes of their wires. ``make eco2-drc-windows``, part of ``make release``, runs six seeds that draw all 26 on release 2.1's layout and passes only if every one of them was checked by a passing draw. The other 150 windows were checked on release 2.0's layout alone, and ECO 2 changed no shape in them. The figures of release 2.1 in this document are those of run eco2-record (*ECO 2 on release 2.0*). Run release-2.1 then built both releases from a clean checkout with DEFs equal byte for byte to those of the working tree. Release 2.0 gave SIGNOFF PASS with ``--release`` again, and release 2.1 SIGNOFF FAIL on the two goals alone, with the project's own checks, the views, the trial tops and the DRC of the 26 windows passing.
+
+Release 3.0
+-----------
+
+Release 3.0 is the 900 MHz speed grade of the block. It has the function of release 2.1, with ECO 2 folded into the sources, and runs ``clk`` at 1.111 ns in functional mode. Scan shift stays at 10 ns. It is laid out anew on the die of release 1.0 with the same pins, pin order and abstract, so the core's floorplan takes it without a change. Releases 2.0 and 2.1 remain the 800 MHz grade (section "Releases 2.0 and 2.1 at 800 MHz" below).
+
+In the sources ``iq_regs`` holds ``ISSUE_HOLD`` at address 0x08 and ``REVISION`` at 0x04, which reaches the read logic through ``iq_revision`` and the tie pairs as in release 2.0, so ``ID`` reads 0x4D510480 at 128 entries. The testbench and the reference model are those of release 2.1, release 2.0's with ECO 2's changes applied, and no change for release 3.0 touches them. ``design.json`` carries the twelve runs of release 2.1, with ``+test=hold`` in place of the plain directed run. Every rule at the ports and registers is that of release 2.1, cycle for cycle. Each change that release 3.0 makes to the RTL is therefore a change of structure inside a cycle, and none adds a pipeline stage.
+
+The sign-off configuration is ``signoff/motala_iq_900.toml``, with the build folder ``build/motala_iq_900`` and the limits of ``signoff/motala_iq_900.limits.toml``. The targets are those of the 800 MHz grade, unchanged, with the period at 1.111 ns and the full-load power of each macro scaled with the clock from 1.5 mW to 1.69 mW. The frozen table holds ports, pins, pin order and outline to release 1.0's floorplan DEF (``make release1x-floorplan``), as release 2.0's did. The faults check plants three patches under ``tests/faults/`` on the sources, a hold that is ignored, the stagger undone and the revision changed, and the bench must catch each of them. ``make signoff`` builds release 3.0 from a clean checkout to GDS and runs the sign-off command with the release bars and the project's own checks on it.
+
+Clock and port budgets
+~~~~~~~~~~~~~~~~~~~~~~
+
+``clk`` runs at 1.111 ns in functional mode and at 10 ns in shift mode, with 35 ps of setup and 8 ps of hold uncertainty as at 800 MHz. The port budgets stay those of the 800 MHz grade in picoseconds. They are set by the wire to the neighbours and by the neighbours' own logic, and neither shortens with the period. The 139 ps that the period loses therefore comes out of the time inside the block, and no neighbour gives any of it up (*Motala-IQ design review*, finding G2). Counted from the mean clock arrival at the block's registers, with the setup uncertainty taken off, the time inside is:
+
+============================================== ======== ======================== ========================
+Port                                           Budget   Time inside at 800 MHz   Time inside at 900 MHz
+============================================== ======== ======================== ========================
+dispatch, credits, ``rst_n``, scan in ``func`` 500 ps   715 ps                   576 ps
+issue ports                                    560 ps   655 ps                   516 ps
+mispredict                                     625 ps   590 ps                   451 ps
+load results                                   690 ps   525 ps                   386 ps
+register port                                  440 ps   775 ps                   636 ps
+============================================== ======== ======================== ========================
+
+The mispredict port loses the largest share, almost a quarter of its time, because the branch's distance and the younger mask are computed in cycle 0 straight from the port (section "Mispredicts"). Sign-off holds every register on a port path within 5% of the period (55.6 ps) of the mean clock arrival, so a port path is closed in the RTL or the placement and not by clock skew.
+
+Scan enable in the layout flow
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The layout flow sets ``SCAN_ENABLE_FREE`` and leaves ``scan_en`` without a case value, so that repair sees the functional and the shift paths in one session (section "Scan"). Left at that, the paths from ``scan_en`` to the scan-enable pins of the flops and the test enables of the clock gates would be timed at the functional period, which they never run at. At 1.111 ns the longest of them would fail in the flow alone, the trial would list them as a failing class, and setup repair would strip hold cells that hold repair then puts back (*Motala-IQ design review*, finding G1).
+
+When ``SCAN_ENABLE_FREE`` is set, ``constraints/motala_iq.sdc`` gives every path from ``scan_en`` a setup multicycle of 9 and a hold multicycle of 8. Setup is then checked nine functional periods (9,999 ps) after launch, about the shift period, and hold at the launch edge as without the exception. The exception stands in the flow's sessions alone. Sign-off reads the same file without ``SCAN_ENABLE_FREE``, so it holds ``scan_en`` at 0 in functional mode and times these paths in shift mode at 10 ns with 40% of the period at the port and no exception, and that check covers them. The paths from ``scan_en`` are left out of the trial's classes.
+
+Restructured paths
+~~~~~~~~~~~~~~~~~~
+
+On release 2.0's routed layout the worst setup path runs from ``u_select0.start_mask_q[1]`` to ``u_control.occupancy_q[7]``, with +57.6 ps at SS at 1.25 ns (run release-2.0). The start mask was computed from the head of the next cycle, and that head from the head entries that the start mask picks out, so the path is a loop of some twenty cells that no clock skew can help. Its data delay is about 1,100 ps, against some 1,050 ps available at 1.111 ns with ideal clocks. At 1.111 ns every other path with less than about 139 ps of slack at 1.25 ns fails as well. A trial (run trial-900) synthesized and placed release 2.1's function at 1.111 ns. Synthesis at the shorter period sized the loop far better than release 2.0's layout, and with ideal clocks no endpoint failed: the worst was +24.9 ps, on the select pick from an entry's ready bit to a bank's grant tag. The endpoints within 150 ps of failing were listed by class (start and end register, logic depth and wire length, *Runs*, section "Release 3.0"). The loop read +109.9 ps, too little to survive the tree and routing, and the select pick, the credit count from the dispatch valids, the error counters from the register address and the mispredict distance from the port were deeper than their wire asked for. These were restructured as below, with placement as the judge (run rtl-900-b). No path from ``scan_en`` was among the classes.
+
+Start mask and head row (``iq_bank_select``)
+    Each bank keeps its start mask and a one-hot register of its head row, the row that holds the bank's oldest entry. Both step on the bank's ``head_free`` bit from ``iq_control``, which is set when the bank's first entry at or after the head is freed, because the bank's oldest row then moves on by one. The head row rotates by one row, and the start mask drops the old head row, or returns to all rows when the head row wraps from the last row to row 0. Reset sets the mask to all rows and the head row to row 0. The addition of the head pointer and the decode of its next value are thus out of the loop from the start mask through the head entries and the head advance back to the start mask. Each bank gains ``ENTRIES``/4 flops, 128 in all at 128 entries.
+
+Head advance (``iq_control``)
+    The freed entries form a thermometer in age order from the head, at most four and never past the branch of a mispredict, and the advance is taken from it as a one-hot vector of five bits for 0 to 4 entries. Each sum that takes the advance (the next head, the distance of an arriving mispredict from that head, the occupancy and the credit return) is formed for all five advances from registered terms and picked by the one-hot advance. The distance of an arriving mispredict is ``mp_entry`` less each of the five candidate heads, modulo 2 * ``ENTRIES``, formed in parallel and then picked, so the subtraction from the port no longer waits for the head's addition.
+
+Credit return (``iq_control``)
+    In the cycle in which a mispredict acts, the lanes on the port are credited up to the credits that rename holds and returned at once (section "Mispredicts"). The number credited, the smaller of the two, is formed as a thermometer whose bit ``n`` is set when at least ``n`` lanes arrive and rename holds at least ``n`` credits, and then as a one-hot count. The return is an early part (the entries that the mispredict frees and the lanes of the dispatch register) plus the lanes credited plus the advance. It is formed as the nine sums of the early part and 0 to 8, and the sum that the two one-hot counts select is picked. Outside a mispredict the early part and the lanes credited are 0, and the return is the advance.
+
+Error counts (``iq_regs``)
+    A write to ``PARITY_ERR`` or ``PROTO_ERR`` clears its count. The count register takes the errors of that cycle on such a write and the saturating sum of the count and the errors otherwise, so the address decode selects after the adder instead of leading it. The value is that of a clear before the addition, since the errors of one cycle cannot saturate the sum.
+
+Granted fields (``iq_bank_select``)
+    The destination tag, broadcast bit and wrap bit of the granted entry are picked by a tree of two-way choices that carries the fields of the lowest requesting row, once over the rows at or after the start and once over all rows. The first is taken when any row at or after the start requests, as for the grant itself. The fields no longer pass through the one-hot grant and settle in parallel with it.
+
+The bench passed its twelve runs on the restructured RTL, and the placed netlist was proved equal to it (run rtl-900-b). Placement then read +6.9 ps at worst with ideal clocks, on the mispredict distance from the port, which now passes through one of five subtractors and the pick. The occupancy and the credit return from the credits of the dispatch register also became slower, with +35.0 and +59.7 ps, because their early sums now pass through the candidates, and neither came near failing after routing.
+
+Cells, clock tree and power
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Synthesis targets 1.111 ns at SS and bars the full adder ``FAx1``. Its sum has timing arcs from its own carry output as well as from its inputs, and the block's timing model leaves an arc from one output to another out, so a path through one read 6.6 ps optimistic in the model (*Runs*, section "Release 3.0"). The adders are built from plain gates instead. LVT stays the default. SLVT is taken on the critical cones within the specification's 32% of cells, and is planned at no more than 10% of cells because of its leakage. Placed timing at SS, with scan flops, clock gates, OCV and uncertainty in, must come within 5% of the period (-56 ps) before routing starts, and then closes by repair and the ECO stage as in release 2.0. Hold repair keeps its margins of 15 ps before routing and 10 ps after it.
+
+The tree keeps its trunk from the north-west pin, the 350 ps insertion limit and the 80 ps skew limit. Useful skew is taken only inside the 80 ps limit and on no register that faces a port, since those registers must stay within 55.6 ps of the mean (*Motala-IQ design review*, finding G3). Every register whose clock is taken off the mean by useful skew is listed in the clock report with its offset.
+
+Power rises with the clock and with the leakage of SLVT. The IR drop of release 2.0 (2.31% on VSS, run release-2.0) scales to about 2.6% at 900 MHz with 1.69 mW in each macro, so the grid around the macro row is strengthened if the drop comes within 0.2% of the limit. Spare clusters, their reach rule and the revision pairs are those of release 2.0, so release 3.0 can take metal-only fixes too.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 45
+
+   * - Item
+     - Limit
+     - Measured, release 3.0
+   * - setup at SS, 5% OCV, 35 ps uncertainty
+     - WNS 0 or better
+     - +31.8 ps, from ``mp_entry`` to the mispredict distance (run r3-record)
+   * - setup in shift mode
+     - WNS 0 or better
+     - +5,432 ps at SS at 10 ns (run r3-record)
+   * - hold at SS and FF, 8 ps uncertainty
+     - WNS 0 or better
+     - +34.0 ps at SS, +13.7 ps at FF (run r3-record)
+   * - port registers about the mean arrival
+     - within 55.6 ps
+     - 17.5 ps at SS, 7.5 ps at FF (run r3-record)
+   * - clock insertion at SS
+     - 350 ps
+     - 310.9 ps (run r3-layout-2, own clock report)
+   * - clock skew, macros included
+     - 80 ps
+     - 34.5 ps at SS, 22.3 ps at FF (run r3-layout-2)
+   * - registers taken off the mean by useful skew
+     - none facing a port
+     - none; no register lies more than 55.6 ps from the mean at SS or FF (run r3-layout-2)
+   * - hold cells
+     - 10% of cell area
+     - 4.02% (run r3-layout-2)
+   * - SLVT
+     - 32% of cells, 10% planned
+     - 3.10%, 1,722 of 55,573 (run r3-layout-2)
+   * - static IR drop at TT
+     - 3% on VDD and on VSS
+     - 1.85% on VDD, 2.60% on VSS, estimates (run r3-record)
+   * - power at TT
+     - none given
+     - 128.7 mW, estimate (run r3-record)
+   * - die area
+     - 16,728.1 um2
+     - 16,727 um2, ports, pins, pin order and outline unchanged from release 1.0 (run r3-record)
+
+Revision
+~~~~~~~~
+
+Release 3.0 reads revision 0x04, as release 2.1 does, because its function is release 2.1's. The grade is a property of the part, which the core knows, and not of the block's registers. The testbench expects 0x04, so release 3.0 cannot take another value. Both releases carry spare cells and revision pairs, and later metal fixes of each take revisions from a range of their own, so that software can tell every part apart by ``ID`` (*Motala-IQ design review*, finding G5).
+
+============== ==================================================
+Revision       Release
+============== ==================================================
+0x01           release 1.0
+0x02           release 1.1
+0x03           release 2.0
+0x04           release 2.1 and release 3.0
+0x05 to 0x0F   metal fixes on the 800 MHz base of release 2.0
+0x10 and up    metal fixes on release 3.0
+============== ==================================================
+
+A metal fix takes the next free revision of the range of the base that it fixes, and moves the revision bits on their tie pairs as section "Revision tie pairs" describes.
+
+Releases 2.0 and 2.1 at 800 MHz
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Releases 2.0 and 2.1 stay the 800 MHz grade and stay buildable. Their build inputs are those of commit 9af9b94, where release 2.1 landed, and of commit 1da4940, the last before the working tree changed to release 3.0. ``make release2x``, apart from ``make signoff`` and CI, extracts that commit into ``build/release2x/tree`` and runs its own make there, as ``make release1x`` does for releases 1.0 and 1.1. The files of ECO 2 and the sign-off configurations ``signoff/motala_iq_r2.toml`` and ``signoff/motala_iq_eco2.toml``, named in sections "Release 2.0" and "Release 2.1", are in that commit and no longer in the working tree.
+
+The sha256 sums of both final DEFs stand in ``runs/release_2_1.sha256``, committed before the working tree changed to release 3.0. They come from a rebuild of that commit whose DEFs begin with the eight digits that run release-2.1 recorded, and the rebuilt DEFs must equal them. Release 2.0 must end in SIGNOFF PASS with the release bars. Release 2.1 is signed off without them and must end in SIGNOFF OPEN with only the goals ``cells_added`` and ``cells_removed`` open, as faults of the sign-off command (section "Release 2.1"), and with ``scripts/compare_cells.py`` of that tree reading 0 cells added, removed, moved and resized (*Motala-IQ design review*, finding G4). In run release-2x-rebuild both DEFs equalled the sums, release 2.0 gave SIGNOFF PASS with the release bars, release 2.1 gave SIGNOFF OPEN on those two goals alone, and the cell comparison read 0 (*Runs*, section "Releases 2.0 and 2.1 rebuilt from the kept commit").
