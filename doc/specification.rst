@@ -475,7 +475,7 @@ Release 3.0
 
 Release 3.0 is the 900 MHz speed grade of the block. It has the function of release 2.1, with ECO 2 folded into the sources, and runs ``clk`` at 1.111 ns in functional mode. Scan shift stays at 10 ns. It is laid out anew on the die of release 1.0 with the same pins, pin order and abstract, so the core's floorplan takes it without a change. Releases 2.0 and 2.1 remain the 800 MHz grade (section "Releases 2.0 and 2.1 at 800 MHz" below).
 
-In the sources ``iq_regs`` holds ``ISSUE_HOLD`` at address 0x08 and ``REVISION`` at 0x04, which reaches the read logic through ``iq_revision`` and the tie pairs as in release 2.0, so ``ID`` reads 0x4D510480 at 128 entries. The testbench and the reference model are those of release 2.1, release 2.0's with ECO 2's changes applied, and no change for release 3.0 touches them. ``design.json`` carries the twelve runs of release 2.1, with ``+test=hold`` in place of the plain directed run. Every rule at the ports and registers is that of release 2.1, cycle for cycle. Each change that release 3.0 makes to the RTL is therefore a change of structure inside a cycle, and none adds a pipeline stage.
+In the sources ``iq_regs`` holds ``ISSUE_HOLD`` at address 0x08, and its ``REVISION`` is 0x04, which reaches the read logic through ``iq_revision`` and the tie pairs as in release 2.0, so ``ID`` reads 0x4D510480 at 128 entries. The testbench and the reference model are those of release 2.1, release 2.0's with ECO 2's changes applied, and no change for release 3.0 touches them. ``design.json`` carries the twelve runs of release 2.1, with ``+test=hold`` in place of the plain directed run. Every rule at the ports and registers is that of release 2.1, cycle for cycle. Each change that release 3.0 makes to the RTL is therefore a change of structure inside a cycle, and none adds a pipeline stage.
 
 The sign-off configuration is ``signoff/motala_iq_900.toml``, with the build folder ``build/motala_iq_900`` and the limits of ``signoff/motala_iq_900.limits.toml``. The targets are those of the 800 MHz grade, unchanged, with the period at 1.111 ns and the full-load power of each macro scaled with the clock from 1.5 mW to 1.69 mW. The frozen table holds ports, pins, pin order and outline to release 1.0's floorplan DEF (``make release1x-floorplan``), as release 2.0's did. The faults check plants three patches under ``tests/faults/`` on the sources, a hold that is ignored, the stagger undone and the revision changed, and the bench must catch each of them. ``make signoff`` builds release 3.0 from a clean checkout to GDS and runs the sign-off command with the release bars and the project's own checks on it.
 
@@ -530,9 +530,9 @@ Cells, clock tree and power
 
 Synthesis targets 1.111 ns at SS and bars the full adder ``FAx1``. Its sum has timing arcs from its own carry output as well as from its inputs, and the block's timing model leaves an arc from one output to another out, so a path through one read 6.6 ps optimistic in the model (*Runs*, section "Release 3.0"). The adders are built from plain gates instead. LVT stays the default. SLVT is taken on the critical cones within the specification's 32% of cells, and is planned at no more than 10% of cells because of its leakage. Placed timing at SS, with scan flops, clock gates, OCV and uncertainty in, must come within 5% of the period (-56 ps) before routing starts, and then closes by repair and the ECO stage as in release 2.0. Hold repair keeps its margins of 15 ps before routing and 10 ps after it.
 
-The tree keeps its trunk from the north-west pin, the 350 ps insertion limit and the 80 ps skew limit. Useful skew is taken only inside the 80 ps limit and on no register that faces a port, since those registers must stay within 55.6 ps of the mean (*Motala-IQ design review*, finding G3). Every register whose clock is taken off the mean by useful skew is listed in the clock report with its offset.
+The tree keeps its trunk from the north-west pin, the 350 ps insertion limit and the 80 ps skew limit. Useful skew is taken only inside the 80 ps limit and on no register that faces a port, since those registers must stay within 55.6 ps of the mean (*Motala-IQ design review*, finding G3). Release 3.0 takes no useful skew. The clock report lists every register more than 5% of the period from the mean arrival, with its offset, and on release 3.0's layout it lists none.
 
-Power rises with the clock and with the leakage of SLVT. The IR drop of release 2.0 (2.31% on VSS, run release-2.0) scales to about 2.6% at 900 MHz with 1.69 mW in each macro, so the grid around the macro row is strengthened if the drop comes within 0.2% of the limit. Spare clusters, their reach rule and the revision pairs are those of release 2.0, so release 3.0 can take metal-only fixes too.
+Power rises with the clock and with the leakage of SLVT. The IR drop of release 2.0 (2.31% on VSS, run release-2.0) scales to about 2.6% at 900 MHz with 1.69 mW in each macro, so the grid around the macro row was to be strengthened if the drop came within 0.2% of the limit. It came to 2.60% (run r3-record), and the grid is release 1.0's. Spare clusters, their reach rule and the revision pairs are those of release 2.0, so release 3.0 can take metal-only fixes too.
 
 .. list-table::
    :header-rows: 1

@@ -29,6 +29,16 @@ release-1x-rebuild  kept commit, both SIGNOFF PASS +39.7/+39.8  0      +13.8   0
 r2-drc-draws        DRC seeds on release 2.0       n/a          n/a    n/a     n/a        0       n/a      ``release_2_0.rst``
 eco2-record         release 2.1, SIGNOFF OPEN      +57.4        0      +11.1   n/a        0       7,376    ``eco2.rst``
 release-2.1         clean checkout, 2.1 FAIL       +57.4        0      +11.1   n/a        0       7,376    ``eco2.rst``
+release-2x-rebuild  kept commit, 2.0 PASS 2.1 OPEN +57.6/+57.4  0      +11.1   0          0       7,376    ``release_2x_rebuild.rst``
+trial-900           placement at 1.111 ns, ideal   +24.9        0      n/a     n/a        n/a     7,094    ``release_3_0.rst``
+rtl-900-a           placement, RTL changes 1 and 2 -58.7        -248.5 n/a     n/a        n/a     n/a      ``release_3_0.rst``
+rtl-900-b           placement, RTL changes 1 to 5  +6.9         0      n/a     n/a        n/a     7,185    ``release_3_0.rst``
+r3-layout-1         routed, own reports            +14.5        0      +14.7   0          0       n/a      ``release_3_0.rst``
+r3-signoff-1        whole sign-off, record missing +17.7        0      +14.2   0          0       7,539    ``release_3_0.rst``
+r3-layout-2         routed, full adder barred      +27.5        0      +14.0   0          0       n/a      ``release_3_0.rst``
+r3-record           whole sign-off, SIGNOFF PASS   +31.8        0      +13.7   0          0       7,650    ``release_3_0.rst``
+release-3.0         clean checkout, SIGNOFF PASS   +31.8        0      +13.7   0          0       7,650    ``release_3_0.rst``
+r3-drc-draws        DRC seeds on release 3.0       n/a          n/a    n/a     n/a        0       n/a      ``release_3_0.rst``
 =================== ============================== ============ ====== ======= ========== ======= ======== ====================
 
 The area of place-1 is that of the synthesized netlist, and that of signoff-1 the placed standard cells less taps and fillers, as the sign-off command counts them. The area of backend-1 (m) is the flow's design area, macros included. The DRC count of signoff-1 came from a GDS merged without the cell LEFs, and the rebuilt GDS passed drc and lvs. signoff-1 ran on the database of ``make final`` from the committed RTL, whose global route ended with no overflow.
@@ -40,3 +50,5 @@ drc-draws are further ``--seed`` draws of the DRC windows on the layout of relea
 From r2-layout-1 on, the rows are release 2.0, laid out anew with spare cells and revision tie pairs. r2-layout-1 failed the electrical check on one slew of a tie net, which the flow's timer cannot see, and its other checks passed; its overflow is the one gcell edge that global routing left over by one track. release-1x-rebuild signed off releases 1.0 and 1.1 again from their kept commit, and its slacks are those of the two configurations.
 
 From eco2-record on, the rows are release 2.1, ECO 2 made in metal on release 2.0's routed database. eco2-record is the whole sign-off of ``signoff/motala_iq_eco2.toml`` on the working tree, which ended in SIGNOFF OPEN because two goals stand in ``signoff/pending`` as a fault of the sign-off command; its overflow is n/a because the ECO routes its 73 nets incrementally. release-2.1 ran ``make release`` on a clean checkout: release 2.0 gave SIGNOFF PASS again with ``--release`` and release 2.1 SIGNOFF FAIL on those two goals alone, with every other check, the own checks, the views, the trial tops and the DRC of the 26 windows of the change passing; its figures are release 2.1's.
+
+From release-2x-rebuild on, the rows are release 3.0 at 1.111 ns, but for release-2x-rebuild itself, which rebuilt releases 2.0 and 2.1 from their kept commit and gives their slacks. The area of trial-900 and rtl-900-b is that of the synthesized netlist, and rtl-900-a's was not recorded. r3-layout-1 and r3-layout-2 give the flow's final timing, one corner a session.
