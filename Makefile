@@ -8,6 +8,7 @@ include flow/backend.mk
 include flow/spares.mk
 include flow/release1x.mk
 include flow/release2x.mk
+include flow/release30.mk
 include flow/views.mk
 include flow/drc.mk
 include tools/tools.mk
