@@ -1,7 +1,7 @@
 # motala_iq: RTL to GDS on ASAP7, with the project's own checks and signoff
 
 SHELL := /bin/bash
-SIGNOFF_CONFIG := signoff/motala_iq_900.toml
+SIGNOFF_CONFIG := signoff/motala_iq_compact.toml
 
 include flow/flow.mk
 include flow/backend.mk
@@ -11,6 +11,7 @@ include flow/release2x.mk
 include flow/release30.mk
 include flow/views.mk
 include flow/drc.mk
+include flow/trial.mk
 include tools/tools.mk
 include tools/backend.mk
 include tools/views.mk
@@ -35,22 +36,23 @@ early: $(BUILD_DIR)/4_place.def
 ci:
 	scripts/steps.sh function synth place check-floorplan equivalence early register-table
 
-# the whole sign-off of release 3.0 from a clean checkout: its layout to GDS, the sign-off command with
+# the whole sign-off of release 4.0 from a clean checkout: its layout to GDS, the sign-off command with
 # the release bars, and the project's own checks on the layout
-signoff: final release1x-floorplan
+signoff: final
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --release || status=1; \
 	scripts/steps.sh backend-checks check-floorplan check-spares || status=1; \
 	exit $$status
 
 # the main figures into runs/signoff.csv, after a change that moves them
-record: final release1x-floorplan
+record: final
 	signoff run $(SIGNOFF_CONFIG) --record --out build/signoff/record
 
-# the release run: the whole sign-off, then the views, the abstract against release 1.0's and both trial
-# tops; the DRC draws over the whole die (make drc-windows) take about an hour and run on their own. The
-# views and the rest go on when a sign-off fails, as a release goes on from the best database while a
-# miss stands in signoff/pending.
+# the release run of release 4.0: the whole sign-off, then the views, the abstract against the outline
+# and release 1.0's pins, and both trial tops; the DRC draws over the whole die (make drc-windows) and
+# release 3.0's rebuild (make release30) take about an hour each and run on their own. The views and
+# the rest go on when a sign-off fails, as a release goes on from the best database while a miss
+# stands in signoff/pending.
 release:
 	status=0; \
 	$(MAKE) signoff || status=1; \

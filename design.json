@@ -4,7 +4,7 @@
             "rtl/iq_dispatch.sv", "rtl/iq_entry_array.sv", "rtl/iq_bank_select.sv", "rtl/iq_payload_bank.sv", "rtl/iq_revision.sv",
             "rtl/iq_control.sv", "rtl/iq_regs.sv", "rtl/motala_iq.sv"],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 1.111, "target_ns": 1.111}],
+  "clocks": [{"port": "clk", "period_ns": 1.25, "target_ns": 1.25}],
   "reset": {"port": "rst_n", "active": "low", "sync": true},
   "bench": {"top": "motala_iq_tb", "files": ["tb/iq_ref_model.sv", "tb/motala_iq_tb.sv"], "inc": [], "data": [],
             "seconds": 40,

@@ -12,7 +12,7 @@ if {$mode ni {func shift}} {
 
 # clk
 if {$mode eq "func"} {
-    set period 1111
+    set period 1250
 } else {
     set period 10000
 }
@@ -26,10 +26,11 @@ set_clock_uncertainty -hold 8 [get_clocks clk]
 if {[info exists ::SCAN_ENABLE_FREE] && $::SCAN_ENABLE_FREE} {
     # Left free, scan_en would be timed at the functional period, which it never runs at: sign-off
     # holds it at 0 in functional mode and shifts at 10 ns. Its paths take the shift period here, a
-    # setup multicycle of 9 with the hold check kept at the same edge, so that setup repair leaves the
-    # hold cells on them alone.
-    set_multicycle_path -setup 9 -from [get_ports scan_en]
-    set_multicycle_path -hold 8 -from [get_ports scan_en]
+    # setup multicycle of 10 ns over the period (8 at 1.25 ns) with the hold check kept at the same
+    # edge, so that setup repair leaves the hold cells on them alone.
+    set shift_cycles [expr {10000 / $period}]
+    set_multicycle_path -setup $shift_cycles -from [get_ports scan_en]
+    set_multicycle_path -hold [expr {$shift_cycles - 1}] -from [get_ports scan_en]
 } else {
     if {$mode eq "func"} {
         # functional mode holds the scan flops on their data inputs and the clock gates on their enables

@@ -24,7 +24,7 @@ $(BUILD_DIR)/5_cts.odb: $(BUILD_DIR)/5_cts.stamp
 
 # global route and repair on its wires
 $(BUILD_DIR)/6_groute.stamp: $(BUILD_DIR)/5_cts.odb FORCE
-	$(call stamp,$@,$(BUILD_DIR)/5_cts.stamp $(BACKEND_SETUP) $(SDC_FILE) flow/global_route.tcl,$(LAYOUT_VERSION))
+	$(call stamp,$@,$(BUILD_DIR)/5_cts.stamp $(BACKEND_SETUP) $(SDC_FILE) flow/global_route.tcl flow/route_layers.tcl,$(LAYOUT_VERSION))
 
 $(BUILD_DIR)/6_groute.odb: $(BUILD_DIR)/6_groute.stamp
 	$(call run_layout,flow/global_route.tcl,$(BUILD_DIR)/6_groute.log)
@@ -126,7 +126,7 @@ register-table:
 
 # each check once on an input that must fail it, and the scan check also on one that must pass
 check-cases: $(BUILD_DIR)/sim/cells.v $(BUILD_DIR)/4_place.def $(BUILD_DIR)/final.def equivalence-case build/bench/bench.f \
-    $(BUILD_DIR)/views/$(DESIGN).lef spares-cases eco1-timing-case
+    $(BUILD_DIR)/views/$(DESIGN).lef spares-cases eco1-timing-case views-compare-case
 	mkdir -p $(BUILD_DIR)/cases
 	( $(call run_random_start,1,-D ASSERT_FROM_POWER_UP,$(BUILD_DIR)/cases/random_start.log) ) \
 	    > $(BUILD_DIR)/cases/random_start.out 2>&1; status=$$?; \
@@ -158,6 +158,10 @@ check-cases: $(BUILD_DIR)/sim/cells.v $(BUILD_DIR)/4_place.def $(BUILD_DIR)/fina
 	sed 's/^DIEAREA .*/DIEAREA ( 0 0 ) ( 157248 106380 ) ;/' $(BUILD_DIR)/4_place.def > $(BUILD_DIR)/cases/die_frozen_first.def
 	( $(call run_check,flow/check_floorplan.tcl,$(BUILD_DIR)/cases/die_frozen_first.def,$(BUILD_DIR)/cases/die_ratio.log) ) \
 	    > $(BUILD_DIR)/cases/die_ratio.out 2>&1; scripts/expect_fail.sh $(BUILD_DIR)/cases/die_ratio.out $$?
+	sed 's/^DIEAREA .*/DIEAREA ( 0 0 ) ( 158400 105600 ) ;/' $(BUILD_DIR)/4_place.def > $(BUILD_DIR)/cases/die_release10.def
+	( $(call run_check,flow/check_floorplan.tcl,$(BUILD_DIR)/cases/die_release10.def,$(BUILD_DIR)/cases/die_release10.log) ) \
+	    > $(BUILD_DIR)/cases/die_release10.out 2>&1; scripts/expect_fail.sh $(BUILD_DIR)/cases/die_release10.out $$? \
+	    && grep -q '^FAIL outline' $(BUILD_DIR)/cases/die_release10.out
 	sed '/^ *- u_bank1.u_ram2.u_macro fakeregfile_32x46 /s/ FN ;/ N ;/' $(BUILD_DIR)/4_place.def > $(BUILD_DIR)/cases/macro_turned.def
 	( $(call run_check,flow/check_floorplan.tcl,$(BUILD_DIR)/cases/macro_turned.def,$(BUILD_DIR)/cases/floorplan.log) ) \
 	    > $(BUILD_DIR)/cases/floorplan.out 2>&1; scripts/expect_fail.sh $(BUILD_DIR)/cases/floorplan.out $$?

@@ -36,8 +36,11 @@ set core_height [expr {$core_uy - $core_ly}]
 set die [$block getDieArea]
 set die_width [expr {[$die xMax] - [$die xMin]}]
 set die_height [expr {[$die yMax] - [$die yMin]}]
-result outline [expr {2 * $die_width == 3 * $die_height}] \
-    [format "die %.3f x %.3f um, aspect %.4f (1.5 to 1 on the %g um grid)" [um $die_width] [um $die_height] \
+# the derivative's die: 150.27 x 100.18 um, the largest of 1.5 to 1 within 15,054.3 um2
+set plan_ok [expr {abs([um $die_width] - 150.27) < 1e-6 && abs([um $die_height] - 100.18) < 1e-6}]
+result outline [expr {2 * $die_width == 3 * $die_height && $plan_ok}] \
+    [format "die %.3f x %.3f um, %.2f um2, aspect %.4f (150.270 x 100.180, 1.5 to 1 on the %g um grid)" \
+         [um $die_width] [um $die_height] [expr {[um $die_width] * [um $die_height]}] \
          [expr {double($die_width) / $die_height}] [um 1]]
 set inside [expr {[$core xMin] >= [$die xMin] && [$core yMin] >= [$die yMin]
                   && [$core xMax] <= [$die xMax] && [$core yMax] <= [$die yMax]}]
@@ -58,8 +61,10 @@ foreach inst [$block getInsts] {
     }
 }
 set utilization [expr {100.0 * $used / ($core_width * $core_height)}]
-result utilization [expr {$utilization >= 45.0 && $utilization <= 65.0}] \
-    [format "%.1f%% of the core in cells, taps and macros (45 to 65%%)" $utilization]
+# The derivative's outline is smaller by design and has its own band (the specification's section on
+# the derivative's outline), where releases 1.x to 3.0 held 45 to 65%.
+result utilization [expr {$utilization >= 50.0 && $utilization <= 70.0}] \
+    [format "%.1f%% of the core in cells, taps and macros (50 to 70%%)" $utilization]
 
 # macros: one row, bank 0 west, mirrored pairs facing their channels
 set placed {}

@@ -20,14 +20,15 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-# The outline was frozen at RTL freeze at 47% and 16,728 um2. The die is 1.5 to 1 and the core
-# takes whole sites and rows inside it, with a margin of 2.16 um at the south and west edges, a
-# multiple of the row height, the site and the M4 and M5 pitches. The netlist's own figure is
-# printed beside it, so that a change of area shows.
+# Release 4.0, the compact derivative, takes the largest die of 1.5 to 1 on the 1 nm manufacturing
+# grid whose area is at most 90% of release 1.0's 16,727 um2 (the specification's section on the
+# derivative's outline): 150.27 x 100.18 um, 15,054.05 um2. The core takes whole sites and rows
+# inside it, with a margin of 2.16 um at the south and west edges, a multiple of the row height, the
+# site and the M4 and M5 pitches. The netlist's own figure at release 1.0's 47% is printed beside it.
 set row_height 0.270
 set site_width 0.054
-set die_width 158.4
-set die_height 105.6
+set die_width 150.27
+set die_height 100.18
 set margin 2.16
 set core_width [expr {floor(($die_width - 2 * $margin) / $site_width + 1e-6) * $site_width}]
 set core_height [expr {floor(($die_height - 2 * $margin) / $row_height + 1e-6) * $row_height}]

@@ -2,7 +2,7 @@
 # its inputs changes: a stamp holds a hash of them and moves only when that hash does.
 
 DESIGN := motala_iq
-BUILD_DIR := build/$(DESIGN)_900
+BUILD_DIR := build/$(DESIGN)_compact
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 SDC_FILE := constraints/$(DESIGN).sdc
 export PLATFORM_DIR BUILD_DIR SDC_FILE

@@ -8,12 +8,7 @@ source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 set block [ord::get_db_block]
 
-# signal layers M2 to M7, M1 left to the cells' pins
-# M2 and M3 carry the pin access and keep the platform's reserve of a quarter. M4 to M7 reach no cell
-# pin, and with that reserve there the router ended on 53 edges over the reserve with tracks still free.
-set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M3 0.25
-set_global_routing_layer_adjustment M4-M7 0.15
+source [file join [file dirname [info script]] route_layers.tcl]
 set congestion $build/6_groute.congestion.rpt
 file delete $congestion
 global_route -verbose -congestion_report_file $congestion

@@ -35,16 +35,37 @@ $(VIEWS_DIR)/$(DESIGN)_spares.txt: $(BUILD_DIR)/views.stamp flow/check_spares.tc
 	mkdir -p $(VIEWS_DIR)
 	( SPARES_LIST=$@.new $(call run_check,flow/check_spares.tcl,$(BUILD_DIR)/final.def,$(BUILD_DIR)/9_views_spares.log) ) && mv $@.new $@
 
-# the abstract against release 1.0's, built in the kept tree: size and pins equal, the rest listed
+# the abstract against release 1.0's, built in the kept tree
+# The outline is new, so the size must be this outline in um. The pins keep release 1.0's names,
+# directions, layers, shapes, sides and order along each side on each layer, and only their
+# positions move.
+ABSTRACT_OUTLINE := 150.27 100.18
 RELEASE10_LEF := $(RELEASE1X_TREE)/build/motala_iq/views/motala_iq.lef
+COMPARE_ABSTRACT := python3 scripts/compare_abstract.py --outline $(ABSTRACT_OUTLINE)
 
 $(RELEASE10_LEF): MAKEOVERRIDES :=
 $(RELEASE10_LEF): $(RELEASE1X_DIR)/tree.stamp
 	$(RELEASE1X_MAKE) build/motala_iq/views/motala_iq.lef
 
-.PHONY: views-compare
+.PHONY: views-compare views-compare-case
 views-compare: $(VIEWS_DIR)/$(DESIGN).lef $(RELEASE10_LEF)
-	python3 scripts/compare_abstract.py $(VIEWS_DIR)/$(DESIGN).lef $(RELEASE10_LEF) | tee $(VIEWS_DIR)/abstract_compare.txt
+	set -o pipefail; $(COMPARE_ABSTRACT) $(VIEWS_DIR)/$(DESIGN).lef $(RELEASE10_LEF) 2>&1 | tee $(VIEWS_DIR)/abstract_compare.txt
+
+# the comparison once on each of two bad abstracts, which it must refuse: the first two north pins
+# in the file with their places swapped, and a size one site wider than the outline
+views-compare-case: $(VIEWS_DIR)/$(DESIGN).lef $(RELEASE10_LEF)
+	mkdir -p $(BUILD_DIR)/cases
+	awk '/^  SIZE / { height = $$4 } /^  PIN / { pin = $$2 } { line[NR] = $$0 } \
+	     /^ +RECT / && $$5 + 0 == height && count < 2 && !(pin in swapped) { swapped[pin]; at[++count] = NR } \
+	     END { if (count < 2) exit 1; swap = line[at[1]]; line[at[1]] = line[at[2]]; line[at[2]] = swap; \
+	           for (number = 1; number <= NR; number++) print line[number] }' \
+	    $(VIEWS_DIR)/$(DESIGN).lef > $(BUILD_DIR)/cases/north_swapped.lef
+	$(COMPARE_ABSTRACT) $(BUILD_DIR)/cases/north_swapped.lef $(RELEASE10_LEF) > $(BUILD_DIR)/cases/north_swapped.out 2>&1; \
+	    scripts/expect_fail.sh $(BUILD_DIR)/cases/north_swapped.out $$? && grep -q '^  ! north order' $(BUILD_DIR)/cases/north_swapped.out
+	awk '/^  SIZE / { $$2 = sprintf("%.3f", $$2 + 0.054); print "  " $$0; next } { print }' \
+	    $(VIEWS_DIR)/$(DESIGN).lef > $(BUILD_DIR)/cases/size_widened.lef
+	$(COMPARE_ABSTRACT) $(BUILD_DIR)/cases/size_widened.lef $(RELEASE10_LEF) > $(BUILD_DIR)/cases/size_widened.out 2>&1; \
+	    scripts/expect_fail.sh $(BUILD_DIR)/cases/size_widened.out $$? && grep -q '^  ! size' $(BUILD_DIR)/cases/size_widened.out
 
 # final layout, netlist and parasitics
 $(foreach kind,$(VIEW_COPIES),$(VIEWS_DIR)/$(DESIGN).$(kind)): $(VIEWS_DIR)/$(DESIGN).%: $(BUILD_DIR)/views.stamp

@@ -1,20 +1,18 @@
-# release 3.0: release 2.1's function at 900 MHz on release 1.0's footprint, with spare cells and a
-# metal-programmable revision
-include = ["signoff/motala_iq_900.limits.toml", "signoff/power_sources.toml"]
+# release 4.0: the compact derivative, release 3.0's sources at 800 MHz on a new outline of 90% of
+# release 1.0's die area, with spare cells and a metal-programmable revision
+include = ["signoff/motala_iq_compact.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 3
 
-[files]
-synth = "build/motala_iq_900/synth.v"
-def = "build/motala_iq_900/final.def"
-gds = "build/motala_iq_900/final.gds"
+# the build folder and the layout that [files] names, which a run on a copy or a stage may change
+[vars]
+build = "build/motala_iq_compact"
+layout = "final"
 
-# the die, pins and pin order of release 1.0, from its floorplan built out of the kept release 1.x
-# inputs (make release1x-floorplan)
-[frozen]
-start = "build/release1x/floorplan/1_floorplan.def"
-keep = ["ports", "pins", "pin_order", "outline"]
-reason = "release 3.0 takes the place of release 1.x at the core's level without a change there"
+[files]
+synth = "$build/synth.v"
+def = "$build/$layout.def"
+gds = "$build/final.gds"
 
 [[macro]]
 name = "fakeregfile_32x46"
