@@ -8,5 +8,5 @@ run_sim = poppy sim $(1) --top $(2) -nospecify > $(3) 2>&1; status=$$?; grep -E 
 
 # the testbench in the simulator from a random power-up state: $(1) seed, $(2) extra options, $(3) log
 run_random_start = poppy sim -f build/bench/bench.f --top motala_iq_tb --seed $(1) --two-state=random:$(1) \
-    --two-state-module motala_iq $(2) +test=directed +period_ns=1.111 > $(3) 2>&1; status=$$?; \
+    --two-state-module motala_iq $(2) +test=directed +period_ns=1.25 > $(3) 2>&1; status=$$?; \
     grep -E '^(BENCH|ERROR)' $(3) | head -3; exit $$status
