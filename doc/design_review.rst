@@ -288,4 +288,47 @@ The plan of release 3.0, the 900 MHz speed grade, and its locked limits were rev
      - low
      - Later metal fixes take 0x05 to 0x0F on the 800 MHz base of release 2.0 and 0x10 upward on release 3.0.
      - the revision rule of the specification (section "Release 3.0") and of the integration notes (sections "Release 3.0" and "Metal-only fixes")
-     - fixed in both documents
+     - fixed in both documents, and release 3.0's range later narrowed to 0x10 to 0x1F by finding H5 of release 4.0
+
+The plan of release 4.0, the compact derivative, and its locked limits were reviewed before its work began, by one reviewer given the requirements, the whole plan and the locked limits, who worked cases through it by reading and arithmetic (*Motala-IQ design review*, section "Review of the release 4.0 plan"). The plan then had a die of 85% of release 1.0's and each bank's macros in a 2 x 2 block. Five faults were found, and the plan and the limits were fixed before the work (H1 to H5). H1 was not taken as a fault of the derivative, for the reason given, but its figures moved the outline with H2. These findings keep the names H1 to H5 of that review, apart from the findings of the same names on release 1.0 above, and are cited as findings of release 4.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 7 30 17 7
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - H1
+     - At 85% of release 1.0's die (14,218 um2) the core is 141.6 x 92.9 um, 13,156 um2. Release 1.0's first synthesis and the macros (7,355 um2) fill 55.9% of it, not the 47% of the outline rule, and release 2.0's routed cells, taps and macros (9,063 um2) 68.9%, over the top of the 45 to 65% band that the project's floorplan check holds in ``make signoff``.
+     - high
+     - Not taken as a fault of the derivative. The 47% starting utilization is the outline rule of the grades on release 1.0's die, which releases 1.0 to 3.0 keep. A derivative on a smaller outline tightens the area and relaxes no target. Its outline and utilization band are stated in the specification's section "Outline and utilization of release 4.0", and the derivative's floorplan check holds its own band. The outline moved to 90% of the die with H2, where synthesis fills 54.0% of the core.
+     - the floorplan check's utilization item against the derivative's band, and the goals ``die_area_um2`` (at most 15,054.3 um2) and ``die_aspect`` (1.499 to 1.501) of ``signoff/motala_iq_compact.toml``
+     - fixed; the floorplan check passed at 66.1% and both goals passed on the layout of run r4-record
+   * - H2
+     - With two macro rows 17.28 um apart on the row grid, the 2 x 2 blocks take 34.08 um, and the north band of the 85% die is 92.88 - 15.12 - 34.08 = 43.68 um, 6,187 um2. Entries, dispatch, select, control, register port and top level are 4,983 um2 at synthesis and about 5,455 to 6,328 um2 after routing, 88 to 102% of the band, where release 1.0's write crossbar came back over capacity at about 63% (run bank_place).
+     - high
+     - The macros stay in one row across the south, 15.12 um above the south core edge, and the outline moves to 90% of release 1.0's die, where the north band is 63.93 um tall and release 1.0's logic would fill it to about 63%. The trial records the row fill of each band and the nets that cross the macro row.
+     - the trial's record of row fill by band, nets across the macro row and overflow by region (``make trial``, ``runs/release_4_0.rst``), and the floorplan check's macro row item
+     - fixed; run r4-trial-2 filled the bands to 63.6% (south) and 65.2% (north), with 1,771 nets across the row and no overflow
+   * - H3
+     - The plan counted the 46 write-mask pins of each macro as wires and rejected the one-row arrangement for its narrow channels. The masks are tied high on one net, so 107 wires leave each macro and 214 a pair, not 306. A one-row channel of about 5.5 um on the 85% die has some 350 vertical tracks on M3, M5 and M7, about 60% used, the share that the plan accepted for the 16 um channel of a 2 x 2 block.
+     - medium
+     - The channel demand is counted as 107 wires a macro. At 90% of the die the one-row channels are 6.02 to 6.07 um, with 386 to 388 vertical tracks for 214 wires (55%), and the two-row arrangement is tried only if they overflow at global route.
+     - the trial's channel demand and its overflow by region (``make trial``, ``runs/release_4_0.rst``)
+     - fixed; runs r4-trial-1 and r4-trial-2 counted 198 to 207 wires a channel (51 to 54% of its tracks) and no channel overflowed
+   * - H4
+     - A flop at mid-height of a 34 um channel between two macro blocks of the 2 x 2 arrangement lies at least 24.3 um between centres from any spare cluster of the north or south band, more than the 20 um reach for every cell type.
+     - medium
+     - With one macro row the channels carry routing only, under a hard placement blockage, and hold no flop. The cluster grid takes its tiles from the derivative's bands, and the spare check's reach is measured on the trial's placement, not first at sign-off.
+     - the spare check on the trial's placed DEF (``make trial``) and on the routed layout (``make check-spares``)
+     - fixed; the worst flop lay 17.55 um from an unused spare of a type on the placement of run r4-trial-2 and 17.66 um on the routed layout of run r4-record
+   * - H5
+     - The specification, the interface and the integration notes of release 3.0 gave it revisions from 0x10 upward. Software written to them would decode release 4.0's first metal fix, 0x20, as a fix of the 900 MHz part.
+     - medium
+     - Release 3.0's range becomes 0x10 to 0x1F and release 4.0 takes 0x20 to 0x2F, beside 0x05 to 0x0F on release 2.0's 800 MHz base. The three documents change together, and the integration notes state the narrowed range as a change to release 3.0's notes, made before release 4.0 takes any revision, while no part has taken a revision above 0x04.
+     - the revision rule of the specification (section "Revision"), of the interface (section "Register port") and of the integration notes (sections "Release 3.0", "Release 4.0" and "Metal-only fixes")
+     - fixed in the three documents

@@ -34,7 +34,7 @@ Load-store unit
 Clock
 -----
 
-The block has one clock pin, ``clk``, at the west end of the north edge on M5, fed from the clock spine tap at the north-west corner. Release 3.0 runs at 1.111 ns in functional mode and releases 1.x and 2.x at 1.25 ns, every release at 10 ns for scan shift on the same root, and the block has no other clock.
+The block has one clock pin, ``clk``, at the west end of the north edge on M5, fed from the clock spine tap at the north-west corner. Release 3.0 runs at 1.111 ns in functional mode and releases 1.x, 2.x and 4.0 at 1.25 ns, every release at 10 ns for scan shift on the same root, and the block has no other clock.
 
 The port budgets below count from the mean arrival of ``clk`` at the registers inside the block, not from the pin. The constraints take as their reference the register whose arrival lies nearest that mean at each corner. The clock tree of the core must therefore deliver ``clk`` to the pin early by the mean arrival of the block, and the neighbouring registers are then clocked within the skew budget of the core about that mean. The spread of the block's registers about their mean is covered by the sign-off of the block, and the core does not add it. In run release-1.0 the registers that face the ports lay within 23.1 ps of the mean at SS and within 11.1 ps at FF.
 
@@ -83,7 +83,7 @@ Power and the bump map
 
 The supply pins are the M9 straps, VDD and VSS alternating, which run from north to south over M8 straps from east to west. At the plan's 40 to 60 mW the block draws 57 to 86 mA from each rail at TT (0.70 V), 24 mW of it in the macro row along the south. The sign-off command estimates 113.9 mW on the workload in run release-1.0, 95.2 mW of it in the macros, because each macro counts about 6 mW against the plan's 1.5 mW (*Motala-IQ specification*, section "Budgets").
 
-The requirements give no bump map, so the IR check assumes one. The bumps of each rail lie on a 40 um square array. The VSS array has a site at the centre of the core, and the VDD array is offset from it by 20 um east and 20 um north. Over the 154 by 101 um core this gives 9 VSS sites and 8 VDD sites. The check is fed at these sites and nowhere else, on each M9 strap of the rail that passes under the 16 um pad of a site, which gives 124 feed points on VDD and 138 on VSS in run release-1.0.
+The requirements give no bump map, so the IR check assumes one. The bumps of each rail lie on a 40 um square array. The VSS array has a site at the centre of the core, and the VDD array is offset from it by 20 um east and 20 um north. Over the 154 by 101 um core of releases 1.0 to 3.0 this gives 9 VSS sites and 8 VDD sites, and the sites over release 4.0's smaller core are given in section "Release 4.0". The check is fed at these sites and nowhere else, on each M9 strap of the rail that passes under the 16 um pad of a site, which gives 124 feed points on VDD and 138 on VSS in run release-1.0.
 
 The 3% limit covers the whole on-die drop from the bumps down, and the check of the block uses all of it. Drops of the levels add, so if the grid of the core carries current between its bumps and the M9 straps of the block, the core must allot the 3% between its level and the block, and the block is checked again against its share. A bump map that differs from the assumed one likewise needs the check run again on the real sites.
 
@@ -236,18 +236,53 @@ The clock of release 3.0 reaches its registers at these times (run release-3.0),
      - 142.9 ps
      - 174.6 ps
 
-Ports, pins, pin positions, pin order and outline are those of release 1.0. The sign-off configuration of release 3.0, ``signoff/motala_iq_900.toml``, holds ports, pins, pin order and outline to release 1.0's floorplan, and ``make views-compare`` compares the LEF abstract of release 3.0 with release 1.0's, so release 3.0 takes the place of release 1.x or 2.x at the core's level without a change there (run release-3.0: size and pins equal, and every other line equal too). ``make views`` builds its views into ``build/motala_iq_900/views``, the same files as those of section "Hand-off views", the spares list included.
+Ports, pins, pin positions, pin order and outline are those of release 1.0. The sign-off configuration of release 3.0, ``signoff/motala_iq_900.toml``, holds ports, pins, pin order and outline to release 1.0's floorplan, and ``make views-compare`` compares the LEF abstract of release 3.0 with release 1.0's, so release 3.0 takes the place of release 1.x or 2.x at the core's level without a change there (run release-3.0: size and pins equal, and every other line equal too). In run release-3.0 ``make views`` built its views into ``build/motala_iq_900/views``, the same files as those of section "Hand-off views", the spares list included. The working tree now builds release 4.0, and release 3.0's configuration stands in its kept commit (below).
 
 The full-load power that the sign-off command adds for each macro is 1.69 mW at 900 MHz, against 1.5 mW at 800 MHz, and the IR check is fed at the bump sites of section "Power and the bump map" as before (run release-3.0: 128.7 mW at TT on the workload, and a drop of 1.85% on VDD and 2.60% on VSS, all estimates).
 
-Release 3.0 reads revision 0x04, as release 2.1 does, so ``ID`` reads 0x4D510480 at 128 entries and software cannot tell the two apart by ``ID``. The grade is a property of the part, which the core knows from its bin. Later metal fixes take revisions from separate ranges, 0x05 to 0x0F on the 800 MHz base of release 2.0 and 0x10 upward on release 3.0, so that every later part reads a revision of its own. Metal fixes keep ``ISSUE_HOLD``, so the first step of section "Issue hold in debug" accepts 0x04 and every revision of both ranges.
+Release 3.0 reads revision 0x04, as release 2.1 does, so ``ID`` reads 0x4D510480 at 128 entries and software cannot tell the two apart by ``ID``. The grade is a property of the part, which the core knows from its bin. Later metal fixes take revisions from separate ranges, 0x05 to 0x0F on the 800 MHz base of release 2.0, 0x10 to 0x1F on release 3.0 and 0x20 to 0x2F on release 4.0, so that every later part reads a revision of its own. Metal fixes keep ``ISSUE_HOLD``, so the first step of section "Issue hold in debug" accepts 0x04 and every revision of the three ranges.
+
+These notes first gave release 3.0 the revisions from 0x10 upward. That range is now narrowed to 0x10 to 0x1F, a change to the notes of release 3.0, because release 4.0 takes 0x20 to 0x2F, and software that decoded 0x20 and above as fixes of the 900 MHz part would misread release 4.0's fixes. The change is made before release 4.0 takes any revision, and no part has taken a revision above 0x04, so no part in use reads a revision whose meaning changes (*Motala-IQ design review*, finding H5 of release 4.0).
 
 Releases 2.0 and 2.1 remain the 800 MHz grade, with their own views, abstract and timing models. They are rebuilt from commit 1da4940, whose build inputs are those of commit 9af9b94 where release 2.1 landed, by ``make release2x``, apart from ``make signoff`` and CI, and the rebuilt DEFs must equal those recorded in ``runs/release_2_1.sha256`` (*Motala-IQ specification*, section "Releases 2.0 and 2.1 at 800 MHz"). A core of the 800 MHz bin goes on using them.
+
+Release 3.0 stays signed off and keeps its views, abstract and timing models. ``make release30``, apart from ``make signoff`` and CI, rebuilds it in ``build/release30/tree`` from commit 28a30ef, whose build inputs are those of commit ad8d61a where release 3.0 was signed off. It requires SIGNOFF PASS with the release bars on ``motala_iq_900``, the project's own checks passing, and the DEF equal to that of run release-3.0, recorded in ``runs/release_3_0.sha256`` (*Motala-IQ specification*, section "Release 3.0 from its kept commit"). The views of release 3.0 are built in that tree by its own ``make views``.
+
+Release 4.0
+-----------
+
+Release 4.0 is the compact derivative for the core's density part, release 3.0's sources at 800 MHz on a smaller outline (*Motala-IQ specification*, section "Release 4.0"). Its function is that of release 3.0, ``ISSUE_HOLD`` included, and every rule in these notes and in *Motala-IQ interface* that holds for release 3.0 holds for release 4.0 cycle for cycle. ``clk`` runs at 1.25 ns in functional mode and at 10 ns for scan shift. The port budgets, minimum delays, drivers, loads and uncertainties are those of section "Pins and port budgets", and the full-load power of each macro is 1.5 mW. ``ID`` reads 0x4D510480 at 128 entries, as in releases 2.1 and 3.0, and metal fixes of release 4.0 take revisions 0x20 to 0x2F.
+
+Release 4.0 does not take the place of the earlier releases unchanged. The core's floorplan changes in these points:
+
+- The block is 150.27 x 100.18 um (15,054.05 um2), still 1.5 to 1, against 158.4 x 105.6 um for releases 1.x to 3.0. Its core is 145.908 x 95.850 um, 2.16 um inside the south and west edges.
+- The pins keep the edges, layers and order of release 1.0, the north-edge order of section "Pins and port budgets" included, but stand at new positions, spread over the shorter edges. The dispatch and credit pins cover 143.9 um of the north edge (3.5 M5 tracks a pin), each issue port the 36.5 um of its bank's slice of the south edge, the load, mispredict and register-port pins the span from 38.08 to 94.01 um above the south edge, and the scan pins the height of the core on the east edge. The LEF abstract that ``make views`` builds into ``build/motala_iq_compact/views`` gives every position and is binding, so rename must stand each of its pins on the M5 track of its partner on the new abstract.
+- The clock enters at the west end of the north edge on M5, as before, with ``clk`` 1.548 um from the west edge of the block, fed from the clock spine tap at the north-west corner.
+- The assumed bump sites follow the smaller core. Each rail keeps its 40 um array, with a VSS site at the centre of the core and the VDD array offset 20 um east and north, which gives 9 VSS sites and 8 VDD sites over the core, at every pair of the coordinates below, in um from the block's south-west corner. ``scripts/bump_sources.py`` writes the IR check's feed points at these sites into ``signoff/power_sources.toml``.
+
+====== ================================== ======================== ======
+Rail   x (um)                             y (um)                   Sites
+====== ================================== ======================== ======
+VSS    35.114, 75.114, 115.114            10.085, 50.085, 90.085   9
+VDD    15.114, 55.114, 95.114, 135.114    30.085, 70.085           8
+====== ================================== ======================== ======
+
+The 3% limit still covers the whole on-die drop from these sites down, as section "Power and the bump map" describes, and a bump map of the core that differs from them needs the IR check run again on the real sites. The core balances its tree against release 4.0's timing models, not those of release 3.0 or 2.x.
+
+The latency of the routed block from the ``clk`` pin, in the form of section "Clock", is given below for run r4-record and its views. The registers that face the ports lie within 17.3 ps of the mean at SS and 10.1 ps at FF, and the minimum and maximum paths of the timing models lie 51 ps apart at SS and 29 ps at FF. In run r4-record IR passes at these sites with 1.54% on VDD and 2.23% on VSS at 114.4 mW (estimates, as section "Power and the bump map" says).
+
+======== ======================= ============== ================= =================
+Corner   Clock report            Mean arrival   Model, minimum    Model, maximum
+======== ======================= ============== ================= =================
+SS       255.3 to 288.8 ps       251.9 ps       211.5 ps          262.9 ps
+TT       not reported            188.5 ps       161.1 ps          197.5 ps
+FF       155.6 to 176.2 ps       153.7 ps       133.4 ps          162.3 ps
+======== ======================= ============== ================= =================
 
 Metal-only fixes
 ----------------
 
-A fix to release 2.0, 2.1 or 3.0 that needs no more logic than the free spares hold can be made in the metal layers and vias alone. It is made as a script on a copy of the routed database, as ECO 2 was (``flow/eco2.tcl``, in the commit of release 2.1), and checked by a sign-off configuration of its own whose frozen table keeps ``base_layers``, ``placement`` and ``clock_tree`` to the routed DEF of the release that it fixes.
+A fix to release 2.0, 2.1, 3.0 or 4.0 that needs no more logic than the free spares hold can be made in the metal layers and vias alone. It is made as a script on a copy of the routed database, as ECO 2 was (``flow/eco2.tcl``, in the commit of release 2.1), and checked by a sign-off configuration of its own whose frozen table keeps ``base_layers``, ``placement`` and ``clock_tree`` to the routed DEF of the release that it fixes.
 
 - Synthesize the fixed RTL and compare it with the release's netlist, to find the registers whose next state changes and the gates that the fix needs.
 - List every cell that the fix takes by type and cluster before the script is written, from the cells that the spares list marks free. Every flop must still lie within 20 um of an unused spare of each type after the fix, so take a scarce type from where it is plentiful, or use another type in its place (an AOI21 with a tied input for a NAND2, for example).
@@ -255,7 +290,7 @@ A fix to release 2.0, 2.1 or 3.0 that needs no more logic than the free spares h
 - A spare flop is already clocked from the tree and stitched into a scan chain. Move its ``D`` from the tie net to the fix's logic and take its output from ``QN``, which also feeds the next flop's ``SI``. Leave ``CLK``, ``SE`` and ``SI`` as they are, so that the tree and the chains stay unchanged. The captured value of the flop in a scan test changes with the fix.
 - Where the fix gates the ``D`` of a flop that a synchronous reset sets or clears, gate it with a net that holds the reset already, as ECO 2 gates the allow flops with the hold flop's own ``D`` net. A gate before the reset changes the value that a reset loads.
 - Write the list of used spares, one cell a line with its instance, type, cluster and role, with the cells of every earlier fix in it, and give it to the spare check and the views as ``SPARES_USED``. The spares list of the views then marks each cell free or used.
-- Give the fix a revision of its own, the next free one of its base's range (0x05 to 0x0F on release 2.0 and 2.1, 0x10 upward on release 3.0, section "Release 3.0"). Each revision bit ``n`` is wired to ``u_regs.u_revision.tie_hi_<n>`` or ``u_regs.u_revision.tie_lo_<n>``. Move the bit's net to the other cell of its pair for each bit that changes, and put the same value in ``REVISION`` of the patched RTL and in the reference model. Add the new revision and its rule to *Motala-IQ interface*, section "Throttles", and to the register table. The sign-off command's frozen check counts a tie cell left with no connected pin as removed, so each bit moved reads as one cell removed and one added (section "Open items").
+- Give the fix a revision of its own, the next free one of its base's range (0x05 to 0x0F on release 2.0 and 2.1, 0x10 to 0x1F on release 3.0 and 0x20 to 0x2F on release 4.0, sections "Release 3.0" and "Release 4.0"). Each revision bit ``n`` is wired to ``u_regs.u_revision.tie_hi_<n>`` or ``u_regs.u_revision.tie_lo_<n>``. Move the bit's net to the other cell of its pair for each bit that changes, and put the same value in ``REVISION`` of the patched RTL and in the reference model. Add the new revision and its rule to *Motala-IQ interface*, section "Throttles", and to the register table. The sign-off command's frozen check counts a tie cell left with no connected pin as removed, so each bit moved reads as one cell removed and one added (section "Open items").
 - Destroy the wires of each net whose pins changed, route them incrementally, and check that no cell moved, fillers included. The ceiling of rerouted nets in the fix's goals is the count of its plan with a margin.
 
 The spare gates are LVT and of small drive, so a fix on a path with little slack must be timed before it is chosen. A fix that needs more flops or gates than a cluster holds can take them from a neighbouring cluster, at the cost of longer wires.
@@ -263,8 +298,12 @@ The spare gates are LVT and of small drive, so a fix on a path with little slack
 Open items
 ----------
 
-Releases 1.0, 1.1 and 2.0 pass the whole sign-off and its release bars (runs release-1.0, release-1.1 and release-2.0, and release-1x-rebuild for the first two again). Release 2.1 does not. In run eco2-record every check that ran passed but two goals, which fail through a fault of the sign-off command (below). Release 3.0 passes the whole sign-off with its release bars from a clean checkout (run release-3.0), with no item open. These items stay open or unchecked, each with its reason.
+Releases 1.0, 1.1 and 2.0 pass the whole sign-off and its release bars (runs release-1.0, release-1.1 and release-2.0, and release-1x-rebuild for the first two again). Release 2.1 does not. In run eco2-record every check that ran passed but two goals, which fail through a fault of the sign-off command (below). Release 3.0 passes the whole sign-off with its release bars from a clean checkout (run release-3.0), with no item open. Release 4.0 passes the whole sign-off on its own limits (run r4-record), and from a clean checkout with its release bars (run release-4.0, *Runs*, section "Release 4.0"). These items stay open or unchecked, each with its reason.
 
+- Release 4.0's worst setup path runs from ``mp_entry`` to the mispredict distance too, with +47.2 ps at SS (run r4-record).
+- DRC of release 4.0 is the union of separate draws over its 176 windows (*Runs*, section "Release 4.0"). No single run covered the whole die.
+- The first placement of release 4.0's floorplan left one gcell over bank 3's macros one wire over capacity on M7 at global routing. The layout that release 4.0 takes came from a later placement with no overflow, and the cause, nets between entries south of the macro row and their readers north of it that cross over the macros, was not removed by a change of its own.
+- The power of release 4.0 is an estimate, 114.4 mW at TT on the workload (run r4-record), with the macros counted as for release 2.0. Its trial top compares no scan port and no TT model, as for releases 2.0 and 3.0, and no rename stand-in has abutted its new abstract.
 - Release 3.0's worst setup path runs from ``mp_entry`` to the mispredict distance, with +31.8 ps at SS (run release-3.0). The mispredict port has 451 ps inside the block at 900 MHz, and the restructuring that took the head advance out of that path made its own subtraction slower by some 45 ps at placement (*Runs*, section "Release 3.0").
 - DRC of release 3.0 is the union of separate draws: 20 seeds, picked from 60 drawn up to their window clips, checked every one of the 176 windows, each draw clean (run r3-drc-draws). No single run covered the whole die.
 - The power of release 3.0 is an estimate, 128.7 mW at TT on the workload (run release-3.0), with the macros counted as for release 2.0 and the sign-off command's share scaled to 1.69 mW. The trial top of release 3.0 compares no scan port and no TT model, as for release 2.0.
@@ -279,7 +318,7 @@ Releases 1.0, 1.1 and 2.0 pass the whole sign-off and its release bars (runs rel
 - The dispatch pin order changed from lane by lane to bit by bit (finding L1). Rename must match the pin positions of the abstract. The floorplan check holds the block's pins to the stated order, but no trial top has abutted a rename stand-in (finding L1-1).
 - The bump map is assumed, since the core gave none (section "Power and the bump map"). The IR check holds only for bumps at those sites.
 - No ATPG was run. Only the shift through the eight scan chains is simulated.
-- The cell count is 41,810 after synthesis in release 3.0, 40,620 in release 2.0 and 40,259 in release 1.0, at 128 entries, the most that the architecture allows, under the planned 48,000.
+- The cell count is 41,826 after synthesis in release 4.0, 41,810 in release 3.0, 40,620 in release 2.0 and 40,259 in release 1.0, at 128 entries, the most that the architecture allows, under the planned 48,000.
 - The layout tool's timer takes tie nets as constants and checks no slew on them, while sign-off does. Placement sizes each buffer between a tie cell and macro pins to LVT x8 by rule. A tie net into other cells with a long wire would not be seen by the flow.
 - ECO 2 used 37 spare cells, and 761 stay free. The reach from a flop to an unused spare of each type is measured between cell outlines. Between cell centres one flop (``u_dispatch.table_q[235]``) lies 20.22 um from its nearest OAI22 on both releases (run eco2-record), so a limit taken between centres would fail it.
 - ECO 2 (release 2.1) has no repair step. Its touched paths kept positive slack in both modes, the least being 40.3 ps of setup at SS at ``rp_rdata[3]`` in the layout tool's timer (run eco2-record), and ``make eco2-timing`` stops the build if one of them fails. Four inverters of release 2.0 are left driving nothing.

@@ -13,7 +13,7 @@ Lane ``l`` and bank ``b`` run from 0 to 3 and load bus ``n`` from 0 to 1.
 ==================== ===== === =================================================
 Port                 Width Dir Function
 ==================== ===== === =================================================
-``clk``              1     in  clock, 1.25 ns in functional mode
+``clk``              1     in  clock, 1.25 ns (1.111 ns in release 3.0)
 ``rst_n``            1     in  synchronous reset, active low, shared with rename
 ``dp<l>_valid``      1     in  lane ``l`` carries a uop
 ``dp<l>_payload``    184   in  payload, stored and issued unchanged
@@ -134,14 +134,14 @@ Throttles
 
 A 4-bit phase counter is cleared by reset and counts up by one every cycle, so its value is 0 in the first cycle after reset. Each bank has its own 4-bit throttle in ``THROTTLE``. A throttle of 0 lets the bank grant in every cycle. A throttle ``n`` of 1 to 15 opens a window of ``n`` consecutive phases in every 16, and the bank may grant only inside it. Where the window starts depends on the revision field of ``ID``:
 
-======== ======= ============================================================================
-Revision Release Bank ``b`` may grant in a cycle when
-======== ======= ============================================================================
-0x01     1.0     its throttle is 0, or the phase is less than its throttle
-0x02     1.1     its throttle is 0, or ``(phase - 4*b) mod 16`` is less than its throttle
-0x03     2.0     its throttle is 0, or ``(phase - 4*b) mod 16`` is less than its throttle
-0x04     2.1,3.0 its throttle is 0, or ``(phase - 4*b) mod 16`` is less than its throttle
-======== ======= ============================================================================
+======== ============= ============================================================================
+Revision Release       Bank ``b`` may grant in a cycle when
+======== ============= ============================================================================
+0x01     1.0           its throttle is 0, or the phase is less than its throttle
+0x02     1.1           its throttle is 0, or ``(phase - 4*b) mod 16`` is less than its throttle
+0x03     2.0           its throttle is 0, or ``(phase - 4*b) mod 16`` is less than its throttle
+0x04     2.1, 3.0, 4.0 its throttle is 0, or ``(phase - 4*b) mod 16`` is less than its throttle
+======== ============= ============================================================================
 
 In revision 0x01 every window starts at phase 0. In revisions 0x02 to 0x04 the window of bank ``b`` starts at phase ``4*b``, so with equal throttles the windows of the four banks start 4 cycles apart, and a window can wrap past phase 15. With a throttle of 6, for example, bank 3 may grant in phases 12 to 15, 0 and 1.
 
@@ -199,9 +199,9 @@ Address Register        Type Fields                                             
 ======= =============== ==== ================================================================ ==========================
 0x00    ``ID``          RO   [31:16] 0x4D51, [15:8] revision, [7:0] ``ENTRIES``               0x4D510180 in release 1.0,
                              (revision 0x01 in release 1.0, 0x02 in release 1.1,              0x4D510280 in release 1.1,
-                             0x03 in release 2.0, 0x04 in releases 2.1 and 3.0)               0x4D510380 in release 2.0,
-                                                                                              0x4D510480 in releases 2.1
-                                                                                              and 3.0
+                             0x03 in release 2.0, 0x04 in releases 2.1, 3.0 and 4.0)          0x4D510380 in release 2.0,
+                                                                                              0x4D510480 in releases 2.1,
+                                                                                              3.0 and 4.0
 0x01    ``THROTTLE``    RW   [3:0] bank 0, [7:4] bank 1, [11:8] bank 2, [15:12] bank 3        0
 0x02    ``OCCUPANCY``   RO   [7:0] head identifier, [15:8] tail identifier, [23:16] occupancy 0
 0x03    ``ENTRY_SEL``   RW   [6:0] entry index                                                0
@@ -212,7 +212,7 @@ Address Register        Type Fields                                             
 0x08    ``ISSUE_HOLD``  RW   [3:0] hold of each bank, bank ``b`` in bit ``b`` (revision 0x04)  0
 ======= =============== ==== ================================================================ ==========================
 
-The revision field of ``ID`` tells the releases apart. Release 1.1 differs from release 1.0 only in that field and in the throttle windows (section "Throttles"). Release 2.0 has the function of release 1.1 and differs from it only in the revision field. From release 2.0 on, the revision field can be changed in metal alone, so a metal-only fix can report a revision of its own. Release 2.1 is such a fix. It adds ``ISSUE_HOLD`` (section "Issue hold") to the function of release 2.0, and reads revision 0x04. Release 3.0 is the 900 MHz grade of release 2.1, with the same function cycle for cycle, and reads 0x04 as well. Later metal fixes take revisions 0x05 to 0x0F on the 800 MHz base of release 2.0 and 0x10 upward on release 3.0, so that every later part reads a revision of its own. The ``ID`` values in the table are those at 128 entries.
+The revision field of ``ID`` tells the releases apart. Release 1.1 differs from release 1.0 only in that field and in the throttle windows (section "Throttles"). Release 2.0 has the function of release 1.1 and differs from it only in the revision field. From release 2.0 on, the revision field can be changed in metal alone, so a metal-only fix can report a revision of its own. Release 2.1 is such a fix. It adds ``ISSUE_HOLD`` (section "Issue hold") to the function of release 2.0, and reads revision 0x04. Release 3.0 is the 900 MHz grade of release 2.1, with the same function cycle for cycle, and reads 0x04 as well. Release 4.0 is the compact derivative, release 3.0's sources at 800 MHz on a smaller outline, and also reads 0x04. Later metal fixes take revisions 0x05 to 0x0F on the 800 MHz base of release 2.0, 0x10 to 0x1F on release 3.0 and 0x20 to 0x2F on release 4.0, so that every later part reads a revision of its own. Release 3.0's range was first given as 0x10 and up, and was narrowed to 0x10 to 0x1F before any part took a revision above 0x04. The ``ID`` values in the table are those at 128 entries.
 
 ``ENTRY_STATE`` holds, for the selected entry: [0] valid, [1] issued, [2] first source ready, [3] second source ready, [15:8] first source tag, [23:16] second source tag, [31:24] destination tag. An invalid entry reads as 0 in every field. ``ENTRY_SEL`` values at or above ``ENTRIES`` read as state 0. A write to ``PARITY_ERR`` or ``PROTO_ERR`` clears the count, whatever the data. A write of 1 to a ``STATUS`` bit clears it. An error in the same cycle as a clear of its count or status bit wins: the bit stays set and the count restarts from the errors of that cycle.
 

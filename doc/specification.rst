@@ -1,7 +1,7 @@
 Motala-IQ specification
 =======================
 
-Motala-IQ is the integer issue queue of the server core, one instance per core beside rename. It holds up to ``ENTRIES`` uops (128 in this build, 96 to 128 allowed) in a circular array of four banks, wakes them when their source tags are broadcast, and issues up to four uops a cycle, the oldest ready uop of each bank. The block is hardened flat on ASAP7, with sixteen ``fakeregfile_32x46`` macros that hold the payload. This document describes release 3.0 as built, the 900 MHz speed grade (1.111 ns) of release 2.1's function on the die, pins and abstract of release 1.0 (section "Release 3.0"). Releases 1.x and 2.x run at 800 MHz (1.25 ns). In release 3.0 the block has 41,810 standard cells after synthesis and 55,573 after placement and routing, 814 of them spare cells and revision ties (run r3-record). Release 2.0 has 40,620 and 53,474, 814 of them spare cells and revision ties (run release-2.0), and release 1.0 had 40,259 and 52,800 (run release-1.0).
+Motala-IQ is the integer issue queue of the server core, one instance per core beside rename. It holds up to ``ENTRIES`` uops (128 in this build, 96 to 128 allowed) in a circular array of four banks, wakes them when their source tags are broadcast, and issues up to four uops a cycle, the oldest ready uop of each bank. The block is hardened flat on ASAP7, with sixteen ``fakeregfile_32x46`` macros that hold the payload. This document describes release 4.0 as built, the compact derivative that takes release 3.0's sources at 800 MHz (1.25 ns) to a smaller outline (section "Release 4.0"), and release 3.0, the 900 MHz speed grade (1.111 ns) of release 2.1's function on the die, pins and abstract of release 1.0 (section "Release 3.0"). Releases 1.x and 2.x run at 800 MHz. In release 4.0 the block has 41,826 standard cells after synthesis and 55,493 after placement and routing, 814 of them spare cells and revision ties (run r4-record). In release 3.0 the block has 41,810 standard cells after synthesis and 55,573 after placement and routing, 814 of them spare cells and revision ties (run r3-record). Release 2.0 has 40,620 and 53,474, 814 of them spare cells and revision ties (run release-2.0), and release 1.0 had 40,259 and 52,800 (run release-1.0).
 
 The issue policy is the one described for the integer queue of the Alpha 21264 core that the EV7 reuses, which issues up to four instructions a cycle, oldest first (*High-performance computing architecture: the Alpha EV7 processor*, in Russian, section "Where servers begin"). That queue compacts its entries to close the holes left by issued instructions. Motala-IQ keeps its entries in place in a circular array instead, so that the payload can stay in SRAM, and it finds the oldest entry by its distance from the head.
 
@@ -143,7 +143,7 @@ The kit's bar on the smallest cell sizes (``*x1p*`` and ``*xp*``) also covers th
 Clocks
 ------
 
-There is one clock, ``clk``, at 1.111 ns in functional mode in release 3.0 (1.25 ns in releases 1.x and 2.x) and at 10 ns for scan shift on the same root in every release. It enters at the west end of the north edge on M5, fed from the core's clock spine tap at the north-west corner. The latency that the core's top level must provide for it is given in *Motala-IQ integration notes*, section "Clock".
+There is one clock, ``clk``, at 1.111 ns in functional mode in release 3.0 (1.25 ns in releases 1.x, 2.x and 4.0) and at 10 ns for scan shift on the same root in every release. It enters at the west end of the north edge on M5, fed from the core's clock spine tap at the north-west corner. The latency that the core's top level must provide for it is given in *Motala-IQ integration notes*, section "Clock".
 
 The tree starts with a trunk of four ``BUFx16f_ASAP7_75t_L`` buffers, spread over 123.7 um from just inside the core corner by the pin to the centre of the core. The trunk nets are routed on M6 and M7 under a non-default rule of double width and double spacing, and the trunk is held fixed while the rest of the tree is built. Below the trunk the tree builder grows the tree from the clock with LVT ``BUFx4``, ``BUFx8``, ``BUFx12f`` and ``BUFx16f`` buffers, a 40 ps skew target and a 60 ps slew limit. Clock nets route on M4 to M7, and the SLVT buffers held in reserve for the insertion were not needed. Timing repair did resize clock gates, and in run release-1.0 92 of the 192 gates are SLVT, 36 RVT and 64 LVT.
 
@@ -206,7 +206,7 @@ Reset
 Floorplan
 ---------
 
-The outline is the die, a rectangle of 1.5 to 1, wider than tall. Its area was derived from the first synthesized netlist and frozen at RTL freeze: the standard-cell area plus the macro area, divided by the starting utilization of 0.47, plus a margin of 2.16 um on each side, or at most 16,728.1 um2. The macro area is that of the LEF outlines (16 x 6.08 x 16.8 um = 1,634 um2), not the smaller Liberty area. The die is 158.4 x 105.6 um (16,727 um2), exactly 1.5 to 1 on the manufacturing grid of 0.001 um. The core starts 2.16 um from its south and west edges and takes as many whole sites (0.054 um) and rows (0.27 um) as fit inside the same margin at the north and east, which gives 154.062 x 101.25 um. The flow prints beside it the size that the current netlist alone would give.
+The outline is the die, a rectangle of 1.5 to 1, wider than tall. Its area was derived from the first synthesized netlist and frozen at RTL freeze: the standard-cell area plus the macro area, divided by the starting utilization of 0.47, plus a margin of 2.16 um on each side, or at most 16,728.1 um2. The macro area is that of the LEF outlines (16 x 6.08 x 16.8 um = 1,634 um2), not the smaller Liberty area. The die is 158.4 x 105.6 um (16,727 um2), exactly 1.5 to 1 on the manufacturing grid of 0.001 um. The core starts 2.16 um from its south and west edges and takes as many whole sites (0.054 um) and rows (0.27 um) as fit inside the same margin at the north and east, which gives 154.062 x 101.25 um. The flow prints beside it the size that the current netlist alone would give. Releases 1.0 to 3.0 share this outline. Release 4.0 keeps the arrangement of this section on a smaller die of the same shape, derived in section "Outline and utilization of release 4.0".
 
 ============================================ ======================================
 Item                                         Run release-1.0
@@ -477,7 +477,7 @@ Release 3.0 is the 900 MHz speed grade of the block. It has the function of rele
 
 In the sources ``iq_regs`` holds ``ISSUE_HOLD`` at address 0x08, and its ``REVISION`` is 0x04, which reaches the read logic through ``iq_revision`` and the tie pairs as in release 2.0, so ``ID`` reads 0x4D510480 at 128 entries. The testbench and the reference model are those of release 2.1, release 2.0's with ECO 2's changes applied, and no change for release 3.0 touches them. ``design.json`` carries the twelve runs of release 2.1, with ``+test=hold`` in place of the plain directed run. Every rule at the ports and registers is that of release 2.1, cycle for cycle. Each change that release 3.0 makes to the RTL is therefore a change of structure inside a cycle, and none adds a pipeline stage.
 
-The sign-off configuration is ``signoff/motala_iq_900.toml``, with the build folder ``build/motala_iq_900`` and the limits of ``signoff/motala_iq_900.limits.toml``. The targets are those of the 800 MHz grade, unchanged, with the period at 1.111 ns and the full-load power of each macro scaled with the clock from 1.5 mW to 1.69 mW. The frozen table holds ports, pins, pin order and outline to release 1.0's floorplan DEF (``make release1x-floorplan``), as release 2.0's did. The faults check plants three patches under ``tests/faults/`` on the sources, a hold that is ignored, the stagger undone and the revision changed, and the bench must catch each of them. ``make signoff`` builds release 3.0 from a clean checkout to GDS and runs the sign-off command with the release bars and the project's own checks on it.
+The sign-off configuration is ``signoff/motala_iq_900.toml``, with the build folder ``build/motala_iq_900`` and the limits of ``signoff/motala_iq_900.limits.toml``. The targets are those of the 800 MHz grade, unchanged, with the period at 1.111 ns and the full-load power of each macro scaled with the clock from 1.5 mW to 1.69 mW. The frozen table holds ports, pins, pin order and outline to release 1.0's floorplan DEF (``make release1x-floorplan``), as release 2.0's did. The faults check plants three patches under ``tests/faults/`` on the sources, a hold that is ignored, the stagger undone and the revision changed, and the bench must catch each of them. At commit ad8d61a ``make signoff`` built release 3.0 from a clean checkout to GDS and ran the sign-off command with the release bars and the project's own checks on it. The working tree now builds release 4.0, and the configuration of release 3.0 stands in the commit from which ``make release30`` rebuilds it (section "Release 3.0 from its kept commit").
 
 Clock and port budgets
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -581,7 +581,7 @@ Power rises with the clock and with the leakage of SLVT. The IR drop of release 
 Revision
 ~~~~~~~~
 
-Release 3.0 reads revision 0x04, as release 2.1 does, because its function is release 2.1's. The grade is a property of the part, which the core knows, and not of the block's registers. The testbench expects 0x04, so release 3.0 cannot take another value. Both releases carry spare cells and revision pairs, and later metal fixes of each take revisions from a range of their own, so that software can tell every part apart by ``ID`` (*Motala-IQ design review*, finding G5).
+Release 3.0 reads revision 0x04, as release 2.1 does, because its function is release 2.1's. The grade is a property of the part, which the core knows, and not of the block's registers. The testbench expects 0x04, so release 3.0 cannot take another value. Release 4.0 has release 3.0's sources and reads 0x04 as well (section "Release 4.0"). All three releases carry spare cells and revision pairs, and later metal fixes of each take revisions from a range of their own, so that software can tell every part apart by ``ID`` (*Motala-IQ design review*, finding G5).
 
 ============== ==================================================
 Revision       Release
@@ -589,10 +589,13 @@ Revision       Release
 0x01           release 1.0
 0x02           release 1.1
 0x03           release 2.0
-0x04           release 2.1 and release 3.0
+0x04           release 2.1, release 3.0 and release 4.0
 0x05 to 0x0F   metal fixes on the 800 MHz base of release 2.0
-0x10 and up    metal fixes on release 3.0
+0x10 to 0x1F   metal fixes on release 3.0
+0x20 to 0x2F   metal fixes on release 4.0
 ============== ==================================================
+
+Release 3.0's range was first given as 0x10 and up. It was narrowed to 0x10 to 0x1F before release 4.0 took any revision, while no part had taken a revision above 0x04, because software written to the open range would decode release 4.0's first fix, 0x20, as a fix of the 900 MHz part (*Motala-IQ design review*, finding H5 of release 4.0).
 
 A metal fix takes the next free revision of the range of the base that it fixes, and moves the revision bits on their tie pairs as section "Revision tie pairs" describes.
 
@@ -602,3 +605,107 @@ Releases 2.0 and 2.1 at 800 MHz
 Releases 2.0 and 2.1 stay the 800 MHz grade and stay buildable. Their build inputs are those of commit 9af9b94, where release 2.1 landed, and of commit 1da4940, the last before the working tree changed to release 3.0. ``make release2x``, apart from ``make signoff`` and CI, extracts that commit into ``build/release2x/tree`` and runs its own make there, as ``make release1x`` does for releases 1.0 and 1.1. The files of ECO 2 and the sign-off configurations ``signoff/motala_iq_r2.toml`` and ``signoff/motala_iq_eco2.toml``, named in sections "Release 2.0" and "Release 2.1", are in that commit and no longer in the working tree.
 
 The sha256 sums of both final DEFs stand in ``runs/release_2_1.sha256``, committed before the working tree changed to release 3.0. They come from a rebuild of that commit whose DEFs begin with the eight digits that run release-2.1 recorded, and the rebuilt DEFs must equal them. Release 2.0 must end in SIGNOFF PASS with the release bars. Release 2.1 is signed off without them and must end in SIGNOFF OPEN with only the goals ``cells_added`` and ``cells_removed`` open, as faults of the sign-off command (section "Release 2.1"), and with ``scripts/compare_cells.py`` of that tree reading 0 cells added, removed, moved and resized (*Motala-IQ design review*, finding G4). In run release-2x-rebuild both DEFs equalled the sums, release 2.0 gave SIGNOFF PASS with the release bars, release 2.1 gave SIGNOFF OPEN on those two goals alone, and the cell comparison read 0 (*Runs*, section "Releases 2.0 and 2.1 rebuilt from the kept commit").
+
+Release 3.0 from its kept commit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 3.0 stays signed off and buildable after the working tree changed to release 4.0. Its build inputs are those of commit ad8d61a, where it was signed off, and of commit 28a30ef, the last before the working tree changed, which adds the DEF's sum, the DRC seeds and the documents of release 3.0 and leaves the inputs of its layout as they were. ``make release30``, apart from ``make signoff`` and CI, extracts commit 28a30ef into ``build/release30/tree`` and runs that tree's own ``make signoff`` there, as ``make release2x`` does for releases 2.0 and 2.1. The sign-off configuration ``signoff/motala_iq_900.toml`` and the 1.111 ns period of the constraints and of ``design.json``, named in section "Release 3.0", are in that commit, and the working tree carries those of release 4.0.
+
+The sha256 sum of release 3.0's final DEF stands in ``runs/release_3_0.sha256``, committed before the working tree changed. It is the sum of the DEF of run release-3.0, a clean clone of ad8d61a, which the working tree's build equalled byte for byte. The rebuilt DEF must equal it, the sign-off of ``motala_iq_900`` must end in SIGNOFF PASS with the release bars, and the tree's own checks (``backend-checks``, ``check-floorplan`` and ``check-spares``) must pass.
+
+Release 4.0
+-----------
+
+Release 4.0 is the compact derivative of the block, made for the core's density part, which runs at 800 MHz. Its sources are release 3.0's as they stand, with release 2.1's function, ECO 2 folded in and the restructured paths of section "Restructured paths", and ``clk`` runs at 1.25 ns in functional mode and at 10 ns in shift mode. It is laid out anew on an outline of the same 1.5 to 1 shape and at most 90% of the die of releases 1.0 to 3.0 (section "Outline and utilization of release 4.0"). Every rule at the ports and registers is that of release 3.0, cycle for cycle, so the testbench stays the locked bench of release 2.1, and ``design.json`` keeps its twelve runs. The revision field of ``ID`` stays 0x04, since the sources are release 3.0's, so ``ID`` reads 0x4D510480 at 128 entries, and later metal fixes of release 4.0 take 0x20 to 0x2F (section "Revision"). Releases 3.0, 2.1 and 2.0 keep their own outline and are rebuilt from their kept commits.
+
+The sign-off configuration is ``signoff/motala_iq_compact.toml``, with the build folder ``build/motala_iq_compact`` and the limits of ``signoff/motala_iq_compact.limits.toml``. These are the limits of the 800 MHz grade, with ``clk`` at 1.25 ns in ``func`` and 10 ns in ``shift``, 35 ps of setup and 8 ps of hold uncertainty, the port budgets of section "Clock and port budgets" with their time inside at 800 MHz, 1.5 mW in each macro, 3% of static IR drop per rail, routing up to M7, at most 96,000 cells and four issues and four dispatches a cycle on the workload. Two goals hold the outline.
+
+================= ==================================== ===================================================
+Goal              Limit                                Reason
+================= ==================================== ===================================================
+``die_area_um2``  at most 15,054.3                     90% of the 16,727 um2 die of releases 1.0 to 3.0
+``die_aspect``    width over height, 1.499 to 1.501    1.5 to 1, wider than tall, on the 0.001 um grid
+================= ==================================== ===================================================
+
+The configuration has no frozen table, because the outline, the pin positions and the abstract are new. Pins keep the edges, layers and order of release 1.0, which the project's floorplan check holds, together with the macro row and the derivative's own utilization band. The faults check plants the three patches of release 3.0 under ``tests/faults/``.
+
+The starting utilization of 47% is the outline rule of the grades on release 1.0's die, and releases 1.0 to 3.0 keep it. The derivative's outline is smaller by design. That tightens the area and relaxes no target, and the outline with the utilization that follows from it is stated below (*Motala-IQ design review*, finding H1 of release 4.0).
+
+A trial comes before detailed routing. Release 3.0's sources are synthesized at 1.25 ns, placed on the first floorplan at the outline of the limit, given their clock tree and routed globally once (``make trial``). Sign-off's power check extracts routed wires and cannot run on a placed layout, so the IR check of the trial runs on the first routed layout of the same floorplan (``make trial-ir``, or the whole sign-off of that layout). The trial records the row fill of the bands north and south of the macro row, the channel demand, the nets that cross the macro row, the overflow by layer and by region with a picture of the congestion, the placed timing by class and the reach of the spares on the placed cells, in ``runs/release_4_0.rst``. Placed timing at SS, with scan flops, clock gates, OCV and uncertainty in, must come within 5% of the period (-62.5 ps), and global routing must end with no gcell edge over capacity, before detailed routing starts.
+
+In the sign-off power each macro counts about 6 mW, the kit's clock-pin energy and the 1.5 mW together, and the macro row is shorter under the same bump pitch. The IR check therefore runs on the trial's first routed layout, and the grid over the row is strengthened if a rail comes within 0.2% of the limit. The clock enters at the west end of the north edge as before, the tree keeps its trunk from that pin, and insertion and skew keep their limits of 350 ps and 80 ps. Spare clusters, the revision pairs and the spare check are those of release 2.0. The cluster grid takes its tiles from the bands of the derivative's floorplan, and the reach of 20 um from every flop to an unused spare of each type is checked on the trial's placement as well as on the routed layout (*Motala-IQ design review*, finding H4 of release 4.0).
+
+Outline and utilization of release 4.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The die is the largest rectangle of 1.5 to 1 on the manufacturing grid of 0.001 um whose area is at most 15,054.3 um2, 90% of release 1.0's 16,727 um2. A height of ``h`` needs a width of ``1.5h`` on the grid, so the height steps by 0.002 um. At 100.18 um the die is 150.27 x 100.18 um, 15,054.05 um2, and the next step, 150.273 x 100.182 um, would take 15,054.65 um2. The core starts 2.16 um from the south and west edges, as in release 1.0, and takes the whole sites and rows that fit inside the same margin at the north and east. That gives 2,702 sites by 355 rows, 145.908 x 95.850 um, with 2.20 um left at the east and 2.17 um at the north.
+
+The first synthesis of release 4.0 at 1.25 ns, in the trial, gives 41,835 cells of 5,911.8 um2, which with the 1,634.3 um2 of the macros fill 54.0% of the core. Release 2.0's routed cells, taps and macros (9,063 um2, run release-2.0) would fill 64.8% of it, and release 3.0's routed cells and macros, synthesized at 1.111 ns, 66.4% before taps (9,284 um2, run release-3.0). The floorplan check holds the derivative's cells, taps and macros to 50 to 70% of the core.
+
+============================================ ================================== ======================================
+Item                                         Release 1.0 (run release-1.0)      Release 4.0
+============================================ ================================== ======================================
+die                                          158.4 x 105.6 um, 16,727 um2       150.27 x 100.18 um, 15,054.05 um2
+core                                         154.062 x 101.25 um, 15,599 um2    145.908 x 95.850 um, 13,985 um2
+standard-cell area after synthesis           5,720.8 um2                        5,911.8 um2
+utilization at the floorplan                 47.2%                              54.0%
+macro row above the south core edge          15.12 to 31.92 um                  15.12 to 31.92 um
+macro channels                               7.04 to 7.10 um                    6.02 to 6.07 um
+band south of the macro row                  15.12 um, 2,329 um2 of rows        15.12 um, 2,206 um2 of rows
+band north of the macro row                  69.33 um, 10,681 um2 of rows       63.93 um, 9,328 um2 of rows
+============================================ ================================== ======================================
+
+The sixteen macros stand in one row across the south, bank 0 at the west, each bank's four as two mirrored pairs (FN and N) facing a shared channel, as in section "Macro row and channels". The row sits 56 rows (15.12 um) above the south core edge, a height that is also a multiple of the M4 pitch, so the macro pins stay on their tracks. The macros take 16 x 6.08 = 97.28 um of the 145.908 um width, and each pair has a slot of 145.908 / 8 = 18.24 um, which leaves a channel of 6.08 um. The macros are aligned to the sites, the west macro of a pair up to the next site and the east one down, so the channels measure 6.02 to 6.07 um between the macro edges. Each carries routing only, under a hard placement blockage that reaches 1.08 um beyond the macros at both ends, and holds no flop. A bank's slice is 36.48 um wide.
+
+A macro has 152 signal pins, all on its left edge on M4. Its 46 write-mask pins are tied high on one net, so 107 wires leave each macro (46 read data, 46 write data, two addresses of 5 bits, two enables, two clocks and the mask's tie net), and 214 leave each pair through its channel. They run north and south on M3, M5 and M7, whose pitches in the ASAP7 technology LEF are 0.036, 0.048 and 0.064 um (*Motala-IQ design review*, finding H3 of release 4.0).
+
+====== ======== ============================ ============================
+Layer  Pitch    Tracks in a 6.02 um channel  Tracks in a 6.07 um channel
+====== ======== ============================ ============================
+M3     0.036 um 167                          168
+M5     0.048 um 125                          126
+M7     0.064 um 94                           94
+total           386                          388
+====== ======== ============================ ============================
+
+The 214 wires take 55% of those tracks, against about half in release 1.0's channels. After the global router's reserves, a quarter on M3 and 15% on M5 and M7, 310 to 312 tracks are left, and the wires take 69% of them. The macro pins' delay cells, tie cells and buffers stand in the full rows at each channel's mouths, as before.
+
+The band north of the macro row runs from the row's top edge at 34.08 um to the top of the core at 98.01 um, in die coordinates, and is 63.93 um tall, 92% of release 1.0's 69.33 um and 87% of its row area. It holds the dispatch register, the entries, select, control and the register port. In run bank_place, release 1.0's logic filled its rows above the macro row to about 55%, and when the band below the row was closed to entry logic and those rows filled to about 63%, the write crossbar came back over capacity (*Bank placement and the write crossbar*). The same logic fills the derivative's north band to about 63%, or 65% with the 3% more cell area of release 4.0's synthesis, so the trial measures the fill of each band and the overflow by region rather than the average (*Motala-IQ design review*, finding H2 of release 4.0). Two macro rows, each bank's macros as a 2 x 2 block, would widen the channels but take a further 17.28 um from the north band, which the same logic would then fill to about 86%. They are tried only if the one-row channels overflow at global routing.
+
+Pins keep the edges, layers and order of section "Pins", spread by the same script over the shorter edges of the derivative. The load, mispredict and register-port pins stand between 4 um above the macro row and 4 um below the north core edge, from 38.08 to 94.01 um in die coordinates.
+
+======= ======================================= ======= ====== ============================ ============== ===============
+Edge    Interfaces                              Pins    Layer  Span                         Mean pitch     Tracks a pin
+======= ======================================= ======= ====== ============================ ============== ===============
+north   ``clk``, ``rst_n``                      2       M5     1.5 um at the west end
+north   dispatch, credits                       852     M5     143.9 um                     0.169 um       3.5
+south   one issue port                          209     M5     36.5 um, its bank slice      0.175 um       3.6
+west    load results, mispredict                27      M4     55.9 um                      2.1 um         43
+east    register port                           75      M4     55.9 um                      0.75 um        15
+east    scan                                    17      M6     95.9 um                      5.6 um         88
+======= ======================================= ======= ====== ============================ ============== ===============
+
+The north edge has 2,998 M5 tracks for its 852 dispatch and credit pins, 3.5 a pin against 3.7 on release 1.0's die, which still leaves a free track between neighbouring pins for access.
+
+Results of release 4.0
+~~~~~~~~~~~~~~~~~~~~~~
+
+The trial on this floorplan filled the band south of the macro row to 63.6% and the band north of it to 65.2%, with 198 to 203 wires through each channel and 1,771 nets across the row (run r4-trial-2, *Runs*, section "Release 4.0"). Its global route ended with no gcell over capacity. The first placement of the same floorplan (run r4-trial-1) had left one gcell over bank 3's pair 7 one wire over capacity on M7, which routed clean nonetheless.
+
+=========================================== =============================== ================================
+Figure                                      Limit                           Run r4-record and own checks
+=========================================== =============================== ================================
+setup at SS                                 0 or better                     +47.2 ps (``mp_entry`` to the
+                                                                            mispredict distance)
+hold at SS and FF                           0 or better                     +33.1 ps and +14.3 ps
+insertion at SS, routed                     at most 350 ps                  288.8 ps
+skew at SS and FF, macros included          at most 80 ps                   33.5 ps and 20.6 ps
+hold cells                                  at most 10% of the cell area    4.20%
+SLVT                                        at most 32% of the cells        1.57%
+static IR drop at TT, 1.5 mW a macro        at most 3% per rail             1.54% VDD, 2.23% VSS
+cells, taps and macros in the core          50 to 70%                       66.1%
+flop to an unused spare of each type        at most 20 um                   17.66 um
+power at TT on the workload, estimate       none                            114.4 mW
+=========================================== =============================== ================================
+
+VSS lies 0.77% under the limit, so the grid over the macro row is release 1.0's.

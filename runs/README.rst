@@ -38,6 +38,14 @@ r3-signoff-1        whole sign-off, record missing +17.7        0      +14.2   0
 r3-layout-2         routed, full adder barred      +27.5        0      +14.0   0          0       n/a      ``release_3_0.rst``
 r3-record           whole sign-off, SIGNOFF PASS   +31.8        0      +13.7   0          0       7,650    ``release_3_0.rst``
 release-3.0         clean checkout, SIGNOFF PASS   +31.8        0      +13.7   0          0       7,650    ``release_3_0.rst``
+r4-trial-1          global route, first floorplan  +38.1        0      +4.0    2, 1 end   n/a     5,912    ``release_4_0.rst``
+r4-gr-region        global route, row reserve 0    n/a          n/a    n/a     1,175      n/a     n/a      ``release_4_0.rst``
+r4-layout-1         routed, own reports            +30.0        0      +12.9   1          0       n/a      ``release_4_0.rst``
+r4-signoff-1        whole sign-off, record missing +38.0        0      +11.7   1          0       7,638    ``release_4_0.rst``
+r4-trial-2          global route, multicycle of 8  +132.3       0      +4.0    0          n/a     5,912    ``release_4_0.rst``
+r4-layout-2         routed, own reports            +40.1        0      +14.5   0          0       n/a      ``release_4_0.rst``
+r4-record           whole sign-off, SIGNOFF PASS   +47.2        0      +14.3   0          0       7,567    ``release_4_0.rst``
+release30-rebuild   kept commit, SIGNOFF PASS      +31.8        0      +13.7   0          0       7,650    ``release_4_0.rst``
 r3-drc-draws        DRC seeds on release 3.0       n/a          n/a    n/a     n/a        0       n/a      ``release_3_0.rst``
 =================== ============================== ============ ====== ======= ========== ======= ======== ====================
 
@@ -52,3 +60,5 @@ From r2-layout-1 on, the rows are release 2.0, laid out anew with spare cells an
 From eco2-record on, the rows are release 2.1, ECO 2 made in metal on release 2.0's routed database. eco2-record is the whole sign-off of ``signoff/motala_iq_eco2.toml`` on the working tree, which ended in SIGNOFF OPEN because two goals stand in ``signoff/pending`` as a fault of the sign-off command; its overflow is n/a because the ECO routes its 73 nets incrementally. release-2.1 ran ``make release`` on a clean checkout: release 2.0 gave SIGNOFF PASS again with ``--release`` and release 2.1 SIGNOFF FAIL on those two goals alone, with every other check, the own checks, the views, the trial tops and the DRC of the 26 windows of the change passing; its figures are release 2.1's.
 
 From release-2x-rebuild on, the rows are release 3.0 at 1.111 ns, but for release-2x-rebuild itself, which rebuilt releases 2.0 and 2.1 from their kept commit and gives their slacks. The area of trial-900 and rtl-900-b is that of the synthesized netlist, and rtl-900-a's was not recorded. r3-layout-1 and r3-layout-2 give the flow's final timing, one corner a session.
+
+From r4-trial-1 on, the rows are release 4.0, release 3.0's sources at 1.25 ns on the compact die, but for release30-rebuild, which rebuilt release 3.0 from its kept commit and gives its slacks. The trials give placed timing with ideal clocks and the overflow of the first global route and, for r4-trial-1, of the flow's global route at its end; their area is that of the synthesized netlist. r4-gr-region is the global route of r4-trial-1 with the router's reserve dropped over the macro row, which was taken out again. r4-layout-1 and r4-layout-2 give the flow's final timing, one corner a session, and their overflow is that of the flow's global route at its end.

@@ -1,0 +1,200 @@
+Release 4.0
+===========
+
+Release 4.0 is the compact derivative of the block: release 3.0's sources as they stand, at 1.25 ns,
+laid out anew on a die of 150.27 x 100.18 um (15,054.05 um2, 90% of release 1.0's) with the pins of
+release 1.0 on the same edges and in the same order. The configuration is
+``signoff/motala_iq_compact.toml`` with the locked limits of the compact grade, and the outline is
+derived in *Motala-IQ specification*, section "Outline and utilization of release 4.0".
+
+Trial on the new outline
+------------------------
+
+Synthesis at 1.25 ns gave 41,835 cells of 5,911.8 um2 (sign-off counts 41,826 without the macros and
+the revision box), and with the 1,634.3 um2 of the macros the netlist fills 54.0% of the core. The
+floorplan log reads::
+
+    floorplan: die 150.270 x 100.180 um, cells 5911.8 um2, macros 1634.3 um2 (16), core 145.908 x 95.850 um, 54.0% utilization
+    floorplan: macro row at 17.28 um, channels 6.08 um
+
+``make trial`` takes the placed database through the clock tree and one global route with the flow's
+reserves, and writes the figures below. Run r4-trial-1 was the first floorplan with the constraints
+of release 3.0 at the new period. Run r4-trial-2 differs only in the scan enable's setup multicycle
+of the flow's sessions, which had kept release 3.0's 9 cycles (11.25 ns at 1.25 ns) and now follows
+the period to the 10 ns of shift, 8 cycles. Synthesis gave the same netlist in both.
+
+=========================================== ===================== =====================
+Figure                                      r4-trial-1            r4-trial-2
+=========================================== ===================== =====================
+placed setup at SS, ideal clocks            +38.1 ps              +132.3 ps
+placed hold at SS, ideal clocks             +4.1 ps               n/a
+row fill, band south of the macro row       65.0% (15.1 um tall)  63.6%
+row fill, band north of the macro row       65.9% (63.9 um tall)  65.2%
+cells beside the macros in the row          0                     0
+wires through a channel (tracks 385 to 388) 198 to 207, 51 to 54% 198 to 203, 51 to 53%
+tie nets at a channel, counted apart        12 to 25              13 to 26
+nets across the macro row                   1,852                 1,771
+overflow, first global route                2 gcells on M7, row   0
+overflow, flow's global route at the end    1 gcell on M7, row    0
+worst flop to an unused spare of a type     17.60 um              17.55 um
+=========================================== ===================== =====================
+
+Placed timing includes scan flops, clock gates, OCV and uncertainty. Both trials were inside the
+gate of -62.5 ps. In r4-trial-1 the classes within 150 ps were led by the mispredict broadcast into
+the ready bits (``u_control.mp_passed_q`` to ``u_entries.ready1_q``, 112 endpoints, +38.1 ps, 28
+cells over 194 um). In r4-trial-2 only three classes came within 150 ps: the credit return into
+``u_control.cr_count_q`` (+132.3 ps), the throttle into the grant tags (+140.4 ps) and the register
+port's read (+146.0 ps).
+
+The channels carry 198 to 207 wires, against 214 in the plan, because some macro pins of a pair share
+a net. The tie nets of the write masks and the spare read ports are counted apart, since they end at
+the buffer by the channel's mouth. Both bands fill to 64 to 66%, the north band about as the plan
+estimated.
+
+The congestion of r4-trial-2, from a global route of the placed database with the tree (drawn with
+``flow/trial_picture.tcl``):
+
+.. image:: ../doc/images/trial_congestion.png
+   :width: 600px
+
+Overflow of r4-trial-1
+~~~~~~~~~~~~~~~~~~~~~~
+
+The first global route of r4-trial-1 left two gcells over bank 3's pair 7, at x = 130 um and y = 30.2
+to 31.4 um, one wire over capacity on M7 (10 tracks, 11 wires). After the flow's spreading rounds one
+gcell stayed, at (132.8, 17.7) um on the row's south edge. The congestion report names the nets:
+``dest_q`` flops of entries of banks 1 to 3, placed in the south band under pair 7, and their readers
+in the register port's read mux (``u_regs``) and the select logic (``u_selectN``) just north of the
+row. Over a macro only M5 and M7 run vertically, between the payload grid's straps, so the nets that
+cross the row outside a channel share a few tracks there.
+
+One attempt was aimed at it. The global router's reserve of 15% on M5 to M7 was dropped over the
+macro row, where no pin lies (``set_global_routing_region_adjustment`` with an adjustment of 0).
+The router then read 1,175 gcells over capacity, 479 on M7, along the row's edges, so the region
+adjustment does not do what its help says in this router, and it was taken out.
+
+Layout r4-layout-1 was nonetheless routed from r4-trial-1: detailed routing ended with no violation,
+so the single wire over capacity found a track. The gate before detailed routing was not met by that
+layout. The corrected multicycle of r4-trial-2 gave another placement whose first global route had
+no overflow anywhere, and r4-layout-2 comes from it. The overflow went away with that placement, not
+through a change aimed at its cause, and a later placement may bring it back at the same spot.
+
+IR drop at the trial
+~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's power check extracts the routed wires and stops on a placed layout::
+
+    ERROR power        0 of 1 items passed
+            error run: extraction found no routed net
+
+The IR drop was therefore taken on the first routed layout of the same floorplan, r4-layout-1, in
+its whole sign-off (run r4-signoff-1), at TT on the workload with 1.5 mW added to each macro::
+
+    ir drop/VDD pass 1.5373 % (at most 3), 10.8 mV at u_bank1.u_ram3.u_macro (72.052, 25.824)
+    ir drop/VSS pass 2.2303 % (at most 3), 15.6 mV at u_bank0.u_ram0.u_macro (5.2, 25.056)
+    power total pass 114.6 mW on the run test=workload, mode func, corner TT
+
+Both rails lie more than 0.2% under the 3% limit, so the grid over the macro row was not
+strengthened. The row is shorter than on release 1.0's die, but the macros keep their bump columns,
+and VSS is again worst at the west end of the row.
+
+Full pass
+---------
+
+Both layouts went through the tree, global and detailed routing, the ECO stage and GDS with the flow
+of release 3.0 unchanged but for the outline, the period and the multicycle. The flow's own timing,
+in ps:
+
+============================ ====================== ======================
+Stage                        r4-layout-1            r4-layout-2
+============================ ====================== ======================
+placement, ideal clocks      +38.1 / +4.0           +132.3 / +4.0
+tree, before repair          +1.4 / -54.3           +114.8 / -53.2
+tree, after repair           +25.2 / +14.8          +48.1 / +15.0
+global route, after repair   +28.0 / +15.0          +24.2 / +15.0
+ECO stage, before repair     +30.0 / +12.9          +39.5 / +12.1
+final, one corner a session  +30.0 SS, +12.9 FF     +40.1 SS, +14.5 FF
+router violations            0                      0
+============================ ====================== ======================
+
+Each cell gives setup at SS and then hold, the worst of SS and FF. The ECO stage of r4-layout-2 added
+941 hold buffers on the extracted wires to bring every endpoint to its 10 ps margin at FF, and routed
+them clean in four passes. That of r4-layout-1 added none.
+
+Sign-off
+--------
+
+Run r4-signoff-1 was the whole sign-off of r4-layout-1 from a copy of its build folder (the
+configuration's ``build`` variable). It passed 29 checks and failed only the record, since
+``runs/signoff.csv`` had no row for ``motala_iq_compact`` yet (setup +38.0 ps at SS, hold +11.7 ps
+at FF, 114.6 mW).
+
+Run r4-record is the whole sign-off of r4-layout-2 with ``--record``, from a copy of its build
+folder, which wrote the rows of ``motala_iq_compact`` into ``runs/signoff.csv``::
+
+    slack setup/func/SS 0.04722 ns (at least 0), mp_entry[0] to u_control.mp_distance_q[5]$_DFF_P_/D
+    slack hold/func/SS 0.033109 ns (at least 0), u_dispatch.g_lane[0].g_group[1].stored[34]$_DFF_P_/QN to u_dispatch.g_lane[1].g_group[1].stored[34]$_DFF_P_/SI
+    slack hold/func/FF 0.014274 ns (at least 0), u_bank2.g_group[4].stored[119]$_DFF_P_/QN to u_bank2.g_group[4].stored[121]$_DFF_P_/SI
+    clocks port_skew/func/SS/clk pass 0.017329 ns (at most 0.0625), u_bank2.g_group[7].stored[185]$_DFF_P_/CLK at 0.2345, mean 0.2519; 0 of 1921 port registers over
+    ir drop/VDD pass 1.5361 % (at most 3), 10.8 mV at u_bank1.u_ram3.u_macro (72.052, 25.824)
+    ir drop/VSS pass 2.228 % (at most 3), 15.6 mV at u_bank0.u_ram0.u_macro (5.2, 25.056)
+    power total pass 114.4 mW on the run test=workload, mode func, corner TT
+    goals die_area_um2 pass 15054 (at most 15054)
+    goals die_aspect/min pass 1.5 (at least 1.499)
+    SIGNOFF PASS motala_iq_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+The worst setup path is the mispredict distance from its port, as in release 3.0, with 125 ps more
+of period. The own checks passed on that layout (``backend-checks``, ``check-floorplan``,
+``check-spares``):
+
+=================================== ===================================================
+Check                               r4-layout-2
+=================================== ===================================================
+insertion at SS, routed             255.3 to 288.8 ps (free flops, gated flops, macros)
+skew, routed                        33.5 ps at SS, 20.6 ps at FF
+macro clock pins                    267.9 to 280.5 ps at SS, 12.6 ps apart
+hold cells                          4,766 cells, 318.0 um2, 4.20% of 7,566.8 um2
+SLVT                                873 of 55,493 cells, 1.57%
+utilization, routed                 66.1% of the core (band 50 to 70%)
+scan chains                         832 or 833 flops each, 6,663 in all
+spares                              798 in 42 clusters, 1.44% of the cells, worst flop
+                                    17.66 um from an unused spare of a type
+revision                            0x04 from eight tie pairs
+=================================== ===================================================
+
+No register lies more than 5% of the period (62.5 ps) from the mean arrival.
+
+Views
+-----
+
+``make views views-compare views-compare-case trial-top-timing trial-top-abstract`` passed on
+r4-layout-2. The abstract is 150.27 x 100.18 um with the 1,811 pins of release 1.0, each on the same
+side and layer with the same shape, and in the same order along each side on each layer. The east
+edge holds the register port on M4 and the scan pins on M6, which are spread over different heights,
+so their order is compared on each layer apart, and how the two interleave differs from release 1.0.
+Both bad abstracts of ``views-compare-case`` were refused::
+
+    caught: FAIL abstract: 1 differences in size, pins or pin order: north order on M5 differs at 2 of 854 places, first at place 1: cr_count[0] against clk
+    caught: FAIL abstract: 1 differences in size, pins or pin order: size 150.324 x 100.18 um against the outline 150.27 x 100.18 um
+
+At the trial top at 1.25 ns every interface came within 0.5 ps of flat timing at SS and FF, but for
+issue ports 2 and 3 at SS, which read 6.8 and 14.2 ps worse in the model, the tree's common path
+beyond the trunk that the model cannot carry (the check's credit column)::
+
+    dispatch   setup      53.1      53.6    +0.5     0.0   844/844
+    issue3     setup     399.4     385.2   -14.2    14.1   209/209
+    mispredict setup      40.1      40.6    +0.5     0.0     9/9
+    PASS trial top SS
+    PASS trial top FF
+    PASS trial top abstract
+
+The timing models give the block's insertion on ``clk`` as a minimum and maximum clock-tree path, for
+a rising clock at 0 ps of transition:
+
+======== ======================= ============== ================= =================
+Corner   Clock report            Mean arrival   Model, minimum    Model, maximum
+======== ======================= ============== ================= =================
+SS       255.3 to 288.8 ps       251.9 ps       211.5 ps          262.9 ps
+TT       not reported            188.5 ps       161.1 ps          197.5 ps
+FF       155.6 to 176.2 ps       153.7 ps       133.4 ps          162.3 ps
+======== ======================= ============== ================= =================
