@@ -12,7 +12,7 @@ source [file join [file dirname [info script]] route_layers.tcl]
 global_route -allow_congestion
 gui::set_heatmap Routing GridX 2
 gui::set_heatmap Routing GridY 2
-save_image -width 900 \
+save_image -width 600 \
     -display_option {{Heat Maps/Routing Congestion} true} \
     -display_option {Layers/M1 false} \
     -display_option {Nets/Power false} \
