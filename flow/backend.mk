@@ -126,7 +126,7 @@ register-table:
 
 # each check once on an input that must fail it, and the scan check also on one that must pass
 check-cases: $(BUILD_DIR)/sim/cells.v $(BUILD_DIR)/4_place.def $(BUILD_DIR)/final.def equivalence-case build/bench/bench.f \
-    $(BUILD_DIR)/views/$(DESIGN).lef spares-cases eco1-timing-case views-compare-case
+    $(BUILD_DIR)/views/$(DESIGN).lef spares-cases eco1-timing-case views-compare-case $(RELEASE1X_FLOORPLAN)
 	mkdir -p $(BUILD_DIR)/cases
 	( $(call run_random_start,1,-D ASSERT_FROM_POWER_UP,$(BUILD_DIR)/cases/random_start.log) ) \
 	    > $(BUILD_DIR)/cases/random_start.out 2>&1; status=$$?; \
@@ -162,6 +162,9 @@ check-cases: $(BUILD_DIR)/sim/cells.v $(BUILD_DIR)/4_place.def $(BUILD_DIR)/fina
 	( $(call run_check,flow/check_floorplan.tcl,$(BUILD_DIR)/cases/die_release10.def,$(BUILD_DIR)/cases/die_release10.log) ) \
 	    > $(BUILD_DIR)/cases/die_release10.out 2>&1; scripts/expect_fail.sh $(BUILD_DIR)/cases/die_release10.out $$? \
 	    && grep -q '^FAIL outline' $(BUILD_DIR)/cases/die_release10.out
+	( $(call run_check,flow/check_floorplan.tcl,$(RELEASE1X_FLOORPLAN),$(BUILD_DIR)/cases/release10_floorplan.log) ) \
+	    > $(BUILD_DIR)/cases/release10_floorplan.out 2>&1; scripts/expect_fail.sh $(BUILD_DIR)/cases/release10_floorplan.out $$? \
+	    && grep -q '^FAIL utilization' $(BUILD_DIR)/cases/release10_floorplan.out
 	sed '/^ *- u_bank1.u_ram2.u_macro fakeregfile_32x46 /s/ FN ;/ N ;/' $(BUILD_DIR)/4_place.def > $(BUILD_DIR)/cases/macro_turned.def
 	( $(call run_check,flow/check_floorplan.tcl,$(BUILD_DIR)/cases/macro_turned.def,$(BUILD_DIR)/cases/floorplan.log) ) \
 	    > $(BUILD_DIR)/cases/floorplan.out 2>&1; scripts/expect_fail.sh $(BUILD_DIR)/cases/floorplan.out $$?

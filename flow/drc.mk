@@ -1,8 +1,8 @@
 # DRC over the whole die: the sign-off deck checks some 36 windows of about 10 um in a run, and each
-# seed draws others, following the layout. On release 3.0's layout 60 seeds were drawn up to their
-# window clips and stopped before the deck ran; these 20, picked from them to cover every one of the
-# 176 windows, then run whole.
-DRC_SEEDS := 4 41 16 59 57 56 2 55 8 806 9 1 39 32 27 2003 1005 73 10 60
+# seed draws others, following the layout. On release 4.0's layout 45 seeds were drawn up to their
+# window clips and stopped before the deck ran; these 19, picked from them to cover every one of the
+# 176 windows, then run whole. Only seed 25 drew the window over bank 3's pair 6 (12, 3).
+DRC_SEEDS := 1 41 32 9 56 8 18 57 10 16 806 5 11 20 25 60 73 1005 2003
 DRC_PARALLEL := 4
 
 .PHONY: drc-windows
