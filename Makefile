@@ -50,7 +50,8 @@ record: final
 
 # the release run of release 4.0: the whole sign-off, then the views, the abstract against the outline
 # and release 1.0's pins, and both trial tops; the DRC draws over the whole die (make drc-windows) and
-# release 3.0's rebuild (make release30) take about an hour each and run on their own. The views and
+# release 3.0's rebuild (make release30) take about an hour each and run on their own, release30 in a
+# checkout of its own, since the faults check of sign-off copies the project with its build folder. The views and
 # the rest go on when a sign-off fails, as a release goes on from the best database while a miss
 # stands in signoff/pending.
 release:

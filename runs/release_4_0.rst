@@ -198,3 +198,61 @@ SS       255.3 to 288.8 ps       251.9 ps       211.5 ps          262.9 ps
 TT       not reported            188.5 ps       161.1 ps          197.5 ps
 FF       155.6 to 176.2 ps       153.7 ps       133.4 ps          162.3 ps
 ======== ======================= ============== ================= =================
+
+Checks on bad inputs
+--------------------
+
+``make check-cases`` ran on r4-layout-2 with release 1.1's timing case left out (``-o
+eco1-timing-case``), since that case needs the layouts of ``make release1x``, which were not built
+in this session. Every other case was caught, among them the two new floorplan cases: release 1.0's
+die on the derivative's outline, and release 1.0's floorplan (47.4%) against the derivative's band::
+
+    caught: FAIL outline: die 158.400 x 105.600 um, 16727.04 um2, aspect 1.5000 (150.270 x 100.180, 1.5 to 1 on the 0.001 um grid)
+    caught: FAIL utilization: 47.4% of the core in cells, taps and macros (50 to 70%)
+
+Release 3.0 from its kept commit
+--------------------------------
+
+Run release30-rebuild ran ``make release30`` in the working tree, before it changed to release 4.0's
+layout inputs. The tree of commit ``28a30ef`` built release 3.0 from an empty build folder and ran its
+own ``make signoff``::
+
+    SIGNOFF PASS motala_iq_900: 30 passed; not applicable: lock, antenna, rebuilt, levels
+    PASS backend-checks (308 s)
+    PASS check-floorplan (1 s)
+    PASS check-spares (4 s)
+    build/motala_iq_900/final.def: OK
+    PASS release30: release 3.0 signed off with the release bars, own checks passed, DEF equal to run release-3.0's
+
+The lock check reads not applicable in the extracted tree, which has no locked copies beside it. The
+working tree's lock check compares the same limits file of ``motala_iq_900`` with the locked one.
+
+CI
+--
+
+Run ci-4.0 cloned commit ``41510e5`` and ran ``.ci/run`` with an empty ``HOME`` in 11 minutes 44
+seconds, beside the sign-off runs: function (272 s), synthesis (23 s), placement (44 s), the
+floorplan check, the equivalence of the placed netlist (57 s), the early run (306 s) and the register
+table all passed. Its placed DEF equals the working tree's byte for byte.
+
+Run release-4.0 try
+-------------------
+
+Run release-4.0 try cloned commit ``ca81267`` and ran ``make release`` and ``make release30`` side by
+side in the same clone. The layout equalled the working tree's byte for byte (DEF sha256 begins
+``26023010``), and every check of the sign-off passed but the faults, which could not run::
+
+    ERROR faults       0 of 3 items passed, 14 s
+            error undo_stagger: the project could not be copied: [Errno 28] No space left on device: '/var/cache/motala_iq/rel40/build/release30/tree/build/motala_iq_900/8_eco.odb' -> ...
+    SIGNOFF FAIL motala_iq_compact (not signed off): 29 passed; failed: faults; not applicable: frozen, antenna, rebuilt, levels
+
+The rest of ``make release`` passed on that layout: the own checks (``backend-checks`` in 340 s,
+``check-floorplan``, ``check-spares``), the views, the abstract against the outline and release
+1.0's pins, and both trial tops. Beside it, ``make release30`` (run release30-clean) rebuilt release
+3.0 from commit ``28a30ef`` in 61 minutes, its DEF equal to the sum, with SIGNOFF PASS on
+``motala_iq_900`` with the release bars and its own checks passing.
+
+The faults check copies the project with its build folder for each fault, and the clone's build
+folder then held release 3.0's whole build from ``make release30`` as well, three times over, which
+filled the disk. ``make release30`` must therefore run in a checkout of its own, not beside ``make
+signoff``. The disk was cleared of old runs and the release run was made again in a new clone.
