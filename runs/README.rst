@@ -48,6 +48,7 @@ r4-record           whole sign-off, SIGNOFF PASS   +47.2        0      +14.3   0
 release30-rebuild   kept commit, SIGNOFF PASS      +31.8        0      +13.7   0          0       7,650    ``release_4_0.rst``
 release-4.0 try     clean checkout, faults unrun   +47.2        0      +14.3   0          0       7,567    ``release_4_0.rst``
 release30-clean     clean checkout, SIGNOFF PASS   +31.8        0      +13.7   0          0       7,650    ``release_4_0.rst``
+release-4.0         clean checkout, SIGNOFF PASS   +47.2        0      +14.3   0          0       7,567    ``release_4_0.rst``
 r3-drc-draws        DRC seeds on release 3.0       n/a          n/a    n/a     n/a        0       n/a      ``release_3_0.rst``
 =================== ============================== ============ ====== ======= ========== ======= ======== ====================
 

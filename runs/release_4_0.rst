@@ -46,10 +46,18 @@ cells over 194 um). In r4-trial-2 only three classes came within 150 ps: the cre
 ``u_control.cr_count_q`` (+132.3 ps), the throttle into the grant tags (+140.4 ps) and the register
 port's read (+146.0 ps).
 
+Of the 1,771 nets across the row in r4-trial-2, 1,009 are driven by cells that the layout adds at the
+top level (port buffers of the issue outputs and repair buffers), 446 by the entries, 86 by the
+register port, 52 by control, 98 by the four select blocks, 78 by the payload banks and 2 by the
+dispatch register. The entries and the register port fill part of the south band, as on release
+1.0's die.
+
 The channels carry 198 to 207 wires, against 214 in the plan, because some macro pins of a pair share
 a net. The tie nets of the write masks and the spare read ports are counted apart, since they end at
 the buffer by the channel's mouth. Both bands fill to 64 to 66%, the north band about as the plan
-estimated.
+estimated. The spare clusters take their grid from the bands of this floorplan, seven tiles across
+the south band and four rows of eight across the north one, with three more clusters at the centres
+of the register port, the throttle and the pointer flops, 42 in all.
 
 The congestion of r4-trial-2, from a global route of the placed database with the tree (drawn with
 ``flow/trial_picture.tcl``):
@@ -117,7 +125,9 @@ final, one corner a session  +30.0 SS, +12.9 FF     +40.1 SS, +14.5 FF
 router violations            0                      0
 ============================ ====================== ======================
 
-Each cell gives setup at SS and then hold, the worst of SS and FF. The ECO stage of r4-layout-2 added
+Each cell gives setup at SS and then hold, the worst of SS and FF. No endpoint failed after the
+tree's repair in either layout, so there was no class of violations to burn down: the tree's own
+hold misses before repair (-54 ps) were the padding that its repair is there for. The ECO stage of r4-layout-2 added
 941 hold buffers on the extracted wires to bring every endpoint to its 10 ps margin at FF, and routed
 them clean in four passes. That of r4-layout-1 added none.
 
@@ -256,3 +266,23 @@ The faults check copies the project with its build folder for each fault, and th
 folder then held release 3.0's whole build from ``make release30`` as well, three times over, which
 filled the disk. ``make release30`` must therefore run in a checkout of its own, not beside ``make
 signoff``. The disk was cleared of old runs and the release run was made again in a new clone.
+
+Run release-4.0
+---------------
+
+Run release-4.0 cloned commit ``b8d39f2`` with an empty ``build/`` and ran ``make release`` alone in
+it in 53 minutes, beside the DRC draws. Its DEF equals the working tree's and r4-record's byte for byte
+(sha256 begins ``26023010``)::
+
+    PASS  faults       3 of 3 items passed, 127 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS motala_iq_compact: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    PASS backend-checks (270 s)
+    PASS check-floorplan (1 s)
+    PASS check-spares (5 s)
+    PASS abstract: size as outlined, pins with the reference's sides, layers, shapes and order along each side and layer
+    PASS trial top SS
+    PASS trial top FF
+    PASS trial top abstract
+
+The figures are those of r4-record.
