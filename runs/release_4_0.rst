@@ -243,7 +243,8 @@ CI
 Run ci-4.0 cloned commit ``41510e5`` and ran ``.ci/run`` with an empty ``HOME`` in 11 minutes 44
 seconds, beside the sign-off runs: function (272 s), synthesis (23 s), placement (44 s), the
 floorplan check, the equivalence of the placed netlist (57 s), the early run (306 s) and the register
-table all passed. Its placed DEF equals the working tree's byte for byte.
+table all passed. Its placed DEF equals the working tree's byte for byte. Run ci-4.0-final did the same on commit
+``8d5ae32``, with the documents of release 4.0, in 13 minutes 57 seconds, every step passing.
 
 Run release-4.0 try
 -------------------
