@@ -301,7 +301,7 @@ Open items
 Releases 1.0, 1.1 and 2.0 pass the whole sign-off and its release bars (runs release-1.0, release-1.1 and release-2.0, and release-1x-rebuild for the first two again). Release 2.1 does not. In run eco2-record every check that ran passed but two goals, which fail through a fault of the sign-off command (below). Release 3.0 passes the whole sign-off with its release bars from a clean checkout (run release-3.0), with no item open. Release 4.0 passes the whole sign-off on its own limits (run r4-record), and from a clean checkout with its release bars (run release-4.0, *Runs*, section "Release 4.0"). These items stay open or unchecked, each with its reason.
 
 - Release 4.0's worst setup path runs from ``mp_entry`` to the mispredict distance too, with +47.2 ps at SS (run r4-record).
-- DRC of release 4.0 is the union of separate draws over its 176 windows (*Runs*, section "Release 4.0"). No single run covered the whole die.
+- DRC of release 4.0 is the union of separate draws: 19 seeds, picked from 45 drawn up to their window clips, checked every one of its 176 windows, each draw clean (run r4-drc-draws, *Runs*, section "Release 4.0"). No single run covered the whole die.
 - The first placement of release 4.0's floorplan left one gcell over bank 3's macros one wire over capacity on M7 at global routing. The layout that release 4.0 takes came from a later placement with no overflow, and the cause, nets between entries south of the macro row and their readers north of it that cross over the macros, was not removed by a change of its own.
 - The power of release 4.0 is an estimate, 114.4 mW at TT on the workload (run r4-record), with the macros counted as for release 2.0. Its trial top compares no scan port and no TT model, as for releases 2.0 and 3.0, and no rename stand-in has abutted its new abstract.
 - Release 3.0's worst setup path runs from ``mp_entry`` to the mispredict distance, with +31.8 ps at SS (run release-3.0). The mispredict port has 451 ps inside the block at 900 MHz, and the restructuring that took the head advance out of that path made its own subtraction slower by some 45 ps at placement (*Runs*, section "Release 3.0").

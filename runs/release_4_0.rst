@@ -287,3 +287,35 @@ it in 53 minutes, beside the DRC draws. Its DEF equals the working tree's and r4
     PASS trial top abstract
 
 The figures are those of r4-record.
+
+DRC over the die
+----------------
+
+The sign-off deck checks 36 windows of about 10 um a draw, and the compact die has 176 (16 by 11).
+Forty-five seeds were drawn on release 4.0's layout up to their window clips and stopped before the
+deck ran. The 20 seeds of release 3.0 reached 172 windows on this layout, and the windows over the
+macro row (1, 3), (8, 3), (12, 3) and (13, 3) needed 25 more seeds, of which only seed 25 drew
+(12, 3). Nineteen seeds picked from the 45 cover every window, and run r4-drc-draws ran them whole
+with ``make drc-windows`` (three at a time) on the working tree's layout, whose DEF equals
+release-4.0's::
+
+    seed 41: SIGNOFF PARTIAL motala_iq_compact (not signed off): 1 passed; ...
+    seed 25: SIGNOFF PARTIAL motala_iq_compact (not signed off): 1 passed; ...
+    distinct windows 176 of 176
+
+Every draw passed its DRC check. This is a union of separate draws, not one run over the die.
+
+Releases 2.0 and 2.1 again
+--------------------------
+
+Run release2x-retry ran ``make release2x`` in the working tree, on the kept tree's layouts from the
+earlier session, to try the pending rows of release 2.1 again. The sign-off command is still 1.6d,
+and it still counts the three moved revision ties as cells added and removed::
+
+    SIGNOFF PASS motala_iq_r2: 30 passed; not applicable: lock, antenna, rebuilt, levels
+    SIGNOFF OPEN motala_iq_eco2 (not signed off): 29 passed; open: goals; not applicable: lock, antenna, rebuilt, levels
+      fail goals:cells_added: 3 (at most 0) [pending]
+      fail goals:cells_removed: 3 (at most 0) [pending]
+    PASS release2x: release 2.0 signed off with the release bars, release 2.1 open on its two tie-cell goals alone, cells compared 0, DEFs equal to run release-2.1's
+
+The two rows stay in the kept commit's ``signoff/pending``, and ``make release2x`` keeps working.
