@@ -80,7 +80,7 @@ The queue registers ``rst_n`` once. Its internal reset is active in cycle t+1 wh
 - the ready table is set to all ones;
 - the throttles, the issue hold (revision 0x04), the entry select register, the status bits and both error counts are cleared;
 - the credit model of rename is set to 0, and any pending mispredict is dropped;
-- ``rp_ack`` and every ``is<b>_valid`` are 0 in the following cycle;
+- ``rp_ack`` and every ``is<b>_valid`` are 0 in the following cycle, and an issue or an acknowledge due in the first cycle of the internal reset still appears in that cycle;
 - lanes, load results, mispredicts and register requests on the ports are ignored, and none is counted as an error.
 
 ``cr_count`` is 0 from the cycle after ``rst_n`` is first sampled low, one cycle ahead of the other outputs, so that rename, which leaves its own reset at the same edge, never sees a stale credit. In the first cycle after the internal reset ends, ``cr_count`` is ``ENTRIES``. From then on the queue accepts every transfer. Rename holds no credit in that first cycle, so a lane sent in it is dropped as a lane without credit. A register request in that first cycle is accepted and acknowledged as usual. A reset in mid-traffic discards every uop and every request in flight.
@@ -192,7 +192,7 @@ Register port
 
 A request is presented with ``rp_req`` high together with ``rp_write``, ``rp_addr`` and ``rp_wdata``, and held unchanged until ``rp_ack`` has been high for one cycle. A request that first appears in cycle t is performed in cycle t+1, and ``rp_ack`` and ``rp_rdata`` appear in cycle t+2. A new request may start in cycle t+3. The queue ignores ``rp_req`` in cycles t+1 and t+2, the cycles in which the request is held.
 
-A read returns the register's value in cycle t+1, before any change made at the end of that cycle. A write takes effect at the end of cycle t+1 and returns, on ``rp_rdata``, the register's value before the write. Between acknowledges ``rp_rdata`` keeps its last value. Reads of unused addresses return 0, and writes to them or to read-only fields are ignored.
+A read returns the register's value in cycle t+1, before any change made at the end of that cycle. A write takes effect at the end of cycle t+1 and returns, on ``rp_rdata``, the register's value before the write. Between acknowledges ``rp_rdata`` keeps its last value. Reads of unused addresses return 0, and writes to them or to read-only fields are ignored. Bits outside the listed fields read as 0, and writes to them are ignored.
 
 ======= =============== ==== ================================================================ ==========================
 Address Register        Type Fields                                                           Reset

@@ -1,7 +1,7 @@
 Motala-IQ specification
 =======================
 
-Motala-IQ is the integer issue queue of the server core, one instance per core beside rename. It holds up to ``ENTRIES`` uops (128 in this build, 96 to 128 allowed) in a circular array of four banks, wakes them when their source tags are broadcast, and issues up to four uops a cycle, the oldest ready uop of each bank. The block is hardened flat on ASAP7, with sixteen ``fakeregfile_32x46`` macros that hold the payload. This document describes release 4.0 as built, the compact derivative that takes release 3.0's sources at 800 MHz (1.25 ns) to a smaller outline (section "Release 4.0"), and release 3.0, the 900 MHz speed grade (1.111 ns) of release 2.1's function on the die, pins and abstract of release 1.0 (section "Release 3.0"). Releases 1.x and 2.x run at 800 MHz. In release 4.0 the block has 41,826 standard cells after synthesis and 55,493 after placement and routing, 814 of them spare cells and revision ties (run r4-record). In release 3.0 the block has 41,810 standard cells after synthesis and 55,573 after placement and routing, 814 of them spare cells and revision ties (run r3-record). Release 2.0 has 40,620 and 53,474, 814 of them spare cells and revision ties (run release-2.0), and release 1.0 had 40,259 and 52,800 (run release-1.0).
+Motala-IQ is the integer issue queue of the server core, one instance per core beside rename. It holds up to ``ENTRIES`` uops (128 in this build, a multiple of 4 from 96 to 128 allowed) in a circular array of four banks, wakes them when their source tags are broadcast, and issues up to four uops a cycle, the oldest ready uop of each bank. The block is hardened flat on ASAP7, with sixteen ``fakeregfile_32x46`` macros that hold the payload. This document describes release 4.0 as built, the compact derivative that takes release 3.0's sources at 800 MHz (1.25 ns) to a smaller outline (section "Release 4.0"), and release 3.0, the 900 MHz speed grade (1.111 ns) of release 2.1's function on the die, pins and abstract of release 1.0 (section "Release 3.0"). Releases 1.x and 2.x run at 800 MHz. In release 4.0 the block has 41,826 standard cells after synthesis and 55,493 after placement and routing, 814 of them spare cells and revision ties (run r4-record). In release 3.0 the block has 41,810 standard cells after synthesis and 55,573 after placement and routing, 814 of them spare cells and revision ties (run r3-record). Release 2.0 has 40,620 and 53,474, 814 of them spare cells and revision ties (run release-2.0), and release 1.0 had 40,259 and 52,800 (run release-1.0).
 
 The issue policy is the one described for the integer queue of the Alpha 21264 core that the EV7 reuses, which issues up to four instructions a cycle, oldest first (*High-performance computing architecture: the Alpha EV7 processor*, in Russian, section "Where servers begin"). That queue compacts its entries to close the holes left by issued instructions. Motala-IQ keeps its entries in place in a circular array instead, so that the payload can stay in SRAM, and it finds the oldest entry by its distance from the head.
 
