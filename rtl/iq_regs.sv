@@ -126,8 +126,10 @@ module iq_regs
     endcase
   end
 
+  // a request taken in the cycle before the internal reset is discarded by it, so rp_rdata keeps the
+  // value of the last acknowledge
   always_ff @(posedge clk) begin
-    if (perform)
+    if (perform && !reset)
       rp_rdata <= read_value;
   end
 

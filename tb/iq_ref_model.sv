@@ -451,7 +451,6 @@ module iq_ref_model (
     rp_ack = 1'b0;
     cr_count = rst_n ? 8'(ENTRIES) : 8'd0;
     is_known = '0;
-    rdata_known = 1'b0;
     if (edges >= 2) begin
       known = 1'b1;
     end

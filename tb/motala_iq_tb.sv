@@ -2088,6 +2088,15 @@ module motala_iq_tb;
     bit enable;
     p_bad_parity = 0;
     p_nocredit = 0;
+
+    // a read that first appears in the cycle in which rst_n falls is discarded by the reset, so it is
+    // never acknowledged and rp_rdata keeps the value of the last acknowledge
+    while (master_state != 0 || reg_queue_addr.size() > 0) begin
+      tick();
+    end
+    reg_queue_write.push_back(1'b0);
+    reg_queue_addr.push_back(last_rdata !== ID_VALUE ? 8'h00 : 8'h05);
+    reg_queue_data.push_back(32'(rnd64()));
     rst_n_next = 1'b0;
     tick();
     repeat (low_cycles - 1) tick();
