@@ -25,21 +25,19 @@ set_clock_uncertainty -hold 8 [get_clocks clk]
 # functional and the shift paths in one session and pads hold on both.
 if {[info exists ::SCAN_ENABLE_FREE] && $::SCAN_ENABLE_FREE} {
     # Left free, scan_en would be timed at the functional period, which it never runs at: sign-off
-    # holds it at 0 in functional mode and shifts at 10 ns. Its paths take the shift period here, a
-    # setup multicycle of 10 ns over the period (8 at 1.25 ns) with the hold check kept at the same
-    # edge, so that setup repair leaves the hold cells on them alone.
+    # holds it at 0 in functional mode and times its paths in shift mode at 10 ns. Its paths take
+    # the shift period here, a setup multicycle of 10 ns over the period (8 at 1.25 ns) with the hold
+    # check kept at the same edge, so that setup repair leaves the hold cells on them alone.
     set shift_cycles [expr {10000 / $period}]
     set_multicycle_path -setup $shift_cycles -from [get_ports scan_en]
     set_multicycle_path -hold [expr {$shift_cycles - 1}] -from [get_ports scan_en]
-} else {
-    if {$mode eq "func"} {
-        # functional mode holds the scan flops on their data inputs and the clock gates on their enables
-        set_case_analysis 0 [get_ports scan_en]
-    } else {
-        # shift mode holds every scan flop on its scan input and every clock gate open
-        set_case_analysis 1 [get_ports scan_en]
-    }
+} elseif {$mode eq "func"} {
+    # functional mode holds the scan flops on their data inputs and the clock gates on their enables
+    set_case_analysis 0 [get_ports scan_en]
 }
+# Shift mode sets no case value on scan_en, so that its paths to the scan flops' SE pins and the
+# clock gates' test enables are timed at the shift period, with the port's budget and no exception.
+# The functional paths are then timed at the shift period too, alongside the scan paths.
 
 # port drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

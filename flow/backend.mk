@@ -6,7 +6,7 @@ PYTHON_EXE ?= python3
 
 .PHONY: cts global-route route eco final final-timing backend routed-picture floorplan-picture backend-checks check-cases \
         clock-report-tree clock-report-routed hold-share slvt-share scan-shift reset-x random-start register-table \
-        floorplan-routed
+        floorplan-routed scan-en-timing
 
 cts: $(BUILD_DIR)/5_cts.odb
 global-route: $(BUILD_DIR)/6_groute.odb
@@ -58,7 +58,7 @@ final-timing: $(BUILD_DIR)/8_final.timing_SS.txt $(BUILD_DIR)/8_final.timing_FF.
 	@cat $^
 
 $(BUILD_DIR)/8_final.timing.stamp: $(BUILD_DIR)/final.def FORCE
-	$(call stamp,$@,$(BUILD_DIR)/final.stamp $(SDC_FILE) flow/final_timing.tcl,$(LAYOUT_VERSION))
+	$(call stamp,$@,$(BUILD_DIR)/final.stamp $(SDC_FILE) flow/final_timing.tcl flow/corner_libs.tcl,$(LAYOUT_VERSION))
 
 $(BUILD_DIR)/8_final.timing_%.txt: $(BUILD_DIR)/8_final.timing.stamp
 	TIMING_CORNER=$* $(call run_layout,flow/final_timing.tcl,$(BUILD_DIR)/8_final.timing_$*.log)
@@ -78,7 +78,13 @@ floorplan-picture: $(BUILD_DIR)/final.def
 	    > $(BUILD_DIR)/floorplan_picture.log 2>&1 || { tail -3 $(BUILD_DIR)/floorplan_picture.log; exit 1; }
 
 # checks that signoff does not make
-backend-checks: clock-report-tree clock-report-routed hold-share slvt-share scan-shift reset-x random-start floorplan-routed
+backend-checks: clock-report-tree clock-report-routed hold-share slvt-share scan-shift reset-x random-start floorplan-routed \
+                scan-en-timing
+
+# scan_en timed in shift mode with the committed constraints, on the routed layout, a corner a session
+scan-en-timing: $(BUILD_DIR)/final.def
+	TIMING_CORNER=SS $(call run_layout_check,scripts/check_scan_en_timing.tcl,$(BUILD_DIR)/scan_en_timing_SS.log)
+	TIMING_CORNER=FF $(call run_layout_check,scripts/check_scan_en_timing.tcl,$(BUILD_DIR)/scan_en_timing_FF.log)
 
 # floorplan and scan targets on the routed layout
 floorplan-routed: $(BUILD_DIR)/final.def
@@ -168,6 +174,9 @@ check-cases: $(BUILD_DIR)/sim/cells.v $(BUILD_DIR)/4_place.def $(BUILD_DIR)/fina
 	sed '/^ *- u_bank1.u_ram2.u_macro fakeregfile_32x46 /s/ FN ;/ N ;/' $(BUILD_DIR)/4_place.def > $(BUILD_DIR)/cases/macro_turned.def
 	( $(call run_check,flow/check_floorplan.tcl,$(BUILD_DIR)/cases/macro_turned.def,$(BUILD_DIR)/cases/floorplan.log) ) \
 	    > $(BUILD_DIR)/cases/floorplan.out 2>&1; scripts/expect_fail.sh $(BUILD_DIR)/cases/floorplan.out $$?
+	( TIMING_CORNER=SS CHECK_SDC=tests/cases/shift_scan_en_held.sdc \
+	    $(call run_layout_check,scripts/check_scan_en_timing.tcl,$(BUILD_DIR)/cases/scan_en_held.log) ) \
+	    > $(BUILD_DIR)/cases/scan_en_held.out 2>&1; scripts/expect_fail.sh $(BUILD_DIR)/cases/scan_en_held.out $$?
 	python3 scripts/check_register_table.py tests/cases/register_table_shifted.rst \
 	    > $(BUILD_DIR)/cases/register_table.out 2>&1; scripts/expect_fail.sh $(BUILD_DIR)/cases/register_table.out $$?
 	CASE_DB=$(BUILD_DIR)/final.odb CASE_DIR=$(BUILD_DIR)/cases $(call run_layout,tests/cases/make_routed_cases.tcl,$(BUILD_DIR)/cases/routed_cases.log)

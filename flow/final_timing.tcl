@@ -1,18 +1,11 @@
 set platform $::env(PLATFORM_DIR)
 set build $::env(BUILD_DIR)
 set corner $::env(TIMING_CORNER)
-set nldm $platform/lib/NLDM
 set_thread_count 4
 
 # libraries of one corner, as sign-off reads them
-# With both corners loaded, the FF arcs from A of the RVT XOR2 and XNOR2 cells are dropped, because
-# the kit's FF library for them comes from another release whose arcs differ from the SS one's.
-foreach vt {LVT SLVT RVT} {
-  foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz SIMPLE_%s_%s_nldm_211120.lib.gz SEQ_%s_%s_nldm_220123.lib} {
-    read_liberty $nldm/asap7sc7p5t_[format $group $vt $corner]
-  }
-}
-read_liberty $nldm/fakeregfile_32x46.lib
+source [file join [file dirname [info script]] corner_libs.tcl]
+read_corner_libs $platform $corner
 
 # final layout and its parasitics, then the constraints of each mode
 read_db $build/final.odb
