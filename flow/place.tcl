@@ -60,6 +60,19 @@ foreach inst [$block getInsts] {
 puts "tie buffers into macro pins: $upsized set to x8 LVT"
 detailed_placement
 optimize_mirroring
+
+# Spare cells stay in their clusters from here on. The repair of the later stages places cells again
+# to shorten wires, and a spare has no wire but its cluster's tie net and its chain, so that repair
+# pulled whole clusters up to 52 um from their sites and left flops 28 um from a spare of a type.
+# Firm cells are left where they are by detailed placement and repair.
+set held 0
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+    incr held
+  }
+}
+puts "spare cells held firm: $held"
 check_placement
 
 estimate_parasitics -placement
