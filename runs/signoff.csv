@@ -32,19 +32,19 @@ motala_iq_900,wire_length_um,573488
 motala_iq_compact,bench_cycles,2000
 motala_iq_compact,bench_dispatch_per_cycle,4
 motala_iq_compact,bench_issue_per_cycle,4
-motala_iq_compact,cell_area_um2,7584.2
+motala_iq_compact,cell_area_um2,7563.9
 motala_iq_compact,core_area_um2,13985.3
 motala_iq_compact,die_area_um2,15054
 motala_iq_compact,die_aspect,1.5
 motala_iq_compact,excepted_endpoints,0
 motala_iq_compact,exceptions,1
-motala_iq_compact,hold_slack_ns,0.013662
+motala_iq_compact,hold_slack_ns,0.013066
 motala_iq_compact,period_ns,1.25
-motala_iq_compact,power_mw,114.39
-motala_iq_compact,setup_slack_ns,0.045357
+motala_iq_compact,power_mw,114.397
+motala_iq_compact,setup_slack_ns,0.040274
 motala_iq_compact,synth_cells,41842
 motala_iq_compact,timed_endpoints,37333
-motala_iq_compact,wire_length_um,544293
+motala_iq_compact,wire_length_um,548060
 motala_iq_eco1,bench_cycles,2000
 motala_iq_eco1,bench_dispatch_per_cycle,4
 motala_iq_eco1,bench_issue_per_cycle,4
