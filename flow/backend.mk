@@ -132,7 +132,7 @@ register-table:
 
 # each check once on an input that must fail it, and the scan check also on one that must pass
 check-cases: $(BUILD_DIR)/sim/cells.v $(BUILD_DIR)/4_place.def $(BUILD_DIR)/final.def equivalence-case build/bench/bench.f \
-    $(BUILD_DIR)/views/$(DESIGN).lef spares-cases eco1-timing-case views-compare-case $(RELEASE1X_FLOORPLAN)
+    $(BUILD_DIR)/views/$(DESIGN).lef spares-cases eco1-timing-case views-compare-case release1x-floorplan
 	mkdir -p $(BUILD_DIR)/cases
 	( $(call run_random_start,1,-D ASSERT_FROM_POWER_UP,$(BUILD_DIR)/cases/random_start.log) ) \
 	    > $(BUILD_DIR)/cases/random_start.out 2>&1; status=$$?; \
