@@ -262,9 +262,9 @@ The plan of release 3.0, the 900 MHz speed grade, and its locked limits were rev
    * - G1
      - The layout flow leaves ``scan_en`` without a case value, so at 1.111 ns its paths to every scan-enable pin are timed at the functional period with the 500 ps budget of the port. On release 2.0's global-route report the path to ``spare_g130_flop_0/SE`` is 590.7 ps long, three hold cells first, with +38.7 ps at 1.25 ns and about -45 ps at 1.111 ns. Sign-off never times it, since functional mode holds ``scan_en`` at 0 and shift runs at 10 ns, but the trial would list it as a failing class and setup repair would strip hold cells that hold repair puts back.
      - medium
-     - When the flow sets ``SCAN_ENABLE_FREE``, ``constraints/motala_iq.sdc`` gives the paths from ``scan_en`` a setup multicycle of 9, about the shift period, and a hold multicycle of 8, which keeps their hold check at the launch edge, with the reason beside it. Sign-off reads the file without that setting and sees no exception. The paths stay out of the trial's classes.
-     - the trial's class list, which must hold no ``scan_en`` path, and the shift mode of ``signoff/motala_iq_900.toml``, which times these paths at 10 ns without the exception
-     - fixed; the trial's classes hold no ``scan_en`` path (run trial-900), and shift mode reads +5,432 ps of setup and +34.0 ps of hold at SS (run r3-record)
+     - When the flow sets ``SCAN_ENABLE_FREE``, ``constraints/motala_iq.sdc`` gives the paths from ``scan_en`` a setup multicycle of the shift period over the functional period (9 at 1.111 ns), and a hold multicycle one less, which keeps their hold check at the launch edge, with the reason beside it. Sign-off reads the file without that setting and sees no exception. The paths stay out of the trial's classes.
+     - the trial's class list, which must hold no ``scan_en`` path; the shift mode of the sign-off command, which times these paths at 10 ns without the exception only where shift mode gives ``scan_en`` no case value; and ``make scan-en-timing``, which fails unless every pin that ``scan_en`` reaches ends a path from it with a slack of 0 or better
+     - fixed in the flow (run trial-900: the trial's classes hold no ``scan_en`` path). Release 3.0's shift mode held ``scan_en`` at 1, so its sign-off timed none of these paths, and its +5,432 ps of shift setup at SS (run r3-record) come from other paths. Release 4.0's shift mode gives ``scan_en`` no case value, and its paths are timed there: in run r4-fix-record-2 the worst shift setup path runs from ``scan_en`` to a clock gate's test enable with +4,319.3 ps at SS, and the timed endpoints rose by the 6,855 pins that ``scan_en`` reaches. ``make scan-en-timing`` passes on that layout (+4,283.5 ps of setup and +143.6 ps of hold at SS, +68.4 ps of hold at FF) and fails with the case value put back (``make check-cases``)
    * - G2
      - With the port budgets as shares of the period, the load results would get 613 ps at 900 MHz where the requirements give 690 ps, because the load-store unit sits two blocks away. That wire does not shorten at 900 MHz, so the core would have to find 77 ps that no neighbour's budget provides. Dispatch and the register port would shrink in the same way.
      - medium
@@ -307,7 +307,7 @@ The plan of release 4.0, the compact derivative, and its locked limits were revi
      - high
      - Not taken as a fault of the derivative. The 47% starting utilization is the outline rule of the grades on release 1.0's die, which releases 1.0 to 3.0 keep. A derivative on a smaller outline tightens the area and relaxes no target. Its outline and utilization band are stated in the specification's section "Outline and utilization of release 4.0", and the derivative's floorplan check holds its own band. The outline moved to 90% of the die with H2, where synthesis fills 54.0% of the core.
      - the floorplan check's utilization item against the derivative's band, and the goals ``die_area_um2`` (at most 15,054.3 um2) and ``die_aspect`` (1.499 to 1.501) of ``signoff/motala_iq_compact.toml``
-     - fixed; the floorplan check passed at 66.1% and both goals passed on the layout of run r4-record
+     - fixed; the floorplan check passed at 66.0% and both goals passed on the layout of run r4-fix-record-2
    * - H2
      - With two macro rows 17.28 um apart on the row grid, the 2 x 2 blocks take 34.08 um, and the north band of the 85% die is 92.88 - 15.12 - 34.08 = 43.68 um, 6,187 um2. Entries, dispatch, select, control, register port and top level are 4,983 um2 at synthesis and about 5,455 to 6,328 um2 after routing, 88 to 102% of the band, where release 1.0's write crossbar came back over capacity at about 63% (run bank_place).
      - high
@@ -325,7 +325,7 @@ The plan of release 4.0, the compact derivative, and its locked limits were revi
      - medium
      - With one macro row the channels carry routing only, under a hard placement blockage, and hold no flop. The cluster grid takes its tiles from the derivative's bands, and the spare check's reach is measured on the trial's placement, not first at sign-off.
      - the spare check on the trial's placed DEF (``make trial``) and on the routed layout (``make check-spares``)
-     - fixed; the worst flop lay 17.55 um from an unused spare of a type on the placement of run r4-trial-2 and 17.66 um on the routed layout of run r4-record
+     - fixed; the worst flop lay 17.55 um from an unused spare of a type on the placement of run r4-trial-2 and 17.71 um on the routed layout of run r4-fix-record-2. The check failed the layout of run r4-fix-record (356 flops out of reach, worst 28.57 um), whose clock-tree repair had moved whole clusters, and passed once the spare cells were held firm after placement
    * - H5
      - The specification, the interface and the integration notes of release 3.0 gave it revisions from 0x10 upward. Software written to them would decode release 4.0's first metal fix, 0x20, as a fix of the 900 MHz part.
      - medium

@@ -76,7 +76,7 @@ register port          ``rp_*`` (42 in, 33 out)                                 
 scan                   ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``                   east    M6      500 ps, 40% in shift     test controller
 ====================== ================================================================== ======= ======= ======================== =====================
 
-In shift mode all ports have 40% of the 10 ns period. ``scan_en`` is held at 0 in functional mode. The eight chains invert at each stage, and their lengths stand in the scan-inserted netlist.
+In shift mode all ports have 40% of the 10 ns period. ``scan_en`` is held at 0 in functional mode. In shift mode release 4.0's sign-off gives ``scan_en`` no case value, so its paths to the scan flops and the clock gates are timed at 10 ns with that budget. Releases 1.0 to 3.0 held it at 1 in shift mode, and their sign-off timed none of those paths. The eight chains invert at each stage, and their lengths stand in the scan-inserted netlist.
 
 Power and the bump map
 ----------------------
@@ -251,7 +251,7 @@ Release 3.0 stays signed off and keeps its views, abstract and timing models. ``
 Release 4.0
 -----------
 
-Release 4.0 is the compact derivative for the core's density part, release 3.0's sources at 800 MHz on a smaller outline (*Motala-IQ specification*, section "Release 4.0"). Its function is that of release 3.0, ``ISSUE_HOLD`` included, and every rule in these notes and in *Motala-IQ interface* that holds for release 3.0 holds for release 4.0 cycle for cycle. ``clk`` runs at 1.25 ns in functional mode and at 10 ns for scan shift. The port budgets, minimum delays, drivers, loads and uncertainties are those of section "Pins and port budgets", and the full-load power of each macro is 1.5 mW. ``ID`` reads 0x4D510480 at 128 entries, as in releases 2.1 and 3.0, and metal fixes of release 4.0 take revisions 0x20 to 0x2F.
+Release 4.0 is the compact derivative for the core's density part, release 3.0's sources at 800 MHz on a smaller outline (*Motala-IQ specification*, section "Release 4.0"). Its function is that of release 3.0, ``ISSUE_HOLD`` included, and every rule in these notes and in *Motala-IQ interface* that holds for release 3.0 holds for release 4.0 cycle for cycle. Release 4.0 also keeps ``rp_rdata`` at the value of the last acknowledge through a reset that discards a request, where releases 1.0 to 3.0 load it with the read value of that request, or the old value of the register that a discarded write names, until the next acknowledge. ``clk`` runs at 1.25 ns in functional mode and at 10 ns for scan shift. The port budgets, minimum delays, drivers, loads and uncertainties are those of section "Pins and port budgets", and the full-load power of each macro is 1.5 mW. ``ID`` reads 0x4D510480 at 128 entries, as in releases 2.1 and 3.0, and metal fixes of release 4.0 take revisions 0x20 to 0x2F.
 
 Release 4.0 does not take the place of the earlier releases unchanged. The core's floorplan changes in these points:
 
@@ -269,14 +269,14 @@ VDD    15.114, 55.114, 95.114, 135.114    30.085, 70.085           8
 
 The 3% limit still covers the whole on-die drop from these sites down, as section "Power and the bump map" describes, and a bump map of the core that differs from them needs the IR check run again on the real sites. The core balances its tree against release 4.0's timing models, not those of release 3.0 or 2.x.
 
-The latency of the routed block from the ``clk`` pin, in the form of section "Clock", is given below for run r4-record and its views. The registers that face the ports lie within 17.3 ps of the mean at SS and 10.1 ps at FF, and the minimum and maximum paths of the timing models lie 51 ps apart at SS and 29 ps at FF. In run r4-record IR passes at these sites with 1.54% on VDD and 2.23% on VSS at 114.4 mW (estimates, as section "Power and the bump map" says).
+The latency of the routed block from the ``clk`` pin, in the form of section "Clock", is given below for run r4-fix-record-2 and the views of run release-4.0-fix, built from the same DEF. The registers that face the ports lie within 15.3 ps of the mean at SS and 8.5 ps at FF, and the minimum and maximum paths of the timing models lie 62 ps apart at SS and 35 ps at FF. In run r4-fix-record-2 IR passes at these sites with 1.53% on VDD and 2.24% on VSS at 114.4 mW (estimates, as section "Power and the bump map" says).
 
 ======== ======================= ============== ================= =================
 Corner   Clock report            Mean arrival   Model, minimum    Model, maximum
 ======== ======================= ============== ================= =================
-SS       255.3 to 288.8 ps       251.9 ps       211.5 ps          262.9 ps
-TT       not reported            188.5 ps       161.1 ps          197.5 ps
-FF       155.6 to 176.2 ps       153.7 ps       133.4 ps          162.3 ps
+SS       248.9 to 300.4 ps       256.4 ps       212.2 ps          273.9 ps
+TT       not reported            191.2 ps       160.3 ps          203.8 ps
+FF       148.9 to 179.5 ps       155.6 ps       130.0 ps          165.4 ps
 ======== ======================= ============== ================= =================
 
 Metal-only fixes
@@ -298,12 +298,12 @@ The spare gates are LVT and of small drive, so a fix on a path with little slack
 Open items
 ----------
 
-Releases 1.0, 1.1 and 2.0 pass the whole sign-off and its release bars (runs release-1.0, release-1.1 and release-2.0, and release-1x-rebuild for the first two again). Release 2.1 does not. In run eco2-record every check that ran passed but two goals, which fail through a fault of the sign-off command (below). Release 3.0 passes the whole sign-off with its release bars from a clean checkout (run release-3.0), with no item open. Release 4.0 passes the whole sign-off on its own limits (run r4-record), and from a clean checkout with its release bars (run release-4.0, *Runs*, section "Release 4.0"). These items stay open or unchecked, each with its reason.
+Releases 1.0, 1.1 and 2.0 pass the whole sign-off and its release bars (runs release-1.0, release-1.1 and release-2.0, and release-1x-rebuild for the first two again). Release 2.1 does not. In run eco2-record every check that ran passed but two goals, which fail through a fault of the sign-off command (below). Release 3.0 passes the whole sign-off with its release bars from a clean checkout (run release-3.0), with no item open. Release 4.0 passes the whole sign-off on its own limits (run r4-fix-record-2), and from a clean checkout with its release bars (run release-4.0-fix, *Runs*, section "Release 4.0 relaid"). These items stay open or unchecked, each with its reason.
 
-- Release 4.0's worst setup path runs from ``mp_entry`` to the mispredict distance too, with +47.2 ps at SS (run r4-record).
-- DRC of release 4.0 is the union of separate draws: 19 seeds, picked from 45 drawn up to their window clips, checked every one of its 176 windows, each draw clean (run r4-drc-draws, *Runs*, section "Release 4.0"). No single run covered the whole die.
-- The first placement of release 4.0's floorplan left one gcell over bank 3's macros one wire over capacity on M7 at global routing. The layout that release 4.0 takes came from a later placement with no overflow, and the cause, nets between entries south of the macro row and their readers north of it that cross over the macros, was not removed by a change of its own.
-- The power of release 4.0 is an estimate, 114.4 mW at TT on the workload (run r4-record), with the macros counted as for release 2.0. Its trial top compares no scan port and no TT model, as for releases 2.0 and 3.0, and no rename stand-in has abutted its new abstract.
+- Release 4.0's worst setup path runs from ``mp_entry`` to the mispredict logic too, with +40.3 ps at SS (run r4-fix-record-2).
+- DRC of release 4.0 is the union of separate draws: 20 seeds, the 19 that covered its first layout and seed 64, found among 55 more drawn up to their window clips, checked every one of its 176 windows, each draw clean (run r4-fix-drc-draws, *Runs*, section "Release 4.0 relaid"). No single run covered the whole die.
+- The first placement of release 4.0's floorplan left one gcell over bank 3's macros one wire over capacity on M7 at global routing. The layout that release 4.0 takes came from a later placement whose global route ends with no overflow, and the cause, nets between entries south of the macro row and their readers north of it that cross over the macros, was not removed by a change of its own.
+- The power of release 4.0 is an estimate, 114.4 mW at TT on the workload (run r4-fix-record-2), with the macros counted as for release 2.0. Its trial top compares no scan port and no TT model, as for releases 2.0 and 3.0, and no rename stand-in has abutted its new abstract.
 - Release 3.0's worst setup path runs from ``mp_entry`` to the mispredict distance, with +31.8 ps at SS (run release-3.0). The mispredict port has 451 ps inside the block at 900 MHz, and the restructuring that took the head advance out of that path made its own subtraction slower by some 45 ps at placement (*Runs*, section "Release 3.0").
 - DRC of release 3.0 is the union of separate draws: 20 seeds, picked from 60 drawn up to their window clips, checked every one of the 176 windows, each draw clean (run r3-drc-draws). No single run covered the whole die.
 - The power of release 3.0 is an estimate, 128.7 mW at TT on the workload (run release-3.0), with the macros counted as for release 2.0 and the sign-off command's share scaled to 1.69 mW. The trial top of release 3.0 compares no scan port and no TT model, as for release 2.0.
@@ -318,7 +318,7 @@ Releases 1.0, 1.1 and 2.0 pass the whole sign-off and its release bars (runs rel
 - The dispatch pin order changed from lane by lane to bit by bit (finding L1). Rename must match the pin positions of the abstract. The floorplan check holds the block's pins to the stated order, but no trial top has abutted a rename stand-in (finding L1-1).
 - The bump map is assumed, since the core gave none (section "Power and the bump map"). The IR check holds only for bumps at those sites.
 - No ATPG was run. Only the shift through the eight scan chains is simulated.
-- The cell count is 41,826 after synthesis in release 4.0, 41,810 in release 3.0, 40,620 in release 2.0 and 40,259 in release 1.0, at 128 entries, the most that the architecture allows, under the planned 48,000.
+- The cell count is 41,842 after synthesis in release 4.0, 41,810 in release 3.0, 40,620 in release 2.0 and 40,259 in release 1.0, at 128 entries, the most that the architecture allows, under the planned 48,000.
 - The layout tool's timer takes tie nets as constants and checks no slew on them, while sign-off does. Placement sizes each buffer between a tie cell and macro pins to LVT x8 by rule. A tie net into other cells with a long wire would not be seen by the flow.
 - ECO 2 used 37 spare cells, and 761 stay free. The reach from a flop to an unused spare of each type is measured between cell outlines. Between cell centres one flop (``u_dispatch.table_q[235]``) lies 20.22 um from its nearest OAI22 on both releases (run eco2-record), so a limit taken between centres would fail it.
 - ECO 2 (release 2.1) has no repair step. Its touched paths kept positive slack in both modes, the least being 40.3 ps of setup at SS at ``rp_rdata[3]`` in the layout tool's timer (run eco2-record), and ``make eco2-timing`` stops the build if one of them fails. Four inverters of release 2.0 are left driving nothing.

@@ -1,7 +1,7 @@
 Motala-IQ specification
 =======================
 
-Motala-IQ is the integer issue queue of the server core, one instance per core beside rename. It holds up to ``ENTRIES`` uops (128 in this build, a multiple of 4 from 96 to 128 allowed) in a circular array of four banks, wakes them when their source tags are broadcast, and issues up to four uops a cycle, the oldest ready uop of each bank. The block is hardened flat on ASAP7, with sixteen ``fakeregfile_32x46`` macros that hold the payload. This document describes release 4.0 as built, the compact derivative that takes release 3.0's sources at 800 MHz (1.25 ns) to a smaller outline (section "Release 4.0"), and release 3.0, the 900 MHz speed grade (1.111 ns) of release 2.1's function on the die, pins and abstract of release 1.0 (section "Release 3.0"). Releases 1.x and 2.x run at 800 MHz. In release 4.0 the block has 41,826 standard cells after synthesis and 55,493 after placement and routing, 814 of them spare cells and revision ties (run r4-record). In release 3.0 the block has 41,810 standard cells after synthesis and 55,573 after placement and routing, 814 of them spare cells and revision ties (run r3-record). Release 2.0 has 40,620 and 53,474, 814 of them spare cells and revision ties (run release-2.0), and release 1.0 had 40,259 and 52,800 (run release-1.0).
+Motala-IQ is the integer issue queue of the server core, one instance per core beside rename. It holds up to ``ENTRIES`` uops (128 in this build, a multiple of 4 from 96 to 128 allowed) in a circular array of four banks, wakes them when their source tags are broadcast, and issues up to four uops a cycle, the oldest ready uop of each bank. The block is hardened flat on ASAP7, with sixteen ``fakeregfile_32x46`` macros that hold the payload. This document describes release 4.0 as built, the compact derivative that takes release 3.0's sources at 800 MHz (1.25 ns) to a smaller outline (section "Release 4.0"), and release 3.0, the 900 MHz speed grade (1.111 ns) of release 2.1's function on the die, pins and abstract of release 1.0 (section "Release 3.0"). Releases 1.x and 2.x run at 800 MHz. In release 4.0 the block has 41,842 standard cells after synthesis and 55,811 after placement and routing, 814 of them spare cells and revision ties (run r4-fix-record-2). In release 3.0 the block has 41,810 standard cells after synthesis and 55,573 after placement and routing, 814 of them spare cells and revision ties (run r3-record). Release 2.0 has 40,620 and 53,474, 814 of them spare cells and revision ties (run release-2.0), and release 1.0 had 40,259 and 52,800 (run release-1.0).
 
 The issue policy is the one described for the integer queue of the Alpha 21264 core that the EV7 reuses, which issues up to four instructions a cycle, oldest first (*High-performance computing architecture: the Alpha EV7 processor*, in Russian, section "Where servers begin"). That queue compacts its entries to close the holes left by issued instructions. Motala-IQ keeps its entries in place in a circular array instead, so that the payload can stay in SRAM, and it finds the oldest entry by its distance from the head.
 
@@ -196,7 +196,7 @@ The trunk takes 130 ps against the plan's 100 ps, and the shallower tree below i
 Scan
 ----
 
-Scan replaces each of the 6,447 flops with the ``SDFH`` scan flop of its drive after the power grid, and stitches eight chains by location after global placement. Chain ``k`` takes the ``k``-th band of flops counted from the south. It runs west along the south half of its band and back east along the north half, and thus starts and ends beside its pins on the east edge. In run release-1.0 chain 0 holds 805 flops and the other seven 806 each. The scan flop has only a QN output, so each stage of a chain inverts, as *Motala-IQ interface*, section "Scan", states for the ports. ``scan_en`` is buffered by design repair like other nets of high fanout, and has 40% of the 10 ns shift period at its port. The test enable of each clock gate is tied to ``scan_en``, which lets the gated flops shift with the others. The layout flow leaves ``scan_en`` without a case value, in order that repair sees the functional and the shift paths in one session and pads hold on both. In release 3.0 the flow's sessions time the paths from ``scan_en`` at the shift period (section "Release 3.0").
+Scan replaces each of the 6,447 flops with the ``SDFH`` scan flop of its drive after the power grid, and stitches eight chains by location after global placement. Chain ``k`` takes the ``k``-th band of flops counted from the south. It runs west along the south half of its band and back east along the north half, and thus starts and ends beside its pins on the east edge. In run release-1.0 chain 0 holds 805 flops and the other seven 806 each. The scan flop has only a QN output, so each stage of a chain inverts, as *Motala-IQ interface*, section "Scan", states for the ports. ``scan_en`` is buffered by design repair like other nets of high fanout, and has 40% of the 10 ns shift period at its port. The test enable of each clock gate is tied to ``scan_en``, which lets the gated flops shift with the others. The layout flow leaves ``scan_en`` without a case value, in order that repair sees the functional and the shift paths in one session and pads hold on both. From release 3.0 on, the flow's sessions time the paths from ``scan_en`` at the shift period, and in release 4.0 sign-off times them in shift mode (section "Scan enable in the layout flow").
 
 Reset
 -----
@@ -501,7 +501,7 @@ Scan enable in the layout flow
 
 The layout flow sets ``SCAN_ENABLE_FREE`` and leaves ``scan_en`` without a case value, so that repair sees the functional and the shift paths in one session (section "Scan"). Left at that, the paths from ``scan_en`` to the scan-enable pins of the flops and the test enables of the clock gates would be timed at the functional period, which they never run at. At 1.111 ns the longest of them would fail in the flow alone, the trial would list them as a failing class, and setup repair would strip hold cells that hold repair then puts back (*Motala-IQ design review*, finding G1).
 
-When ``SCAN_ENABLE_FREE`` is set, ``constraints/motala_iq.sdc`` gives every path from ``scan_en`` a setup multicycle of 9 and a hold multicycle of 8. Setup is then checked nine functional periods (9,999 ps) after launch, about the shift period, and hold at the launch edge as without the exception. The exception stands in the flow's sessions alone. Sign-off reads the same file without ``SCAN_ENABLE_FREE``, so it holds ``scan_en`` at 0 in functional mode and times these paths in shift mode at 10 ns with 40% of the period at the port and no exception, and that check covers them. The paths from ``scan_en`` are left out of the trial's classes.
+When ``SCAN_ENABLE_FREE`` is set, ``constraints/motala_iq.sdc`` gives every path from ``scan_en`` a setup multicycle of the shift period over the functional period (8 at 1.25 ns, 9 at 1.111 ns) and a hold multicycle one less. Setup is then checked about one shift period (10 ns) after launch, and hold at the launch edge as without the exception. The exception stands in the flow's sessions alone. Sign-off reads the same file without ``SCAN_ENABLE_FREE``. It holds ``scan_en`` at 0 in functional mode, and in shift mode it gives ``scan_en`` no case value, so that the paths from ``scan_en`` to the scan-enable pins of the flops and the test enables of the clock gates are timed in shift mode at 10 ns, with 40% of the period at the port and no exception, together with the functional paths at that period. The project's check ``make scan-en-timing`` (part of ``make backend-checks``) times shift mode on the routed layout with the same file, a corner a session, and fails unless every pin that ``scan_en`` reaches through buffers ends a path from ``scan_en`` for setup and for hold with a slack of 0 or better. Release 3.0, built from its kept commit, and the releases before it held ``scan_en`` at 1 in shift mode, so their sign-off timed no path from ``scan_en``. The paths from ``scan_en`` are left out of the trial's classes.
 
 Restructured paths
 ~~~~~~~~~~~~~~~~~~
@@ -546,7 +546,7 @@ Power rises with the clock and with the leakage of SLVT. The IR drop of release 
      - +31.8 ps, from ``mp_entry`` to the mispredict distance (run r3-record)
    * - setup in shift mode
      - WNS 0 or better
-     - +5,432 ps at SS at 10 ns (run r3-record)
+     - +5,432 ps at SS at 10 ns, with ``scan_en`` held at 1 and no path from it timed (run r3-record)
    * - hold at SS and FF, 8 ps uncertainty
      - WNS 0 or better
      - +34.0 ps at SS, +13.7 ps at FF (run r3-record)
@@ -616,7 +616,7 @@ The sha256 sum of release 3.0's final DEF stands in ``runs/release_3_0.sha256``,
 Release 4.0
 -----------
 
-Release 4.0 is the compact derivative of the block, made for the core's density part, which runs at 800 MHz. Its sources are release 3.0's as they stand, with release 2.1's function, ECO 2 folded in and the restructured paths of section "Restructured paths", and ``clk`` runs at 1.25 ns in functional mode and at 10 ns in shift mode. It is laid out anew on an outline of the same 1.5 to 1 shape and at most 90% of the die of releases 1.0 to 3.0 (section "Outline and utilization of release 4.0"). Every rule at the ports and registers is that of release 3.0, cycle for cycle, so the testbench stays the locked bench of release 2.1, and ``design.json`` keeps its twelve runs. The revision field of ``ID`` stays 0x04, since the sources are release 3.0's, so ``ID`` reads 0x4D510480 at 128 entries, and later metal fixes of release 4.0 take 0x20 to 0x2F (section "Revision"). Releases 3.0, 2.1 and 2.0 keep their own outline and are rebuilt from their kept commits.
+Release 4.0 is the compact derivative of the block, made for the core's density part, which runs at 800 MHz. Its sources are release 3.0's, with release 2.1's function, ECO 2 folded in and the restructured paths of section "Restructured paths", and one change in ``iq_regs``: the load of ``rp_rdata`` is qualified by the internal reset, so that a request that the reset discards leaves ``rp_rdata`` at the value of the last acknowledge, as *Motala-IQ interface* requires (sections "Register port" and "Reset"). The shift mode of the constraints gives ``scan_en`` no case value (section "Scan enable in the layout flow"), and ``clk`` runs at 1.25 ns in functional mode and at 10 ns in shift mode. It is laid out anew on an outline of the same 1.5 to 1 shape and at most 90% of the die of releases 1.0 to 3.0 (section "Outline and utilization of release 4.0"). Every rule at the ports and registers is that of release 3.0, cycle for cycle, except that release 3.0 and the releases before it load ``rp_rdata`` from a read or write that a reset discards. The testbench is the locked bench, whose reset runs present a read in the cycle in which ``rst_n`` falls, and ``design.json`` keeps its twelve runs. The revision field of ``ID`` stays 0x04, as the locked bench expects, so ``ID`` reads 0x4D510480 at 128 entries, and later metal fixes of release 4.0 take 0x20 to 0x2F (section "Revision"). Releases 3.0, 2.1 and 2.0 keep their own outline and are rebuilt from their kept commits.
 
 The sign-off configuration is ``signoff/motala_iq_compact.toml``, with the build folder ``build/motala_iq_compact`` and the limits of ``signoff/motala_iq_compact.limits.toml``. These are the limits of the 800 MHz grade, with ``clk`` at 1.25 ns in ``func`` and 10 ns in ``shift``, 35 ps of setup and 8 ps of hold uncertainty, the port budgets of section "Clock and port budgets" with their time inside at 800 MHz, 1.5 mW in each macro, 3% of static IR drop per rail, routing up to M7, at most 96,000 cells and four issues and four dispatches a cycle on the workload. Two goals hold the outline.
 
@@ -690,22 +690,24 @@ The north edge has 2,998 M5 tracks for its 852 dispatch and credit pins, 3.5 a p
 Results of release 4.0
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The trial on this floorplan filled the band south of the macro row to 63.6% and the band north of it to 65.2%, with 198 to 203 wires through each channel and 1,771 nets across the row (run r4-trial-2, *Runs*, section "Release 4.0"). Its global route ended with no gcell over capacity. The first placement of the same floorplan (run r4-trial-1) had left one gcell over bank 3's pair 7 one wire over capacity on M7, which routed clean nonetheless.
+The trial on this floorplan filled the band south of the macro row to 63.6% and the band north of it to 65.2%, with 198 to 203 wires through each channel and 1,771 nets across the row (run r4-trial-2, *Runs*, section "Release 4.0"). Its global route ended with no gcell over capacity. The first placement of the same floorplan (run r4-trial-1) had left one gcell over bank 3's pair 7 one wire over capacity on M7, which routed clean nonetheless. The layout of the release as it stands (run r4-fix-layout-2) left no gcell over capacity in the global router's final report.
 
 =========================================== =============================== ================================
-Figure                                      Limit                           Run r4-record and own checks
+Figure                                      Limit                           Run r4-fix-record-2 and own checks
 =========================================== =============================== ================================
-setup at SS                                 0 or better                     +47.2 ps (``mp_entry`` to the
-                                                                            mispredict distance)
-hold at SS and FF                           0 or better                     +33.1 ps and +14.3 ps
-insertion at SS, routed                     at most 350 ps                  288.8 ps
-skew at SS and FF, macros included          at most 80 ps                   33.5 ps and 20.6 ps
-hold cells                                  at most 10% of the cell area    4.20%
-SLVT                                        at most 32% of the cells        1.57%
-static IR drop at TT, 1.5 mW a macro        at most 3% per rail             1.54% VDD, 2.23% VSS
-cells, taps and macros in the core          50 to 70%                       66.1%
-flop to an unused spare of each type        at most 20 um                   17.66 um
+setup at SS, functional                     0 or better                     +40.3 ps (``mp_entry`` to the
+                                                                            mispredict's passed flag)
+hold at SS and FF                           0 or better                     +28.9 ps and +13.1 ps
+setup at SS, shift, ``scan_en`` included    0 or better                     +4,319.3 ps (``scan_en`` to a
+                                                                            clock gate's test enable)
+insertion at SS, routed                     at most 350 ps                  300.4 ps
+skew at SS and FF, macros included          at most 80 ps                   51.5 ps and 30.6 ps
+hold cells                                  at most 10% of the cell area    4.07%
+SLVT                                        at most 32% of the cells        0.37%
+static IR drop at TT, 1.5 mW a macro        at most 3% per rail             1.53% VDD, 2.24% VSS
+cells, taps and macros in the core          50 to 70%                       66.0%
+flop to an unused spare of each type        at most 20 um                   17.71 um
 power at TT on the workload, estimate       none                            114.4 mW
 =========================================== =============================== ================================
 
-VSS lies 0.77% under the limit, so the grid over the macro row is release 1.0's.
+VSS lies 0.76% under the limit, so the grid over the macro row is release 1.0's. The spare cells are held firm from the end of placement, since the repair of the clock-tree stage places cells again to shorten wires and had pulled whole clusters up to 52 um from their sites (*Runs*, section "Release 4.0 relaid").

@@ -1,8 +1,9 @@
 # DRC over the whole die: the sign-off deck checks some 36 windows of about 10 um in a run, and each
-# seed draws others, following the layout. On release 4.0's layout 45 seeds were drawn up to their
-# window clips and stopped before the deck ran; these 19, picked from them to cover every one of the
-# 176 windows, then run whole. Only seed 25 drew the window over bank 3's pair 6 (12, 3).
-DRC_SEEDS := 1 41 32 9 56 8 18 57 10 16 806 5 11 20 25 60 73 1005 2003
+# seed draws others, following the layout. On release 4.0's first layout 45 seeds were drawn up to
+# their window clips and stopped before the deck ran, and 19 picked from them covered every one of the
+# 176 windows. On the layout that release 4.0 takes now they covered 175, all but the window over bank
+# 3's east pair (14, 3), and of 55 more seeds drawn up to their clips only seed 64 drew it.
+DRC_SEEDS := 1 41 32 9 56 8 18 57 10 16 806 5 11 20 25 60 73 1005 2003 64
 DRC_PARALLEL := 4
 
 .PHONY: drc-windows
