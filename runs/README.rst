@@ -59,6 +59,8 @@ r4-fix-record-2     whole sign-off, SIGNOFF PASS   +40.3        0      +13.1   0
 release-4.0-fix     clean checkout, SIGNOFF PASS   +40.3        0      +13.1   0          0       7,564    ``release_4_0_relaid.rst``
 r4-fix-drc-draws    DRC seeds on release 4.0       n/a          n/a    n/a     n/a        0       n/a      ``release_4_0_relaid.rst``
 release2x-retry-2   kept commit, 2.0 PASS 2.1 OPEN +57.6/+57.4  0      +11.1   0          0       7,376    ``release_4_0_relaid.rst``
+release-4.0-final   clean checkout, SIGNOFF PASS   +40.3        0      +13.1   0          0       7,564    ``release_4_0_relaid.rst``
+release2x-retry-3   kept commit, 2.0 PASS 2.1 OPEN +57.6/+57.4  0      +11.1   0          0       7,376    ``release_4_0_relaid.rst``
 =================== ============================== ============ ====== ======= ========== ======= ======== ====================
 
 The area of place-1 is that of the synthesized netlist, and that of signoff-1 the placed standard cells less taps and fillers, as the sign-off command counts them. The area of backend-1 (m) is the flow's design area, macros included. The DRC count of signoff-1 came from a GDS merged without the cell LEFs, and the rebuilt GDS passed drc and lvs. signoff-1 ran on the database of ``make final`` from the committed RTL, whose global route ended with no overflow.
@@ -75,4 +77,4 @@ From release-2x-rebuild on, the rows are release 3.0 at 1.111 ns, but for releas
 
 From r4-trial-1 on, the rows are release 4.0, release 3.0's sources at 1.25 ns on the compact die, but for release30-rebuild and release30-clean, which rebuilt release 3.0 from its kept commit in the working tree and in a clean clone, and give its slacks, and release2x-retry, which signed off releases 2.0 and 2.1 again from theirs. The trials give placed timing with ideal clocks and the overflow of the first global route and, for r4-trial-1, of the flow's global route at its end; their area is that of the synthesized netlist. r4-gr-region is the global route of r4-trial-1 with the router's reserve dropped over the macro row, which was taken out again. r4-layout-1 and r4-layout-2 give the flow's final timing, one corner a session, and their overflow is that of the flow's global route at its end.
 
-From r4-fix-layout-1 on, the rows are release 4.0 with its two faults mended (``rp_rdata`` through a reset, and ``scan_en`` timed in shift mode), laid out again from synthesis. The overflow of r4-fix-layout-1 was not read before r4-fix-layout-2 rebuilt its build folder. r4-fix-record passed sign-off, but the project's spare check failed on its layout, and r4-fix-layout-2 holds the spare cells firm after placement. release2x-retry-2 rebuilt releases 2.0 and 2.1 from their kept commit and gives their slacks.
+From r4-fix-layout-1 on, the rows are release 4.0 with its two faults mended (``rp_rdata`` through a reset, and ``scan_en`` timed in shift mode), laid out again from synthesis. The overflow of r4-fix-layout-1 was not read before r4-fix-layout-2 rebuilt its build folder. r4-fix-record passed sign-off, but the project's spare check failed on its layout, and r4-fix-layout-2 holds the spare cells firm after placement. release2x-retry-2 and release2x-retry-3 rebuilt releases 2.0 and 2.1 from their kept commit and give their slacks.

@@ -174,6 +174,28 @@ The timing models give the block's insertion on ``clk`` as a minimum and maximum
 a rising clock at 0 ps of transition: 212.2 and 273.9 ps at SS, 160.3 and 203.8 ps at TT, and 130.0
 and 165.4 ps at FF.
 
+Run release-4.0-final
+---------------------
+
+Run release-4.0-final cloned commit ``c753cb7``, which adds documents, the prerequisite of ``make
+check-cases`` and seed 64 of ``make drc-windows`` to commit ``99bed0f``, none of which the layout build
+reads. It ran ``make release`` with an empty ``build/`` in 24 minutes on an otherwise idle machine,
+and its DEF again equals r4-fix-record-2's byte for byte (sha256 begins ``184f9300``)::
+
+    PASS  faults       3 of 3 items passed, 64 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS motala_iq_compact: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    PASS backend-checks (188 s)
+    PASS check-floorplan (0 s)
+    PASS check-spares (2 s)
+    PASS abstract: size as outlined, pins with the reference's sides, layers, shapes and order along each side and layer
+    PASS trial top SS
+    PASS trial top FF
+    PASS trial top abstract
+
+Its sign-off figures are those of r4-fix-record-2: setup +40.3 ps at SS in functional mode and
++4,319.3 ps in shift mode, hold +13.1 ps at FF, 7,563.9 um2 of cells and 114.4 mW.
+
 Checks on bad inputs
 --------------------
 
@@ -216,7 +238,10 @@ it still counts the three moved revision ties as cells added and removed::
       fail goals:cells_removed: 3 (at most 0) [pending]
     PASS release2x: release 2.0 signed off with the release bars, release 2.1 open on its two tie-cell goals alone, cells compared 0, DEFs equal to run release-2.1's
 
-The two rows stay in the kept commit's ``signoff/pending``.
+The two rows stay in the kept commit's ``signoff/pending``. Run release2x-retry-3 tried them once more
+from a clean clone of commit ``c753cb7``, with the sign-off command still at 1.6d, and gave the same
+verdicts: release 2.0 SIGNOFF PASS, release 2.1 SIGNOFF OPEN on the same two goals at 3, cells compared
+0, DEFs equal to run release-2.1's.
 
 CI
 --
@@ -224,4 +249,9 @@ CI
 Run ci-4.0-fix cloned commit ``83ff437`` (both mends, before the spare cells were held) and ran
 ``.ci/run`` with a fresh ``HOME`` in 6 minutes, beside the first record run: function, synthesis,
 placement, the floorplan check, the equivalence of the placed netlist, the early run and the register
-table all passed (7 passed, 0 failed). CI_FINAL
+table all passed (7 passed, 0 failed). Run ci-4.0-fix-final cloned commit ``c753cb7`` and ran
+``.ci/run`` with an empty ``HOME`` in 4 minutes 35 seconds on an otherwise idle machine, with the same
+result (7 passed, 0 failed). A try before it ran ``.ci/run`` with the whole environment cleared,
+not only ``HOME``: the function checks passed and synthesis stopped at once, since with ``FLOW_HOME``
+unset it found no cell library, so every later step failed (2 passed, 5 failed). CI needs the
+machine's ``FLOW_HOME``, which ``.ci/run`` does not set.
